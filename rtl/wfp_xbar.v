@@ -1,0 +1,280 @@
+module wfp_xbar (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          test_mode,
+
+  input  wire [3:0]    head_valid,
+  input  wire [1023:0] head_data,
+  input  wire [31:0]   head_tag,
+  input  wire [3:0]    head_last,
+  output wire [3:0]    head_pop,
+
+  input  wire [1:0]    note_valid,
+  input  wire [15:0]   note_tag,
+  input  wire [15:0]   note_mask,
+
+  output reg  [3:0]    done_valid,
+  output wire [31:0]   done_tag,
+
+  output reg           ptr_valid,
+  input  wire          ptr_ready,
+  output wire [7:0]    ptr_tag,
+  output reg           ptr_half,
+  output reg  [255:0]  ptr_data,
+
+  output wire [3:0]    beat_valid,
+  output wire [23:0]   beat_slot,
+  output wire [3:0]    beat_half,
+  output wire [1023:0] beat_data,
+
+  output reg           err_protocol
+);
+
+  integer slot;
+  integer index;
+  integer input_index;
+
+  genvar k;
+  genvar o;
+
+  // north-strip copy of the slot table
+  reg  [511:0] dest_masks;
+  reg  [127:0] outstanding;
+
+  wire [1:0]   note_weight;
+  wire         table_clk;
+
+  assign note_weight[0] = note_valid[0] & ~note_tag[7];
+  assign note_weight[1] = note_valid[1] & ~note_tag[15];
+
+  wfp_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      ((|note_weight) | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  always @(posedge table_clk) begin
+    for (slot = 0; slot < 64; slot = slot + 1) begin
+      if (note_weight[1] && note_tag[13:8] == slot[5:0]) begin
+        dest_masks[slot*8 +: 8] <= note_mask[15:8];
+      end else if (note_weight[0] && note_tag[5:0] == slot[5:0]) begin
+        dest_masks[slot*8 +: 8] <= note_mask[7:0];
+      end
+    end
+  end
+
+  // head lookup, one per slice input
+  wire [3:0]  known;
+  wire [3:0]  is_pointer;
+  wire [15:0] dest;
+  wire [15:0] served_next;
+  wire [3:0]  line_end;
+  wire [3:0]  ptr_grant;
+  wire [15:0] request_by_output;
+  wire [15:0] grant_by_output;
+  reg  [15:0] served;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_lookup
+      wire [7:0] tag = head_tag[k*8 +: 8];
+      wire [6:0] table_index = {tag[7], tag[5:0]};
+      wire [7:0] line_mask = dest_masks[tag[5:0]*8 +: 8];
+      wire [3:0] granted;
+      wire [3:0] remaining;
+
+      assign known[k] = ~tag[6] & outstanding[table_index];
+      assign is_pointer[k] = tag[7];
+      assign dest[k*4 +: 4] = head_last[k] ? line_mask[7:4] : line_mask[3:0];
+
+      for (o = 0; o < 4; o = o + 1) begin : g_request
+        assign request_by_output[o*4 + k] = head_valid[k] & known[k] & ~is_pointer[k] & dest[k*4 + o] & ~served[k*4 + o];
+        assign granted[o] = grant_by_output[o*4 + k];
+      end
+
+      assign served_next[k*4 +: 4] = served[k*4 +: 4] | granted;
+      assign remaining = dest[k*4 +: 4] & ~served_next[k*4 +: 4];
+
+      // unknown tags and beats with an empty mask leave at once
+      assign head_pop[k] = head_valid[k] & (~known[k] | (is_pointer[k] ? ptr_grant[k] : (remaining == 4'd0)));
+      assign line_end[k] = head_pop[k] & known[k] & head_last[k];
+    end
+  endgenerate
+
+  // multicast progress
+  always @(posedge clk) begin
+    for (input_index = 0; input_index < 4; input_index = input_index + 1) begin
+      if (!rst_n || head_pop[input_index]) begin
+        served[input_index*4 +: 4] <= 4'd0;
+      end else begin
+        served[input_index*4 +: 4] <= served_next[input_index*4 +: 4];
+      end
+    end
+  end
+
+  // outstanding tags, cleared from the registered line done to keep the clear off the
+  // arbitration path. a tag noted again in the cycle its done is seen stays set
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 128'd0;
+    end else begin
+      for (index = 0; index < 128; index = index + 1) begin
+        if ((note_valid[0] && {note_tag[7:6], note_tag[5:0]} == {index[6], 1'b0, index[5:0]}) ||
+            (note_valid[1] && {note_tag[15:14], note_tag[13:8]} == {index[6], 1'b0, index[5:0]})) begin
+          outstanding[index] <= 1'b1;
+        end else if ((done_valid[0] && {done_tag[7], done_tag[5:0]} == index[6:0]) ||
+                     (done_valid[1] && {done_tag[15], done_tag[13:8]} == index[6:0]) ||
+                     (done_valid[2] && {done_tag[23], done_tag[21:16]} == index[6:0]) ||
+                     (done_valid[3] && {done_tag[31], done_tag[29:24]} == index[6:0])) begin
+          outstanding[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // line done and protocol error; a known tag has bit 6 clear
+  reg  [27:0]  done_tag_bits;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 4'd0;
+      done_tag_bits <= 28'd0;
+      err_protocol <= 1'b0;
+    end else begin
+      done_valid <= line_end;
+      for (input_index = 0; input_index < 4; input_index = input_index + 1) begin
+        if (line_end[input_index]) begin
+          done_tag_bits[input_index*7 +: 7] <= {head_tag[input_index*8 + 7], head_tag[input_index*8 +: 6]};
+        end
+      end
+      err_protocol <= |(head_pop & ~known);
+    end
+  end
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_done_tag
+      assign done_tag[k*8 +: 8] = {done_tag_bits[k*7 + 6], 1'b0, done_tag_bits[k*7 +: 6]};
+    end
+  endgenerate
+
+  // partition outputs, each with its own round-robin arbiter
+  generate
+    for (o = 0; o < 4; o = o + 1) begin : g_output
+      wire [3:0]   grant = grant_by_output[o*4 +: 4];
+      wire         load = |grant;
+      wire         output_clk;
+      wire [5:0]   slot_next;
+      wire         half_next;
+      wire [255:0] data_next;
+      reg          valid_reg;
+      reg  [5:0]   slot_reg;
+      reg          half_reg;
+      reg  [255:0] data_reg;
+
+      wfp_xbar_arbiter #(
+        .WIDTH (4)
+      ) u_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (request_by_output[o*4 +: 4]),
+        .grant   (grant_by_output[o*4 +: 4])
+      );
+
+      assign slot_next = ({6{grant[0]}} & head_tag[5:0]) |
+                         ({6{grant[1]}} & head_tag[13:8]) |
+                         ({6{grant[2]}} & head_tag[21:16]) |
+                         ({6{grant[3]}} & head_tag[29:24]);
+      assign half_next = |(grant & head_last);
+      assign data_next = ({256{grant[0]}} & head_data[255:0]) |
+                         ({256{grant[1]}} & head_data[511:256]) |
+                         ({256{grant[2]}} & head_data[767:512]) |
+                         ({256{grant[3]}} & head_data[1023:768]);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          valid_reg <= 1'b0;
+        end else begin
+          valid_reg <= load;
+        end
+      end
+
+      wfp_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (load | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (output_clk)
+      );
+
+      always @(posedge output_clk) begin
+        if (!rst_n) begin
+          slot_reg <= 6'd0;
+          half_reg <= 1'b0;
+        end else begin
+          slot_reg <= slot_next;
+          half_reg <= half_next;
+        end
+        data_reg <= data_next;
+      end
+
+      assign beat_valid[o] = valid_reg;
+      assign beat_slot[o*6 +: 6] = slot_reg;
+      assign beat_half[o] = half_reg;
+      assign beat_data[o*256 +: 256] = data_reg;
+    end
+  endgenerate
+
+  // pointer beats to the walker
+  wire         ptr_free;
+  wire         ptr_load;
+  wire         ptr_clk;
+  wire [3:0]   ptr_request;
+  reg  [6:0]   ptr_tag_bits;
+
+  assign ptr_free = ~ptr_valid | ptr_ready;
+  assign ptr_request = head_valid & known & is_pointer & {4{ptr_free}};
+  assign ptr_load = |ptr_grant;
+
+  wfp_xbar_arbiter #(
+    .WIDTH (4)
+  ) u_ptr_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (ptr_request),
+    .grant   (ptr_grant)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ptr_valid <= 1'b0;
+    end else if (ptr_free) begin
+      ptr_valid <= ptr_load;
+    end
+  end
+
+  wfp_clock_gate u_ptr_gate (
+    .clk         (clk),
+    .enable      (ptr_load | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (ptr_clk)
+  );
+
+  always @(posedge ptr_clk) begin
+    if (!rst_n) begin
+      ptr_tag_bits <= 7'd0;
+      ptr_half <= 1'b0;
+    end else begin
+      ptr_tag_bits <= ({7{ptr_grant[0]}} & {head_tag[7], head_tag[5:0]}) |
+                      ({7{ptr_grant[1]}} & {head_tag[15], head_tag[13:8]}) |
+                      ({7{ptr_grant[2]}} & {head_tag[23], head_tag[21:16]}) |
+                      ({7{ptr_grant[3]}} & {head_tag[31], head_tag[29:24]});
+      ptr_half <= |(ptr_grant & head_last);
+    end
+    ptr_data <= ({256{ptr_grant[0]}} & head_data[255:0]) |
+                ({256{ptr_grant[1]}} & head_data[511:256]) |
+                ({256{ptr_grant[2]}} & head_data[767:512]) |
+                ({256{ptr_grant[3]}} & head_data[1023:768]);
+  end
+
+  assign ptr_tag = {ptr_tag_bits[6], 1'b0, ptr_tag_bits[5:0]};
+
+endmodule
