@@ -1,0 +1,82 @@
+#!/bin/bash
+set -euo pipefail
+top=$1
+netlist=$2
+synth_dir=$3
+out=$4
+rtl_files=$5
+black_boxes=$6
+
+lib_dir=$PLATFORM_DIR/lib/NLDM
+libs=()
+for vt in LVT RVT; do
+  for group in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
+               OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
+    libs+=("$lib_dir/asap7sc7p5t_$group")
+  done
+done
+for macro in fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32; do
+  libs+=("$lib_dir/$macro.lib")
+done
+
+# eqcheck refuses paths through links and inputs in its working folder
+mkdir -p "$out"
+work=$(realpath "$out")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+box_args=()
+for box in $black_boxes; do
+  box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1
+
+# the same port off a copy of the netlist, out of the header and with its declaration made a wire
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
+ports = [port.strip() for port in header.group(1).split(',')]
+kept = ', '.join(port for port in ports if port != 'scan_out')
+text = text[:header.start(1)] + kept + text[header.end(1):]
+text, count = re.subn(r'\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;', r'wire\1 scan_out;', text)
+if count != 1:
+    sys.exit('scan_out is not declared once as an output in ' + sys.argv[1])
+open(sys.argv[2], 'w').write(text)
+PYTHON
+
+cp -r "$synth_dir/stages" "$work/in/stages"
+
+# where the reference holds x (a read past an end, an undriven net), the netlist may take any value there
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+fi
+liberty=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${liberty%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 3
+hints: ['in/stages']
+report_json: 'report.json'
+budget_wall_s: 1800
+threads: ${FLOW_THREADS:-4}
+YAML
+
+cd "$work"
+eqcheck --config job.yaml > check.log 2>&1

@@ -1,0 +1,25 @@
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+FLOW_THREADS ?= 4
+
+# synthesis of one level: $(call SYNTHESIZE,TOP,SDC,OUT,BLACK_BOXES,RTL_FILES)
+SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_BLACKBOX="$(4)" SYNTH_RTL="$(5)" \
+  SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
+
+# place and route: runs one OpenROAD Tcl script and exits
+PNR = laypnr -no_splash -no_init -threads $(FLOW_THREADS) -exit
+
+# equivalence of a layout netlist with the RTL: $(call EQUIVALENCE,TOP,NETLIST,SYNTH_DIR,OUT,RTL_FILES,BLACK_BOXES)
+EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
+
+# testbench build, as sign-off runs it (the caller adds --top-module, --Mdir, -o and the files)
+SIM_BENCH = verilator --binary --timing -Wno-fatal -j $(FLOW_THREADS)
+
+# four-state simulation: $(call SIM_FOUR_STATE,TOP,FILE_LIST,SEED)
+SIM_FOUR_STATE = poppy sim -f $(2) --top $(1) --seed $(3)
+
+endif
