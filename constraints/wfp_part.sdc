@@ -1,0 +1,33 @@
+# clk
+create_clock -name clk -period 888.889 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have a typical view only, so they get 10% each way in place of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets, split with the top
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set test_inputs [get_ports {scan_en test_mode}]
+set data_inputs [delete_from_list [all_inputs] [concat [get_ports clk] $test_inputs]]
+set_input_delay {*}$outside -max 560 $data_inputs
+set_input_delay {*}$outside -min 60 $data_inputs
+set_output_delay {*}$outside -max 520 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan_en and test_mode are left free here so that shift paths are timed and get hold repair. They are static
+# outside shift, where the clock is 10 ns, so they take the whole period.
+set_input_delay {*}$outside -max 0 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
