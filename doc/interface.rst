@@ -68,7 +68,7 @@ cmd_rows            in  5       row count, 1 to 16
 The queue holds eight commands.  Every accepted command produces exactly one
 tile, in command order.  A command with ``cmd_rows`` of 0 or above 16
 fetches nothing and produces a zero tile with ``tile_error`` set and
-``ERROR.row_count`` set.  ``cmd_ptr_addr[0]`` is ignored (taken as 0).
+``ERROR.row_count`` set, and no other error bit.  ``cmd_ptr_addr[0]`` is ignored (taken as 0).
 
 Tile port (south)
 -----------------
@@ -296,8 +296,8 @@ beat_half            in  1     0: bytes 31:0 of the line, 1: bytes 63:32
 beat_data            in  256
 desc_valid           in  1     a row descriptor; sent only against a credit
 desc_row             in  4     row index in the tile
-desc_zero            in  1     row at or beyond the row count: a zero row, no error
-desc_error           in  1     malformed row or bad row count: a zero row with error
+desc_zero            in  1     row at or beyond the row count, or any row of a command with a bad row count: a zero row, no error
+desc_error           in  1     malformed row: a zero row with the row-length error
 desc_format          in  1     1: 2:4
 desc_slot            in  6     slot of the row's first line
 desc_offset          in  6     the row's first byte within that line
