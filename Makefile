@@ -1,0 +1,32 @@
+# Valencia-WFP build: RTL checks, both levels' layouts and their sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+include flow.mk
+include flow_top.mk
+include tb/bench.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+# sign-off of the RTL and bench, as CI runs it
+.PHONY: check-rtl
+check-rtl:
+	$(SIGNOFF) run signoff/wfp_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+
+# constraints and taps before routing, both levels
+.PHONY: early
+early: build/wfp_part/3_place.def build/wfp_top/1_synth.v
+	$(SIGNOFF) run signoff/wfp_part.toml --early build/wfp_part/3_place.def --out build/signoff/early_part
+	$(SIGNOFF) run signoff/wfp_top.toml --early build/wfp_top/1_synth.v --out build/signoff/early_top
+
+# the README's test command
+.PHONY: test
+test: check-rtl place-part equivalence-part early check-floorplan-part
+
+.PHONY: clean
+clean:
+	rm -rf build/wfp_part build/wfp_top build/signoff
