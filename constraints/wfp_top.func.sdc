@@ -74,9 +74,9 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # test, west
-# scan_in reaches only scan inputs, which scan_en holds off in this mode
-set_input_delay {*}$core -max 4000 [get_ports scan_in*]
+# the chains are shifted only in shift, but the partitions' timing views check their scan inputs in every mode, so
+# the test ports keep the slice ports' budget here
+set_input_delay {*}$core -max 400 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-
-# the tester reads scan_out only in shift
-set_false_path -to [get_ports scan_out*]
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
