@@ -1,0 +1,208 @@
+set block_name wfp_top
+set macro_masters {fakeram7_256x32}
+set partition_master wfp_part
+set supply_nets {VDD VSS}
+set barred_cells {DFFHQx4_* DFFL* DHL* DLL* *xp*_ASAP7_* *x1p*_ASAP7_*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# floorplan
+set site asap7sc7p5t
+set core_margin 2.16
+set channel_width 10.8
+set block_halo 1.08
+set strip_utilization 0.50
+set track_share 0.4
+set strip_minimum 4.32
+set macro_orientations {R0 MY}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# strips by unit instance; the top's own glue logic goes with its neighbours
+set strip_units {
+  north {u_slice_rsp0 u_slice_rsp1 u_slice_rsp2 u_slice_rsp3 u_xbar}
+  south {u_merge}
+  west  {u_walker u_cmd_queue u_ptr_buffer u_apb_slave u_regs u_bist_ctrl u_core_reset_sync u_apb_reset_sync
+         u_core_reset_pclk_sync}
+}
+
+# partitions: north-west, north-east, south-west, south-east
+set partition_slots {
+  u_part0 {west north R0}
+  u_part1 {east north MY}
+  u_part2 {west south R0}
+  u_part3 {east south MY}
+}
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 2.16}
+set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
+set strap_m8 {width 1.6 spacing 1.6 pitch 6.4 offset 1.6}
+set strap_m9 {width 1.6 spacing 1.6 pitch 6.4 offset 1.6}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_segments 8
+set scan_exceptions {u_core_reset_sync.* u_apb_reset_sync.* u_core_reset_pclk_sync.*}
+set first_stage_patterns {*sync.stage1*}
+
+# placement
+set place_density 0.60
+
+proc strip_of {name} {
+  foreach {strip units} $::strip_units {
+    foreach unit $units {
+      if {[string match $unit.* $name]} {
+        return $strip
+      }
+    }
+  }
+  return ""
+}
+
+# ports by edge, as the floorplan places them; all others are on the west edge
+set port_sides {north {slc*} south {cmd_* tile_* clk}}
+
+proc port_strip {bterm} {
+  foreach {strip patterns} $::port_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        return $strip
+      }
+    }
+  }
+  return west
+}
+
+proc strip_at {location} {
+  lassign $location x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [$region getName]
+      }
+    }
+  }
+  return ""
+}
+
+# strips of the cells and ports on the nets of one cell, counted per strip
+proc neighbour_strips {inst strip_of_inst fanout_limit} {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {$fanout_limit && [$net getITermCount] > $fanout_limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $strip_of_inst $neighbour] && [dict get $strip_of_inst $neighbour] ne ""} {
+        dict incr votes [dict get $strip_of_inst $neighbour]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      dict incr votes [port_strip $bterm]
+    }
+  }
+  return $votes
+}
+
+# strip of every standard cell. Cells of a strip's units go by name; the top's own glue logic joins the strip that
+# most of its neighbours (cells and ports) are in, with nets of many pins, such as resets, counted last. A placed cell
+# of no unit, such as a buffer from repair, goes by where it stands, and one in a channel or over a partition is a
+# repeater and belongs to no strip
+proc strip_assignment {} {
+  set block [ord::get_db_block]
+  set strip_of_inst [dict create]
+  set open {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    set strip [strip_of [$inst getName]]
+    if {$strip eq "" && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      dict set strip_of_inst $inst [strip_at [$inst getLocation]]
+      continue
+    }
+    if {$strip eq ""} {
+      lappend open $inst
+    } else {
+      dict set strip_of_inst $inst $strip
+    }
+  }
+  set fanout_limit 32
+  while {[llength $open]} {
+    set left {}
+    set joined {}
+    foreach inst $open {
+      set votes [neighbour_strips $inst $strip_of_inst $fanout_limit]
+      if {[dict size $votes] == 0} {
+        lappend left $inst
+        continue
+      }
+      set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+      lappend joined $inst [lindex $ranked 0]
+    }
+    if {[llength $left] == [llength $open]} {
+      if {$fanout_limit == 0} {
+        flow_fail "[llength $left] cells have no neighbour in any strip, such as [[lindex $left 0] getName]"
+      }
+      set fanout_limit 0
+    }
+    dict for {inst strip} $joined {
+      dict set strip_of_inst $inst $strip
+    }
+    set open $left
+  }
+  return $strip_of_inst
+}
+
+# the placer closes a region that holds cells to all other cells, so every cell but the repeaters joins its strip
+proc fill_strips {} {
+  set block [ord::get_db_block]
+  set counts [dict create north 0 south 0 west 0]
+  set free 0
+  dict for {inst strip} [strip_assignment] {
+    if {$strip eq ""} {
+      if {[$inst getRegion] ne "NULL"} {
+        [$inst getRegion] removeInst $inst
+      }
+      incr free
+      continue
+    }
+    set region [$block findRegion $strip]
+    if {$region eq "NULL"} {
+      flow_fail "no region for the $strip strip"
+    }
+    if {[$inst getRegion] ne $region} {
+      if {[$inst getRegion] ne "NULL"} {
+        [$inst getRegion] removeInst $inst
+      }
+      $region addInst $inst
+    }
+    dict incr counts $strip
+  }
+  puts "strips: north [dict get $counts north], south [dict get $counts south], west [dict get $counts west] cells,\
+    $free repeaters free for the channels"
+}
+
+# libraries of a top stage: the kit, the pointer macros and the partition's abstract at the slow corner
+proc read_top_libraries {} {
+  read_slow_libraries $::macro_masters
+  read_liberty $::env(PARTITION_LIB)
+}
+
+proc open_top_stage {sdc} {
+  read_db $::env(STAGE_IN)
+  read_top_libraries
+  read_sdc $sdc
+  apply_block_settings
+}
