@@ -116,20 +116,32 @@ module wfp_top (
   // the port readies are gated by this reset, so the synchronizer output is ANDed in to drop them in the first cycle
   wire fetch_rst_n = fetch_rst_reg & rst_sync_n;
 
-  // the slice ports (north) and the command and tile ports (south) are far from the west strip, so each edge gets
-  // its own synchronizer for the first cycle of a reset, and a registered copy of fetch_rst_n that releases it a
-  // cycle after the fetch logic
-  wire north_sync_n;
-  wire south_sync_n;
-  reg  north_fetch_reg;
-  reg  south_fetch_reg;
+  // the slice ports lie along the north edge and the command and tile ports on the south edge, far from the west
+  // strip, so each slice port and the south edge get a synchronizer of their own for the first cycle of a reset,
+  // and a registered copy of fetch_rst_n that releases them a cycle after the fetch logic
+  wire [3:0] slice_sync_n;
+  reg  [3:0] slice_fetch_reg;
+  wire [3:0] slice_rst_n;
+  wire       south_sync_n;
+  reg        south_fetch_reg;
 
-  wfp_reset_sync u_north_reset_sync (
-    .clk         (clk),
-    .async_rst_n (rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (north_sync_n)
-  );
+  genvar slice;
+  generate
+    for (slice = 0; slice < 4; slice = slice + 1) begin : g_slice_reset
+      wfp_reset_sync u_reset_sync (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (slice_sync_n[slice])
+      );
+
+      always @(posedge clk) begin
+        slice_fetch_reg[slice] <= fetch_rst_n;
+      end
+
+      assign slice_rst_n[slice] = slice_fetch_reg[slice] & slice_sync_n[slice];
+    end
+  endgenerate
 
   wfp_reset_sync u_south_reset_sync (
     .clk         (clk),
@@ -139,11 +151,9 @@ module wfp_top (
   );
 
   always @(posedge clk) begin
-    north_fetch_reg <= fetch_rst_n;
     south_fetch_reg <= fetch_rst_n;
   end
 
-  wire north_rst_n = north_fetch_reg & north_sync_n;
   wire south_rst_n = south_fetch_reg & south_sync_n;
 
   // command queue
@@ -193,7 +203,7 @@ module wfp_top (
 
   wfp_slice_rsp u_slice_rsp0 (
     .clk        (clk),
-    .rst_n      (north_rst_n),
+    .rst_n      (slice_rst_n[0]),
     .test_mode  (test_mode),
     .rsp_valid  (slc0_rsp_valid),
     .rsp_ready  (slc0_rsp_ready),
@@ -209,7 +219,7 @@ module wfp_top (
 
   wfp_slice_rsp u_slice_rsp1 (
     .clk        (clk),
-    .rst_n      (north_rst_n),
+    .rst_n      (slice_rst_n[1]),
     .test_mode  (test_mode),
     .rsp_valid  (slc1_rsp_valid),
     .rsp_ready  (slc1_rsp_ready),
@@ -225,7 +235,7 @@ module wfp_top (
 
   wfp_slice_rsp u_slice_rsp2 (
     .clk        (clk),
-    .rst_n      (north_rst_n),
+    .rst_n      (slice_rst_n[2]),
     .test_mode  (test_mode),
     .rsp_valid  (slc2_rsp_valid),
     .rsp_ready  (slc2_rsp_ready),
@@ -241,7 +251,7 @@ module wfp_top (
 
   wfp_slice_rsp u_slice_rsp3 (
     .clk        (clk),
-    .rst_n      (north_rst_n),
+    .rst_n      (slice_rst_n[3]),
     .test_mode  (test_mode),
     .rsp_valid  (slc3_rsp_valid),
     .rsp_ready  (slc3_rsp_ready),

@@ -20,8 +20,8 @@ set pin_layer_vertical M5
 
 # strips by unit instance; the top's own glue logic goes with its neighbours
 set strip_units {
-  north {u_slice_rsp0 u_slice_rsp1 u_slice_rsp2 u_slice_rsp3 u_xbar}
-  south {u_merge}
+  north {u_slice_rsp0 u_slice_rsp1 u_slice_rsp2 u_slice_rsp3 u_xbar g_slice_reset*}
+  south {u_merge u_south_reset_sync}
   west  {u_walker u_cmd_queue u_ptr_buffer u_apb_slave u_regs u_bist_ctrl u_core_reset_sync u_apb_reset_sync
          u_core_reset_pclk_sync}
 }
@@ -48,7 +48,8 @@ set tap_distance 25
 
 # scan
 set scan_segments 8
-set scan_exceptions {u_core_reset_sync.* u_apb_reset_sync.* u_core_reset_pclk_sync.*}
+# the reset synchronizers keep their asynchronous flops out of the chains
+set scan_exceptions {*_reset_sync.* *_reset_pclk_sync.*}
 set first_stage_patterns {*sync.stage1*}
 
 # placement
