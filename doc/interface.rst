@@ -37,8 +37,8 @@ reset             effect
                   low in the first cycle after the synchronized reset is
                   asserted, even in the middle of a transfer.  A pending APB
                   access ends with ``apb_pslverr`` high and ``apb_prdata``
-                  zero.  After release the first command is accepted two
-                  cycles after the synchronized reset rises.
+                  zero.  After release ``cmd_ready`` and the slice readies
+                  rise three cycles after the synchronized reset rises.
 ``presetn`` alone Clears the APB slave and the ``pclk`` half of the
                   register handshake.  Fetching, the registers and the BIST
                   state are not affected.  A write whose request had already
