@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something.  Timing is at SS with 5% OCV
+and the 25 ps setup uncertainty, ideal clocks and estimated wires, in
+``func`` (``bist`` gave the same figures in every run below).  Hold, global
+routing overflow and DRC are given only where the stage was reached.
+
+===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
+run   commit     level and stage reached      W       WNS (ps)   TNS (ps)   hold     overflow      DRC      area (um2)
+===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
+s1    6b93e89    wfp_part, synthesis          24..48  met        0          no       no            no       cells 23,174 to 31,762
+p1    6607b69    wfp_part, global placement   32      +40.8      0          no       no            no       core 15,212, cells 4,623
+t1    41852af    wfp_top, global placement    32      -3,538.1   -28,006.8  no       17,730 (0.9%) no       die 107,920
+t2    a362226    wfp_top, global placement    32      -77.2      -248.3     no       no            no       die 107,920
+t3    f1be00f    wfp_top, global placement    32      -4.4       -4.4       no       no            no       die 107,920, cells 9,198
+===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
+
+Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
+placed), ``t1.rst`` (the top placed, and the two fixes that followed).
