@@ -8,12 +8,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# the apb request and acknowledge each pass a two-flop synchronizer, and the payload beside them is held until the
-# other side has answered, so each direction is bounded by one shift period and takes no hold check
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# the tester drives clk and pclk from one source in shift, and the chains pass from clk flops to pclk flops
+# through scan muxes alone, so the two clocks are timed together here, hold included
 
 # rst_n and presetn are asserted asynchronously into the reset synchronizers, and in test mode they pass the bypass
 # to the synchronous resets, so they are bounded by one shift period and take no hold check
