@@ -1,0 +1,50 @@
+BENCH_DIR := build/bench
+BENCH_BIN := $(BENCH_DIR)/obj/wfp_tb
+BENCH_PERIOD_NS := 0.888889
+BENCH_FILES := tb/wfp_tb.sv $(wildcard rtl/*.v) $(wildcard tb/models/*.v)
+
+# one word per run, plusargs joined by commas
+BENCH_RUNS := \
+  test=workload \
+  test=latency \
+  test=quarter_load \
+  test=idle \
+  test=formats \
+  test=errors \
+  test=stalls \
+  test=core_reset \
+  test=apb_reset \
+  test=bist \
+  test=bist_fault,bist_macro=23,mem_fault=u_part3.u_erb.g_macro[1],mem_fault_addr=37,mem_fault_bit=200,mem_fault_value=1 \
+  test=bist_fault,bist_macro=25,mem_fault=u_ptr_odd,mem_fault_addr=173,mem_fault_bit=9,mem_fault_value=0
+
+.PHONY: bench cases
+
+$(BENCH_BIN): $(BENCH_FILES) tb/wfp_tb_tests.svh
+	@test -n "$(SIM_BENCH)" || { echo "SIM_BENCH, the simulator's build command, is not set"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	$(SIM_BENCH) --top-module wfp_tb -Itb --Mdir $(BENCH_DIR)/obj -o wfp_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+# a run passes when its last line of its own is BENCH PASS; lines that start with "- " are the simulator's closing summary
+bench: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo "$$run" | cut -d, -f1 | cut -d= -f2); \
+	  case "$$run" in *bist_macro=*) name="$$name"_$$(echo "$$run" | sed 's/.*bist_macro=\([0-9]*\).*/\1/');; esac; \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    printf 'pass  %-14s %6.2f s\n' $$name $$seconds; \
+	  else \
+	    printf 'FAIL  %-14s %6.2f s  %s\n' $$name $$seconds $$log; failed=1; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/      /'; \
+	done; \
+	exit $$failed
+
+cases:
+	python3 model/gen_cases.py --out tests/cases

@@ -1,0 +1,625 @@
+  bit segment_done = 1'b0;
+  longint cmd_ready_last_high = -1;
+  longint rst_rise_cycle = -1;
+  longint first_accept_after_reset = -1;
+
+  always @(posedge clk) begin
+    if (cmd_ready === 1'b1) begin
+      cmd_ready_last_high = cycle;
+    end
+    if (rst_n && cmd_valid && cmd_ready === 1'b1 && rst_rise_cycle >= 0 && first_accept_after_reset < 0) begin
+      first_accept_after_reset = cycle;
+    end
+  end
+
+  task automatic start_segment(int segment);
+    segment_done = 1'b0;
+    fork
+      begin
+        play_segment(segment);
+        segment_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_segment(int limit);
+    int waited;
+    waited = 0;
+    while (!segment_done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fatal($sformatf("commands still not accepted after %0d cycles (%0d accepted)", limit,
+                        commands_accepted));
+      end
+    end
+  endtask
+
+  function automatic int outstanding_lines();
+    int count;
+    count = 0;
+    for (int t = 0; t < 128; t++) begin
+      count += int'(tag_busy[t]);
+    end
+    return count;
+  endfunction
+
+  function automatic longint now_ns();
+    return longint'($realtime);
+  endfunction
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    rst_rise_cycle = cycle;
+    first_accept_after_reset = -1;
+  endtask
+
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic check_first_accept();
+    if (first_accept_after_reset < 0) begin
+      fail("no command accepted after the core reset");
+    end else begin
+      $display("NOTE first command after rst_n rose accepted %0d cycles later",
+               first_accept_after_reset - rst_rise_cycle);
+      if (first_accept_after_reset - rst_rise_cycle < 2) begin
+        fail("command accepted before the synchronized reset can have risen");
+      end
+    end
+  endtask
+
+  task automatic wait_bist_done(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      repeat (20) @(posedge pclk);
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 400) begin
+        fatal("BIST not done after 400 polls");
+      end
+    end while (!status[2]);
+  endtask
+
+  // sustained workload, back-to-back tiles
+
+  task automatic test_workload();
+    set_latency(4, 20);
+    reset_all();
+    $display("FIGURE workload_start_ns %0d", now_ns());
+    play_segment(0);
+    wait_drained(20000);
+    $display("FIGURE workload_end_ns %0d", now_ns());
+    $display("FIGURE stream_cycles %0d", last_tile_cycle - first_tile_cycle);
+    $display("FIGURE stream_intervals %0d", tiles_in_run - 1);
+    check_quiet_registers();
+  endtask
+
+  // isolated tiles with adverse return orders
+
+  task automatic test_latency();
+    longint worst;
+    longint latency;
+    int entry;
+    set_latency(4, 24);
+    reset_all();
+    worst = 0;
+    for (int s = 0; s < step_count; s++) begin
+      entry = step_entry(s);
+      hold_wanted = 0;
+      for (int h = 0; h < MAX_HOLDS && holds[h] != '1; h++) begin
+        if (int'(holds[h][47:32]) == entry) begin
+          hold_wanted++;
+        end
+      end
+      hold_arrived = 0;
+      hold_released = hold_wanted == 0;
+      lines_returned = 0;
+      hold_lines = entry_weight_lines(entry) + entry_pointer_lines(entry);
+      hold_entry = entry;
+      send_command(entry);
+      wait_tiles(s + 1, 4000);
+      latency = last_tile_cycle - last_response_cycle;
+      $display("NOTE latency entry %0d: %0d cycles", entry, latency);
+      if (latency > worst) begin
+        worst = latency;
+      end
+      hold_entry = -1;
+      repeat (60) @(posedge clk);
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    wait_drained(2000);
+    check_quiet_registers();
+  endtask
+
+  // one tile every 64 cycles
+
+  task automatic test_quarter_load();
+    set_latency(8, 30);
+    reset_all();
+    $display("FIGURE quarter_start_ns %0d", now_ns());
+    play_segment(0);
+    wait_drained(20000);
+    $display("FIGURE quarter_end_ns %0d", now_ns());
+    check_quiet_registers();
+  endtask
+
+  // enabled and idle, then a burst into idle partitions
+
+  task automatic test_idle();
+    set_latency(8, 30);
+    reset_all();
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(REG_CTRL, 32'h1, 32'h101, "CTRL after reset");
+    $display("FIGURE idle_start_ns %0d", now_ns());
+    repeat (2500) @(posedge clk);
+    $display("FIGURE idle_end_ns %0d", now_ns());
+    if (weight_requests + pointer_requests != 0 || tiles_in_run != 0) begin
+      fail("requests or tiles while idle");
+    end
+    play_segment(0);
+    wait_drained(20000);
+    check_quiet_registers();
+  endtask
+
+  // densities, formats, row counts, out-of-order slices with pauses
+
+  task automatic test_formats();
+    set_latency(2, 40);
+    pause_percent = 25;
+    request_stall_percent = 10;
+    tile_ready_percent = 85;
+    reset_all();
+    play_segment(0);
+    play_segment(1);
+    wait_drained(40000);
+    check_quiet_registers();
+  endtask
+
+  // malformed tables, bad indices, register map, stray responses
+
+  task automatic check_error_register(string what);
+    apb_expect(REG_ERROR, {28'h0, error_expected}, 32'h0000_000F, what);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    logic [7:0] tag;
+    bit slverr;
+    bit aborted;
+    set_latency(2, 30);
+    pause_percent = 10;
+    reset_all();
+
+    // register map after reset
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after reset");
+    apb_expect(REG_STATUS, 32'h1, 32'h0000_0F07, "STATUS after reset");
+    apb_expect(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after reset");
+    apb_expect(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after reset");
+    apb_expect(REG_COMMANDS, 32'h0, 32'hFFFF_FFFF, "COMMANDS after reset");
+    apb_expect(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after reset");
+    apb_expect(REG_BIST_FIRST, 32'h0, 32'hFFFF_FFFF, "BIST_FIRST after reset");
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = i == 0 ? 12'h018 : i == 1 ? 12'h01C : i == 2 ? 12'h028 : 12'hFFC;
+      apb_transfer(1'b0, address, 32'h0, 4'h0, value, slverr, aborted);
+      if (!slverr || value !== 32'h0) begin
+        fail($sformatf("read of unused offset %h: pslverr %b data %h", address, slverr, value));
+      end
+    end
+    apb_transfer(1'b1, 12'h030, 32'hFFFF_FFFF, 4'hF, value, slverr, aborted);
+    if (!slverr) begin
+      fail("write to unused offset 030 without pslverr");
+    end
+    apb_transfer(1'b1, REG_STATUS, 32'hFFFF_FFFF, 4'hF, value, slverr, aborted);
+    if (slverr) begin
+      fail("write to STATUS (read-only) ended with pslverr");
+    end
+    apb_transfer(1'b1, REG_TILES, 32'hFFFF_FFFF, 4'hF, value, slverr, aborted);
+    if (slverr) begin
+      fail("write to TILES (read-only) ended with pslverr");
+    end
+    apb_expect(REG_STATUS, 32'h1, 32'h0000_0F07, "STATUS after a write to it");
+    apb_expect(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after a write to it");
+    apb_transfer(1'b1, REG_CTRL, 32'h0, 4'h0, value, slverr, aborted);
+    apb_transfer(1'b1, REG_CTRL, 32'h0, 4'hE, value, slverr, aborted);
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after writes with enable strobed off");
+
+    // commands wait while CTRL.enable is 0
+    apb_write(REG_CTRL, 32'h0);
+    apb_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after clearing enable");
+    start_segment(0);
+    repeat (200) @(posedge clk);
+    if (commands_accepted != 0 || cmd_ready !== 1'b0) begin
+      fail("command accepted while CTRL.enable is 0");
+    end
+    apb_write(REG_CTRL, 32'h1);
+    wait_segment(5000);
+    wait_drained(10000);
+    check_error_register("ERROR after malformed tables");
+    clear_errors(4'h2);
+    check_error_register("ERROR after clearing row_length");
+
+    play_segment(1);
+    wait_drained(10000);
+    check_error_register("ERROR after short rows");
+    apb_write(REG_ERROR, 32'h0);
+    check_error_register("ERROR after writing zeros");
+    clear_errors(4'hF);
+
+    play_segment(2);
+    wait_drained(10000);
+    check_error_register("ERROR after bad 2:4 indices");
+    clear_errors(4'hF);
+
+    play_segment(3);
+    wait_drained(10000);
+    check_error_register("ERROR after bad row counts");
+    clear_errors(4'hF);
+    check_error_register("ERROR after clearing all");
+
+    // stray responses while idle, one weight tag and one pointer tag
+    inject_response(1, 8'h05);
+    inject_response(2, 8'h9F);
+    repeat (50) @(posedge clk);
+    if (injected_done != 2) begin
+      fail($sformatf("stray responses not taken: %0d of 2", injected_done));
+    end
+    error_expected |= 4'h1;
+    check_error_register("ERROR after stray responses");
+    clear_errors(4'h1);
+
+    // a stray response in traffic, on a slot far from the ones in use
+    start_segment(4);
+    while (weight_requests < 20) begin
+      @(posedge clk);
+    end
+    tag = {2'b00, 6'(last_weight_slot + 32)};
+    if (tag_busy[tag]) begin
+      fail($sformatf("slot %h outstanding, 32 slots after the newest", tag));
+    end
+    inject_response(3, tag);
+    wait_segment(10000);
+    wait_drained(10000);
+    if (injected_done != 3) begin
+      fail("stray response in traffic not taken");
+    end
+    error_expected |= 4'h1;
+    check_error_register("ERROR after a stray response in traffic");
+    clear_errors(4'hF);
+
+    play_segment(5);
+    wait_drained(10000);
+    check_quiet_registers();
+  endtask
+
+  // long round trips, a late slice, pauses, both ports stalled
+
+  task automatic test_stalls();
+    logic [31:0] status;
+    longint blocked;
+    set_latency(60, 80);
+    reset_all();
+    play_segment(0);
+    wait_drained(20000);
+    $display("NOTE round trips of 60 to 80 cycles: %0d tiles in %0d cycles", tiles_in_run - 1,
+             last_tile_cycle - first_tile_cycle);
+
+    set_latency(2, 40);
+    latency_low[2] = 100;
+    latency_high[2] = 200;
+    pause_percent = 40;
+    pause_longest = 6;
+    long_pause_percent = 3;
+    request_stall_percent = 30;
+    tile_ready_percent = 60;
+    tile_hold = 1'b1;
+    start_segment(1);
+    blocked = 0;
+    for (int waited = 0; blocked < 100; waited++) begin
+      @(posedge clk);
+      blocked = (cmd_valid && cmd_ready === 1'b0) ? blocked + 1 : 0;
+      if (waited > 20000) begin
+        fatal("command port never filled with the tile port held");
+      end
+    end
+    apb_read(REG_STATUS, status);
+    if (status[11:8] != 4'd8 || status[0]) begin
+      fail($sformatf("STATUS %h with the tile port held: expected a full queue and not idle", status));
+    end
+    tile_hold = 1'b0;
+    wait_segment(40000);
+    wait_drained(40000);
+    check_quiet_registers();
+  endtask
+
+  // core reset alone, in traffic and during apb accesses
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit slverr;
+    bit slverr_inside;
+    int refused;
+    bit aborted;
+    int waited;
+    set_latency(4, 30);
+    pause_percent = 20;
+    reset_all();
+
+    // in the middle of a tile transfer, with lines outstanding
+    start_segment(0);
+    waited = 0;
+    while (!(tiles_in_run >= 5 && beat_index == 3 && tile_valid === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fatal("no tile transfer to interrupt");
+      end
+    end
+    core_reset_assert();
+    repeat (12) @(negedge clk);
+    core_reset_release();
+
+    // apb access in the first pclk cycle after the reset
+    apb_transfer(1'b0, REG_CTRL, 32'h0, 4'h0, value, slverr, aborted);
+    if (slverr ? value !== 32'h0 : value !== 32'h1) begin
+      fail($sformatf("CTRL read just after the core reset: pslverr %b data %h", slverr, value));
+    end
+    wait_segment(20000);
+    wait_drained(20000);
+    check_first_accept();
+    check_quiet_registers();
+
+    // short reset during an apb read, in traffic with lines outstanding
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a short core reset");
+    start_segment(1);
+    waited = 0;
+    while (outstanding_lines() < 10) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fatal("no weight lines outstanding to interrupt");
+      end
+    end
+    fork
+      apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, value, slverr, aborted);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #2.1;
+        core_reset_assert();
+        repeat (3) @(negedge clk);
+        core_reset_release();
+      end
+    join
+    if (!slverr || value !== 32'h0) begin
+      fail($sformatf("ID read during a short core reset: pslverr %b data %h", slverr, value));
+    end
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a short core reset");
+    wait_segment(20000);
+    wait_drained(20000);
+    check_quiet_registers();
+
+    // short resets swept across the handshake of idle reads
+    refused = 0;
+    for (int step = 0; step < 12; step++) begin
+      apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a swept core reset");
+      fork
+        apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, value, slverr, aborted);
+        begin
+          @(posedge pclk);
+          #(10.0 + 5.0 * step);
+          core_reset_assert();
+          repeat (3) @(negedge clk);
+          core_reset_release();
+        end
+      join
+      if (slverr ? value !== 32'h0 : value !== ID_VALUE) begin
+        fail($sformatf("ID read with a core reset %0d ns into it: pslverr %b data %h", 10 + 5 * step,
+                       slverr, value));
+      end
+      refused += int'(slverr);
+      wait (rst_n);
+      repeat (4) @(posedge pclk);
+    end
+    $display("NOTE %0d of 12 reads ended with pslverr as the core reset swept across them", refused);
+
+    // long reset during an apb write, with commands waiting
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a long core reset");
+    fork
+      begin
+        apb_transfer(1'b1, REG_CTRL, 32'h0, 4'hF, value, slverr, aborted);
+        if (!rst_n) begin
+          apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, value, slverr_inside, aborted);
+          if (!slverr_inside || value !== 32'h0) begin
+            fail($sformatf("ID read inside a long core reset: pslverr %b data %h", slverr_inside, value));
+          end
+        end else begin
+          fail("CTRL write during a long core reset did not end before the reset did");
+        end
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #2.1;
+        core_reset_assert();
+        start_segment(2);
+        repeat (300) @(negedge clk);
+        core_reset_release();
+      end
+    join
+    if (!slverr) begin
+      fail("CTRL write during a long core reset ended without pslverr");
+    end
+    apb_transfer(1'b0, REG_CTRL, 32'h0, 4'h0, value, slverr, aborted);
+    if (slverr ? value !== 32'h0 : value !== 32'h1) begin
+      fail($sformatf("CTRL read just after the long core reset: pslverr %b data %h", slverr, value));
+    end
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a long core reset");
+    wait_segment(20000);
+    wait_drained(20000);
+    check_first_accept();
+    check_quiet_registers();
+  endtask
+
+  // apb reset alone, in traffic and during an access
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    bit slverr;
+    bit aborted;
+    set_latency(4, 30);
+    reset_all();
+    play_segment(0);
+    wait_drained(5000);
+    check_error_register("ERROR after a bad row count");
+
+    start_segment(1);
+    wait_tiles(5, 20000);
+    fork
+      apb_transfer(1'b1, REG_ERROR, 32'h8, 4'hF, value, slverr, aborted);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (5) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (!aborted) begin
+      fail("ERROR write finished before the apb reset reached it");
+    end
+
+    // first pclk cycle after the reset
+    apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, value, slverr, aborted);
+    if (slverr || aborted || value !== ID_VALUE) begin
+      fail($sformatf("ID read just after the apb reset: pslverr %b data %h", slverr, value));
+    end
+    // the interrupted clear may or may not have been done
+    apb_read(REG_ERROR, value);
+    if (!value[3]) begin
+      error_expected &= ~4'h8;
+    end
+    wait_segment(20000);
+    wait_drained(20000);
+    if (tiles_lost != 0) begin
+      fail("tiles lost across an apb reset");
+    end
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the apb reset");
+    check_quiet_registers();
+  endtask
+
+  // bist refused in traffic, then run when idle with traffic after it
+
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit slverr;
+    bit aborted;
+    longint started;
+    longint asked;
+    int accepted;
+    int waited;
+    set_latency(4, 30);
+    reset_all();
+
+    tile_hold = 1'b1;
+    start_segment(0);
+    while (commands_accepted < 8) begin
+      @(posedge clk);
+    end
+    apb_transfer(1'b1, REG_CTRL, 32'h100, 4'hF, value, slverr, aborted);
+    if (!slverr) begin
+      fail("BIST start in traffic was not refused");
+    end
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a refused BIST start");
+    apb_expect(REG_STATUS, 32'h0, 32'h0000_0007, "STATUS after a refused BIST start");
+    tile_hold = 1'b0;
+    wait_segment(20000);
+    wait_drained(20000);
+    check_quiet_registers();
+
+    // a finished tile held at the tile port keeps the port from idle
+    tile_hold = 1'b1;
+    send_command(step_entry(0));
+    waited = 0;
+    while (!slices_empty() || weight_requests != weight_expected) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fatal("lines of the held tile never returned");
+      end
+    end
+    repeat (200) @(posedge clk);
+    apb_expect(REG_STATUS, 32'h0, 32'h0000_0001, "STATUS with a tile held at the tile port");
+    apb_transfer(1'b1, REG_CTRL, 32'h101, 4'hF, value, slverr, aborted);
+    if (!slverr) begin
+      fail("BIST start with a tile held at the tile port was not refused");
+    end
+    tile_hold = 1'b0;
+    wait_drained(5000);
+    check_quiet_registers();
+
+    apb_write(REG_CTRL, 32'h101);
+    started = cycle;
+    accepted = commands_accepted;
+    start_segment(1);
+    asked = cycle;
+    apb_read(REG_STATUS, status);
+    if (!status[1]) begin
+      fail($sformatf("STATUS %h just after the BIST start: bist_busy is 0", status));
+    end else if (cmd_ready_last_high >= started && cmd_ready_last_high <= asked) begin
+      fail("cmd_ready high while BIST runs");
+    end else if (commands_accepted != accepted) begin
+      fail("command accepted while BIST runs");
+    end
+    apb_transfer(1'b1, REG_CTRL, 32'h101, 4'hF, value, slverr, aborted);
+    if (!slverr) begin
+      fail("BIST start during BIST was not refused");
+    end
+    wait_bist_done(status);
+    $display("NOTE BIST done after about %0d cycles", cycle - started);
+    if (status[3:1] != 3'b110) begin
+      fail($sformatf("STATUS %h after BIST: expected done and pass", status));
+    end
+    apb_expect(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after a clean BIST");
+    apb_expect(REG_BIST_FIRST, 32'h0, 32'hFFFF_FFFF, "BIST_FIRST after a clean BIST");
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after BIST");
+    wait_segment(20000);
+    wait_drained(20000);
+    check_quiet_registers();
+  endtask
+
+  // bist with a stuck-at cell in one macro
+
+  task automatic test_bist_fault();
+    logic [31:0] status;
+    int macro;
+    int address;
+    if (!$value$plusargs("bist_macro=%d", macro) || !$value$plusargs("mem_fault_addr=%d", address)) begin
+      fatal("bist_fault needs +bist_macro and +mem_fault_addr");
+    end
+    set_latency(4, 30);
+    reset_all();
+    apb_write(REG_CTRL, 32'h101);
+    wait_bist_done(status);
+    if (status[3:1] != 3'b010) begin
+      fail($sformatf("STATUS %h after BIST with a fault: expected done and not pass", status));
+    end
+    apb_expect(REG_BIST_FAIL, 32'h1 << macro, 32'h03FF_FFFF, "BIST_FAIL");
+    apb_expect(REG_BIST_FIRST, {1'b1, 10'h0, 5'(macro), 8'h0, 8'(address)}, 32'h801F_00FF, "BIST_FIRST");
+
+    core_reset_assert();
+    repeat (10) @(negedge clk);
+    core_reset_release();
+    repeat (4) @(posedge pclk);
+    apb_expect(REG_STATUS, 32'h1, 32'h0000_000F, "STATUS after a core reset");
+    apb_expect(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after a core reset");
+    apb_expect(REG_BIST_FIRST, 32'h0, 32'hFFFF_FFFF, "BIST_FIRST after a core reset");
+  endtask
