@@ -70,7 +70,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=bist",
-      "+test=bist_fault +bist_macro=17 +mem_fault=u_part2.u_erb.g_macro[1] +mem_fault_addr=37 +mem_fault_bit=200 +mem_fault_value=1",
+      "+test=bist_fault +bist_macro=23 +mem_fault=u_part3.u_erb.g_macro[1] +mem_fault_addr=37 +mem_fault_bit=200 +mem_fault_value=1",
       "+test=bist_fault +bist_macro=25 +mem_fault=u_ptr_odd +mem_fault_addr=173 +mem_fault_bit=9 +mem_fault_value=0"
     ],
     "timescale": "1ns/1ps",

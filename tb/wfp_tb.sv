@@ -830,11 +830,13 @@ module wfp_tb;
   logic [31:0] apb_completed_data;
   bit apb_completed_error;
   logic [11:0] apb_pending_address;
+  realtime apb_completed_time;
 
   always @(posedge pclk) begin
     if (presetn && apb_psel && apb_penable && apb_pready === 1'b1) begin
       apb_completed_data = apb_prdata;
       apb_completed_error = apb_pslverr;
+      apb_completed_time = $realtime;
       apb_completions++;
     end
   end

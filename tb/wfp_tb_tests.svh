@@ -345,6 +345,9 @@
     bit slverr;
     bit slverr_inside;
     int refused;
+    realtime sweep_start;
+    realtime read_ns;
+    realtime delay_ns;
     bit aborted;
     int waited;
     set_latency(4, 30);
@@ -405,29 +408,43 @@
     wait_drained(20000);
     check_quiet_registers();
 
-    // short resets swept across the handshake of idle reads
+    // short resets swept across the handshake of idle reads, coarsely and then in fine steps up to
+    // the edge at which an undisturbed read raises apb_pready, where the response crosses back.
+    // The reset falls just after a clk edge, so the clk half still holds the read data at that edge.
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a timed read");
+    fork
+      apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, value, slverr, aborted);
+      begin
+        @(posedge pclk);
+        sweep_start = $realtime;
+      end
+    join
+    read_ns = apb_completed_time - sweep_start;
     refused = 0;
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 24; step++) begin
+      delay_ns = step < 12 ? 10.0 + 5.0 * step : read_ns - 12.2 + 0.2 * (step - 12);
       apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a swept core reset");
       fork
         apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, value, slverr, aborted);
         begin
           @(posedge pclk);
-          #(10.0 + 5.0 * step);
-          core_reset_assert();
+          #(delay_ns);
+          @(posedge clk);
+          #0.2;
+          rst_n = 1'b0;
           repeat (3) @(negedge clk);
           core_reset_release();
         end
       join
       if (slverr ? value !== 32'h0 : value !== ID_VALUE) begin
-        fail($sformatf("ID read with a core reset %0d ns into it: pslverr %b data %h", 10 + 5 * step,
-                       slverr, value));
+        fail($sformatf("ID read with a core reset %0.1f ns into it: pslverr %b data %h", delay_ns, slverr,
+                       value));
       end
       refused += int'(slverr);
       wait (rst_n);
       repeat (4) @(posedge pclk);
     end
-    $display("NOTE %0d of 12 reads ended with pslverr as the core reset swept across them", refused);
+    $display("NOTE %0d of 24 reads ended with pslverr as the core reset swept across them", refused);
 
     // long reset during an apb write, with commands waiting
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a long core reset");
