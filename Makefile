@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 8
 # sign-off of the RTL and bench, as CI runs it
 .PHONY: check-rtl
 check-rtl:
-	$(SIGNOFF) run signoff/wfp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/wfp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
 
 # constraints and taps before routing, both levels
 .PHONY: early
