@@ -37,8 +37,10 @@ reset             effect
                   low in the first cycle after the synchronized reset is
                   asserted, even in the middle of a transfer.  A pending APB
                   access ends with ``apb_pslverr`` high and ``apb_prdata``
-                  zero.  After release ``cmd_ready`` and the slice readies
-                  rise three cycles after the synchronized reset rises.
+                  zero.  After ``rst_n`` rises, ``cmd_ready`` and every
+                  ``slc*_rsp_ready`` are first high at the fifth rising
+                  edge of ``clk`` after the edge that first samples
+                  ``rst_n`` high.
 ``presetn`` alone Clears the APB slave and the ``pclk`` half of the
                   register handshake.  Fetching, the registers and the BIST
                   state are not affected.  A write whose request had already
@@ -302,7 +304,7 @@ desc_format          in  1     1: 2:4
 desc_slot            in  6     slot of the row's first line
 desc_offset          in  6     the row's first byte within that line
 desc_length          in  7     bytes fetched, 0 to 72
-desc_credit          out 1     one descriptor left the eight-entry queue
+desc_credit          out 1     one descriptor left the sixteen-entry queue
 rel_mask             out 64    slots this partition has finished with, set for one cycle
 tile_done            out 1     the oldest unannounced tile is in the expanded-row buffer
 tile_error           out 2     with ``tile_done``: [0] row length, [1] format
@@ -317,7 +319,7 @@ bist_addr            out 7     first failing address of the lowest failing macro
 ==================== === ===== ======================================================
 
 The walker sends each partition exactly four descriptors per tile, rows
-``p``, ``p+4``, ``p+8``, ``p+12`` in that order, and starts with eight
+``p``, ``p+4``, ``p+8``, ``p+12`` in that order, and starts with sixteen
 credits per partition.  A partition counts, for each slot, the queued and
 active descriptors that use it, and sets the slot's bit in ``rel_mask``
 when that count returns to zero, after the last of those rows has taken

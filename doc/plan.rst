@@ -42,7 +42,7 @@ top                  APB slave and registers  APB4 in ``pclk``, registers in ``c
                      ``wfp_regs``)
 top                  BIST controller          March C- on all 26 macros, results over APB
                      (``wfp_bist_ctrl``)
-partition            descriptor queue and     eight descriptors, a use count per line slot
+partition            descriptor queue and     sixteen descriptors, a use count per line slot
                      slot counts
                      (``wfp_desc_queue``,
                      ``wfp_slot_count``)
@@ -363,11 +363,15 @@ adds ``15 / 64`` of a cycle per tile, so the ring alone sustains 16 cycles a
 tile up to a round trip of about 51 cycles.  The interface guarantees full
 rate up to 40 cycles, which keeps the rest as margin for late releases.
 
-The sustained run (``test=workload``, 40 tiles, slice latency 4 to 20
-cycles) measured 615 cycles over 39 intervals, 15.8 cycles a tile, against
-the limit of 16.  This is slower than the ring alone allows, and the run
-has not been broken down to find which unit sets it, so the margin of 0.2
-cycles a tile is not yet understood.
+The sustained run (``test=workload``) streams 40 tiles with every slice
+round trip drawn up to 40 cycles.  With an eight-entry descriptor queue in
+each partition it measured 663 cycles over 39 intervals, 17.0 cycles a
+tile.  The walker then waited 318 cycles for descriptor credits and one for
+slots, because a partition frees a credit only when a row leaves its queue
+for a row register, so eight credits cover two tiles while a 40-cycle round
+trip needs about three ahead.  The queue was deepened to sixteen entries
+(four tiles) with sixteen credits, about 450 cells a partition, and the
+same run measured 619 cycles over 39 intervals, 15.9 cycles a tile.
 
 Latency
 ~~~~~~~
@@ -419,9 +423,10 @@ rows with empty masks.  The worst case uses the whole 28-cycle limit, so no
 stage may gain a cycle.  At ``W`` = 24 each waiting row costs 3 cycles,
 which takes even the consecutive-beat case past 28.
 
-The latency run (``test=latency``) measured 24 cycles on its worst tile,
-the line-aligned 56-byte tile whose partition 1 rows complete within five
-cycles.  Its tiles do not include four rows that complete on one beat.
+The latency run (``test=latency``) measured 28 cycles on its worst tile,
+the sixteen 2-byte rows that all lie in beat 1 of one line, so that every
+partition completes its four rows on that beat.  Its line-aligned 56-byte
+tile, whose partition 1 rows complete within five cycles, took 24.
 
 SRAM access budgets
 -------------------

@@ -24,24 +24,24 @@ module wfp_desc_queue (
   input  wire        pop
 );
 
-  reg [25:0] entry [0:7];
-  reg [2:0]  write_pointer;
-  reg [2:0]  read_pointer;
-  reg [3:0]  level;
+  reg [25:0] entry [0:15];
+  reg [3:0]  write_pointer;
+  reg [3:0]  read_pointer;
+  reg [4:0]  level;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      level <= 4'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      level <= 5'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
-      level <= level + {3'd0, push} - {3'd0, pop};
+      level <= level + {4'd0, push} - {4'd0, pop};
     end
   end
 
@@ -53,7 +53,7 @@ module wfp_desc_queue (
 
   wire [25:0] head = entry[read_pointer];
 
-  assign head_valid = level != 4'd0;
+  assign head_valid = level != 5'd0;
   assign head_row = head[1:0];
   assign head_zero = head[2];
   assign head_error = head[3];

@@ -58,7 +58,7 @@ module wfp_walk_alloc (
   reg  [5:0]  request;
   reg  [3:0]  ring_count;
   reg         line_open;
-  reg  [3:0]  credit [0:3];
+  reg  [4:0]  credit [0:3];
 
   wire [63:0] slot_free_next;
   wire [63:0] slot_set;
@@ -67,7 +67,7 @@ module wfp_walk_alloc (
   // pair admission from registered counts only
   wire [1:0]  part_a = {pair_index[0], 1'b0};
   wire [1:0]  part_b = {pair_index[0], 1'b1};
-  wire        credit_ok = (credit[part_a] != 4'd0) & (credit[part_b] != 4'd0);
+  wire        credit_ok = (credit[part_a] != 5'd0) & (credit[part_b] != 5'd0);
   wire [2:0]  new_total = {1'b0, pair_new[1:0]} + {1'b0, pair_new[3:2]};
   wire        slots_ok  = ({1'b0, held} + {5'd0, new_total}) <= 8'd64;
   wire        ring_ok   = ({1'b0, ring_count} + {2'd0, new_total}) <= 5'd8;
@@ -146,9 +146,9 @@ module wfp_walk_alloc (
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          credit[p] <= 4'd8;
+          credit[p] <= 5'd16;
         end else begin
-          credit[p] <= credit[p] - {3'd0, sent} + {3'd0, desc_credit[p]};
+          credit[p] <= credit[p] - {4'd0, sent} + {4'd0, desc_credit[p]};
         end
       end
     end
