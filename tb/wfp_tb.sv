@@ -4,10 +4,23 @@ module wfp_tb;
 
   localparam logic [47:0] WINDOW_BASE = 48'hB5E3_6C90_0000;
   localparam int WINDOW_LINES = 16384;
-  localparam int MAX_ENTRIES = 256;
+  localparam int MAX_ENTRIES = 512;
   localparam int MAX_STEPS = 256;
   localparam int MAX_HOLDS = 64;
   localparam logic [31:0] ID_VALUE = 32'h5746_5031;
+
+  // kinds of line hold in holds.hex
+  localparam int HOLD_LINE = 0;
+  localparam int HOLD_SECOND_BEAT = 1;
+  localparam int HOLD_SECOND_BEAT_RING = 2;
+  localparam int HOLD_LINES_TIMEOUT = 5000;
+
+  // edge, counted from the first rising edge of clk that samples rst_n high as edge 0, at which
+  // cmd_ready and every slc*_rsp_ready are first sampled high
+  localparam int READY_EDGE = 5;
+
+  // the sustained run's slice latency, drawn up to this bound, keeps round trips within 40 cycles
+  localparam int WORKLOAD_LATENCY_HIGH = 39;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -203,7 +216,7 @@ module wfp_tb;
   logic [515:0]  image [0:WINDOW_LINES-1];
   logic [127:0]  entries [0:MAX_ENTRIES-1];
   logic [1023:0] expected_beats [0:8*MAX_ENTRIES-1];
-  logic [47:0]   holds [0:MAX_HOLDS-1];
+  logic [63:0]   holds [0:MAX_HOLDS-1];
   logic [39:0]   steps [0:MAX_STEPS-1];
   int entry_count;
   int step_count;
@@ -317,9 +330,18 @@ module wfp_tb;
   int errors = 0;
   int reports = 0;
   bit checks_armed = 1'b0;
+  bit reset_acted = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // rst_n starts low without an edge, so from a random start the reset synchronizers are cleared only
+  // by the first clk edge; the readies are judged in reset from the next edge on
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
   end
 
   task automatic fail(string message);
@@ -349,6 +371,11 @@ module wfp_tb;
     bit          held;
     bit          was_held;
     bit          fake;
+    int          second_beat_hold;
+    int          second_beat_lines;
+    int          second_beat_cycles;
+    int          requests_at_accept;
+    int          stalls_at_accept;
   } line_request_t;
 
   line_request_t pending [4][$];
@@ -356,6 +383,10 @@ module wfp_tb;
   bit  presenting [4];
   int  beat [4];
   int  pause_left [4];
+  bit  second_beat_held [4];
+  int  second_beat_wait [4];
+  longint second_beat_since [4];
+  int  second_beat_tiles [4];
   bit  tag_busy [256];
 
   int latency_low [4];
@@ -373,6 +404,9 @@ module wfp_tb;
   int port_stalls [4];
   longint round_trip_longest = 0;
   longint round_trip_own_longest = 0;
+  longint round_trip_unblocked_longest = 0;
+  bit     schedule_ports = 1'b0;
+  bit     pick_reserved [4][longint];
   int line_stalls [4];
   longint last_response_cycle = 0;
   int last_weight_slot = 0;
@@ -392,6 +426,7 @@ module wfp_tb;
       presenting[k] = 1'b0;
       beat[k] = 0;
       pause_left[k] = 0;
+      second_beat_held[k] = 1'b0;
       port_beats[k] = 0;
       port_stalls[k] = 0;
       line_stalls[k] = 0;
@@ -414,6 +449,28 @@ module wfp_tb;
     return int'(offset[19:6]);
   endfunction
 
+  // a scheduled port gives each line a start cycle of its own, so that queueing behind other lines
+  // does not stretch the round trip beyond the drawn latency
+  function automatic bit pick_busy(int k, longint start);
+    return pick_reserved[k].exists(start - 1) || pick_reserved[k].exists(start) || pick_reserved[k].exists(start + 1);
+  endfunction
+
+  function automatic longint reserve_pick(int k, longint wanted, longint earliest);
+    longint start;
+    start = wanted;
+    while (start >= earliest && pick_busy(k, start)) begin
+      start--;
+    end
+    if (start < earliest) begin
+      start = wanted + 1;
+      while (pick_busy(k, start)) begin
+        start++;
+      end
+    end
+    pick_reserved[k][start] = 1'b1;
+    return start;
+  endfunction
+
   task automatic accept_request(int k);
     line_request_t request;
     request.addr = req_addr[k];
@@ -425,6 +482,14 @@ module wfp_tb;
     request.held = 1'b0;
     request.was_held = 1'b0;
     request.fake = 1'b0;
+    request.second_beat_hold = -1;
+    request.second_beat_lines = 0;
+    request.second_beat_cycles = 0;
+    request.requests_at_accept = 0;
+    request.stalls_at_accept = port_stalls[k];
+    if (schedule_ports) begin
+      request.due = reserve_pick(k, request.due, cycle + latency_low[k] - 1);
+    end
 
     if (req_addr[k][5:0] != 6'd0 || req_addr[k][7:6] != k[1:0]) begin
       fail($sformatf("slice %0d request address %h is not a line of this slice", k, req_addr[k]));
@@ -448,10 +513,19 @@ module wfp_tb;
       last_weight_slot = int'(req_tag[k][5:0]);
     end
 
+    for (int h = 0; h < MAX_HOLDS && holds[h] != '1; h++) begin
+      if (int'(holds[h][55:48]) != HOLD_LINE && int'(holds[h][31:16]) == request.line && !req_tag[k][7]) begin
+        request.second_beat_hold = int'(holds[h][55:48]);
+        request.second_beat_lines = int'(holds[h][63:56]);
+        request.second_beat_cycles = int'(holds[h][15:0]);
+        request.requests_at_accept = weight_requests;
+      end
+    end
+
     if (hold_entry >= 0) begin
       for (int h = 0; h < MAX_HOLDS && holds[h] != '1; h++) begin
-        if (int'(holds[h][47:32]) == hold_entry && int'(holds[h][31:16]) == request.line
-            && !req_tag[k][7]) begin
+        if (int'(holds[h][55:48]) == HOLD_LINE && int'(holds[h][47:32]) == hold_entry
+            && int'(holds[h][31:16]) == request.line && !req_tag[k][7]) begin
           request.held = 1'b1;
           request.was_held = 1'b1;
           request.release_offset = int'(holds[h][15:0]);
@@ -475,6 +549,34 @@ module wfp_tb;
           pending[k][i].due = cycle + pending[k][i].release_offset;
         end
       end
+    end
+  endtask
+
+  // beat 1 of a line is held until a number of further lines has been requested, then for a number
+  // of cycles; with the ring kind the walker must not request more than that number meanwhile
+  task automatic update_second_beat_hold(int k);
+    int further;
+    further = weight_requests - current[k].requests_at_accept;
+    if (current[k].second_beat_hold == HOLD_SECOND_BEAT_RING && further > current[k].second_beat_lines) begin
+      fail($sformatf("%0d weight lines requested after line %0d (tag %h) while its beat 1 is held, at most %0d expected",
+                     further, current[k].line, current[k].tag, current[k].second_beat_lines));
+      second_beat_wait[k] = 0;
+    end
+    if (second_beat_wait[k] < 0) begin
+      if (further >= current[k].second_beat_lines) begin
+        second_beat_wait[k] = current[k].second_beat_cycles;
+      end else if (cycle - second_beat_since[k] > HOLD_LINES_TIMEOUT) begin
+        fail($sformatf("only %0d of %0d further weight lines requested in %0d cycles while beat 1 of line %0d is held",
+                       further, current[k].second_beat_lines, HOLD_LINES_TIMEOUT, current[k].line));
+        second_beat_wait[k] = 0;
+      end
+    end else if (second_beat_wait[k] > 0) begin
+      second_beat_wait[k]--;
+    end else begin
+      second_beat_held[k] = 1'b0;
+      $display("NOTE beat 1 of line %0d (tag %h) held on slice %0d for %0d cycles, %0d further weight lines and %0d tiles meanwhile",
+               current[k].line, current[k].tag, k, cycle - second_beat_since[k], further,
+               tiles_delivered - second_beat_tiles[k]);
     end
   endtask
 
@@ -513,12 +615,13 @@ module wfp_tb;
 
     for (int k = 0; k < 4; k++) begin
       if (!rst_n) begin
-        if (rsp_ready[k] === 1'b1) begin
+        if (reset_acted && rsp_ready[k] === 1'b1) begin
           fail($sformatf("slc%0d_rsp_ready high while rst_n is low", k));
         end
         pending[k].delete();
         presenting[k] = 1'b0;
         pause_left[k] = 0;
+        second_beat_held[k] = 1'b0;
         rsp_valid_next[k] = 1'b0;
         req_ready_next[k] = 1'b0;
       end else begin
@@ -544,6 +647,12 @@ module wfp_tb;
             if (chance(long_pause_percent)) begin
               pause_left[k] = random_range(80, 160);
             end
+            if (current[k].second_beat_hold >= 0) begin
+              second_beat_held[k] = 1'b1;
+              second_beat_wait[k] = -1;
+              second_beat_since[k] = cycle;
+              second_beat_tiles[k] = tiles_delivered;
+            end
           end else begin
             presenting[k] = 1'b0;
             if (current[k].was_held) begin
@@ -562,6 +671,11 @@ module wfp_tb;
               if (cycle - current[k].accepted - line_stalls[k] > round_trip_own_longest) begin
                 round_trip_own_longest = cycle - current[k].accepted - line_stalls[k];
               end
+              if (cycle - current[k].accepted - (port_stalls[k] - current[k].stalls_at_accept)
+                  > round_trip_unblocked_longest) begin
+                round_trip_unblocked_longest = cycle - current[k].accepted
+                                               - (port_stalls[k] - current[k].stalls_at_accept);
+              end
             end
           end
         end
@@ -570,11 +684,15 @@ module wfp_tb;
           accept_request(k);
         end
 
+        if (second_beat_held[k]) begin
+          update_second_beat_hold(k);
+        end
+
         if (!presenting[k]) begin
           pick_line(k);
         end
 
-        rsp_valid_next[k] = presenting[k] && pause_left[k] == 0;
+        rsp_valid_next[k] = presenting[k] && pause_left[k] == 0 && !second_beat_held[k];
         rsp_tag_next[k] = current[k].tag;
         rsp_last_next[k] = beat[k] == 1;
         rsp_data_next[k] = beat[k] == 1 ? image[current[k].line][511:256] : image[current[k].line][255:0];
@@ -594,6 +712,11 @@ module wfp_tb;
     request.held = 1'b0;
     request.was_held = 1'b0;
     request.fake = 1'b1;
+    request.second_beat_hold = -1;
+    request.second_beat_lines = 0;
+    request.second_beat_cycles = 0;
+    request.requests_at_accept = 0;
+    request.stalls_at_accept = port_stalls[k];
     pending[k].push_back(request);
   endtask
 
@@ -725,7 +848,7 @@ module wfp_tb;
       pointer_expected = 0;
       error_expected = '0;
       tile_waiting = 1'b0;
-      if (cmd_ready === 1'b1) begin
+      if (reset_acted && cmd_ready === 1'b1) begin
         fail("cmd_ready high while rst_n is low");
       end
     end else begin
@@ -786,6 +909,45 @@ module wfp_tb;
       fail("tile_valid not low in reset");
     end
     rst_was_low = !rst_n;
+  end
+
+  // readies after a core reset, from the ports alone
+
+  int  release_edge = -1;
+  bit  release_watch = 1'b0;
+  int  releases_checked = 0;
+
+  function automatic bit readies_all(logic value);
+    if (cmd_ready !== value) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (rsp_ready[k] !== value) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_watch = 1'b1;
+      release_edge = -1;
+    end else if (release_watch) begin
+      release_edge++;
+      if (release_edge < READY_EDGE && !readies_all(1'b0)) begin
+        fail($sformatf("a ready is high at edge %0d after rst_n was first sampled high (cmd_ready %b, rsp_ready %b%b%b%b)",
+                       release_edge, cmd_ready, rsp_ready[0], rsp_ready[1], rsp_ready[2], rsp_ready[3]));
+        release_watch = 1'b0;
+      end else if (release_edge == READY_EDGE) begin
+        if (!readies_all(1'b1)) begin
+          fail($sformatf("readies not all high at edge %0d after rst_n was first sampled high (cmd_ready %b, rsp_ready %b%b%b%b)",
+                         release_edge, cmd_ready, rsp_ready[0], rsp_ready[1], rsp_ready[2], rsp_ready[3]));
+        end
+        releases_checked++;
+        release_watch = 1'b0;
+      end
+    end
   end
 
   // unknown control outputs, once reset has acted

@@ -64,10 +64,10 @@
     if (first_accept_after_reset < 0) begin
       fail("no command accepted after the core reset");
     end else begin
-      $display("NOTE first command after rst_n rose accepted %0d cycles later",
-               first_accept_after_reset - rst_rise_cycle);
-      if (first_accept_after_reset - rst_rise_cycle < 2) begin
-        fail("command accepted before the synchronized reset can have risen");
+      $display("NOTE first command after rst_n rose accepted at edge %0d", first_accept_after_reset - rst_rise_cycle);
+      if (first_accept_after_reset - rst_rise_cycle != READY_EDGE) begin
+        fail($sformatf("waiting command accepted at edge %0d after rst_n was first sampled high, expected %0d",
+                       first_accept_after_reset - rst_rise_cycle, READY_EDGE));
       end
     end
   endtask
@@ -88,7 +88,8 @@
   // sustained workload, back-to-back tiles
 
   task automatic test_workload();
-    set_latency(4, 20);
+    set_latency(4, WORKLOAD_LATENCY_HIGH);
+    schedule_ports = 1'b1;
     reset_all();
     $display("FIGURE workload_start_ns %0d", now_ns());
     play_segment(0);
@@ -96,6 +97,12 @@
     $display("FIGURE workload_end_ns %0d", now_ns());
     $display("FIGURE stream_cycles %0d", last_tile_cycle - first_tile_cycle);
     $display("FIGURE stream_intervals %0d", tiles_in_run - 1);
+    $display("NOTE longest slice round trip %0d cycles, not counting the port's cycles held by rsp_ready",
+             round_trip_unblocked_longest);
+    if (round_trip_unblocked_longest > 40) begin
+      fail($sformatf("slice round trip of %0d cycles, beyond the 40 at which full rate is specified",
+                     round_trip_unblocked_longest));
+    end
     check_quiet_registers();
   endtask
 
@@ -176,6 +183,10 @@
     reset_all();
     play_segment(0);
     play_segment(1);
+    wait_drained(40000);
+    check_quiet_registers();
+
+    play_segment(2);
     wait_drained(40000);
     check_quiet_registers();
   endtask
@@ -336,6 +347,20 @@
     wait_segment(40000);
     wait_drained(40000);
     check_quiet_registers();
+
+    set_latency(2, 40);
+    pause_percent = 10;
+    pause_longest = 3;
+    long_pause_percent = 0;
+    request_stall_percent = 0;
+    tile_ready_percent = 100;
+    play_segment(2);
+    wait_drained(20000);
+    check_quiet_registers();
+
+    play_segment(3);
+    wait_drained(20000);
+    check_quiet_registers();
   endtask
 
   // core reset alone, in traffic and during apb accesses
@@ -357,7 +382,8 @@
     // in the middle of a tile transfer, with lines outstanding
     start_segment(0);
     waited = 0;
-    while (!(tiles_in_run >= 5 && beat_index == 3 && tile_valid === 1'b1)) begin
+    // early enough in the segment that commands still wait in front of the port
+    while (!(tiles_in_run >= 2 && beat_index == 3 && tile_valid === 1'b1)) begin
       @(posedge clk);
       waited++;
       if (waited > 20000) begin
@@ -482,6 +508,10 @@
     wait_drained(20000);
     check_first_accept();
     check_quiet_registers();
+    $display("NOTE readies checked at the release of %0d core resets", releases_checked);
+    if (releases_checked != 28) begin
+      fail($sformatf("readies checked at %0d core reset releases, expected 28", releases_checked));
+    end
   endtask
 
   // apb reset alone, in traffic and during an access
