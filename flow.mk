@@ -6,8 +6,8 @@ PART_SETTINGS := flow/wfp_part/setup.tcl
 
 .SECONDARY:
 
-.PHONY: FORCE synth-part floorplan-part place-part clock-part abstract-part timing-part equivalence-part check-floorplan-part \
-  picture-part synth-top
+.PHONY: FORCE synth-part floorplan-part place-part clock-part route-part finish-part views-part signoff-part abstract-part \
+  timing-part equivalence-part check-floorplan-part picture-part synth-top
 FORCE:
 
 # a stamp holds the sha256 of a stage's inputs and is rewritten only when that changes, so each stage reruns
@@ -27,7 +27,7 @@ define layout_stage
 	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' build/$(1)/logs/$(notdir $(3)).log; then \
 	  echo "FLOW FAIL: a constraint matches nothing"; exit 1; fi; \
 	echo "$(notdir $(3)) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/stage_times.txt; \
-	grep -E '^(floorplan|scan|macros|supplies|constraints|wns):' build/$(1)/logs/$(notdir $(3)).log || true
+	grep -E '^(floorplan|scan|macros|supplies|constraints|clock|route|gds|views|wns):' build/$(1)/logs/$(notdir $(3)).log || true
 endef
 
 # synthesis
@@ -82,7 +82,7 @@ $(PART)/3_place.odb: $(PART)/stamps/3_place.sha
 
 $(PART)/3_place.def $(PART)/3_place.v: $(PART)/3_place.odb
 
-# clock tree, with setup and hold repair at the slow corner, outside what CI runs
+# clock tree, with setup and hold repair at the slow and fast corners, outside what CI runs
 clock-part: $(PART)/4_clock.odb
 
 $(PART)/stamps/4_clock.sha: FORCE $(PART)/3_place.odb flow/stage_clock.tcl flow/wfp_part/clock.tcl $(PART_SETTINGS) \
@@ -91,6 +91,45 @@ $(PART)/stamps/4_clock.sha: FORCE $(PART)/3_place.odb flow/stage_clock.tcl flow/
 
 $(PART)/4_clock.odb: $(PART)/stamps/4_clock.sha
 	$(call layout_stage,wfp_part,$(PART)/3_place.odb,$(PART)/4_clock,flow/stage_clock.tcl)
+
+# global and detailed routing, with the antenna check and fill
+route-part: $(PART)/5_route.odb
+
+$(PART)/stamps/5_route.sha: FORCE $(PART)/4_clock.odb flow/stage_route.tcl flow/wfp_part/route.tcl $(PART_SETTINGS) \
+    $(FLOW_LIBRARY) constraints/wfp_part.sdc
+	$(content_stamp)
+
+$(PART)/5_route.odb: $(PART)/stamps/5_route.sha
+	$(call layout_stage,wfp_part,$(PART)/4_clock.odb,$(PART)/5_route,flow/stage_route.tcl)
+
+# final database, DEF, netlist and GDS, all written before any extraction
+finish-part: $(PART)/6_final.gds
+
+$(PART)/stamps/6_final.sha: FORCE $(PART)/5_route.odb flow/stage_finish.tcl flow/stage_gds.py $(PART_SETTINGS) \
+    $(FLOW_LIBRARY)
+	$(content_stamp)
+
+$(PART)/6_final.gds: $(PART)/stamps/6_final.sha
+	$(call layout_stage,wfp_part,$(PART)/5_route.odb,$(PART)/6_final,flow/stage_finish.tcl)
+
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v: $(PART)/6_final.gds
+
+# views for the top, one corner a session, from the final database
+VIEW_CORNERS := slow typical fast
+views-part: $(foreach corner,$(VIEW_CORNERS),$(PART)/views/wfp_part_$(corner).lib)
+
+$(PART)/stamps/views_%.sha: FORCE $(PART)/6_final.odb flow/stage_views.tcl constraints/wfp_part.views.sdc \
+    $(PART_SETTINGS) $(FLOW_LIBRARY)
+	$(content_stamp)
+
+$(PART)/views/wfp_part_%.lib: $(PART)/stamps/views_%.sha
+	$(call layout_stage,wfp_part,$(PART)/6_final.odb,$(PART)/views/wfp_part_$*,flow/stage_views.tcl,$*)
+
+$(PART)/views/wfp_part.lef $(PART)/views/wfp_part.v: $(PART)/views/wfp_part_slow.lib
+
+# the whole sign-off of the partition
+signoff-part: $(PART)/6_final.gds
+	$(SIGNOFF) run signoff/wfp_part.toml -j $(SIGNOFF_JOBS)
 
 # the partition's abstract for the top's floorplan, from its latest placement
 abstract-part: $(PART)/wfp_part.lef

@@ -26,6 +26,16 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# the bench runs the whole port around the partition, and the top's pointer buffer is built of this macro
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["desc_row[0]", "desc_row[1]"]
+reason = "every descriptor that partition p receives is for a row r with r mod 4 = p, so the low two bits of desc_row are p on all of them and only the local row, bits 3:2, is read"
+
 # the top drives and samples every pin from its own registers across up to 300 um of M7
 [[timing.port]]
 name = ["*"]

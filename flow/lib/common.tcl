@@ -20,6 +20,29 @@ proc read_slow_libraries {macros} {
   }
 }
 
+# liberty of each corner named (slow, typical or fast), with the macros' typical views in each, since they have
+# no other. Two corners in one session let the repairs see setup and hold at both. A session that writes a
+# timing view loads one corner only, or the view gets the slow corner's clock to output.
+proc read_corner_libraries {corners macros} {
+  set tags {slow SS typical TT fast FF}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set tag [dict get $tags $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT} {
+      foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                     OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty {*}$scope [platform_file lib/NLDM/asap7sc7p5t_[format $group $vt $tag]]
+      }
+    }
+    foreach macro $macros {
+      read_liberty {*}$scope [platform_file lib/NLDM/$macro.lib]
+    }
+  }
+}
+
 proc read_physical_libraries {macros {blocks {}}} {
   read_lef -tech [platform_file lef/asap7_tech_1x_201209.lef]
   foreach vt {R L} {

@@ -31,4 +31,18 @@ set first_stage_patterns {}
 set place_density 0.64
 
 # clock tree
-set hold_margin 10
+set macro_clock_pins {clk wclk rclk}
+set clock_max_skew 30
+# hold is repaired to 15 ps over the limit, because flat timing at the top reads it 4 to 6 ps worse than the
+# partition alone and routing moves it a few more
+set hold_margin 15
+
+# routing
+set route_adjustment 0.25
+set fill_cells {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set pin_column_masters {fakeregfile_128x64}
