@@ -1,16 +1,17 @@
-# wfp_top through global placement, on the partition's abstract
+# wfp_top from synthesis to GDS, on the partition's views
 
 TOP_DIR := build/wfp_top
-TOP_VIEWS := $(TOP_DIR)/views
 TOP_SDC := constraints/wfp_top.sdc
 TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/wfp_top/setup.tcl
 
-# the partition's placed database, from the partition flow
-PART_PLACED ?= build/wfp_part/3_place
+# the partition's LEF and its timing views at each corner, written by the partition flow from its final database
+TOP_VIEWS := build/wfp_part/views
 TOP_PART_LEF := $(TOP_VIEWS)/wfp_part.lef
 TOP_PART_LIB := $(TOP_VIEWS)/wfp_part_slow.lib
+TOP_PART_LIBS := $(TOP_PART_LIB) $(TOP_VIEWS)/wfp_part_fast.lib
 
-.PHONY: views-top place-top timing-top picture-top check-floorplan-top top-key-always
+.PHONY: place-top clock-top route-top eco-top finish-top signoff-top timing-top picture-top check-floorplan-top \
+  top-key-always
 
 # A stage runs again only when the content of one of its inputs changes. Its key file holds the inputs' hashes and
 # is written only when they differ, so its date moves only then. $(call top_key,KEY,INPUTS)
@@ -24,22 +25,15 @@ endef
 # $(call top_stage,SCRIPT,IN,OUT,EXTRA_ENVIRONMENT)
 define top_stage
 	@start=$$(date +%s); \
-	STAGE_IN=$(2) STAGE_OUT=$(3) PARTITION_LEF=$(TOP_PART_LEF) PARTITION_LIB=$(TOP_PART_LIB) $(4) \
-	  $(PNR) $(1) > $(3).log 2>&1 \
+	STAGE_IN=$(2) STAGE_OUT=$(3) PARTITION_LEF=$(TOP_PART_LEF) PARTITION_LIB=$(TOP_PART_LIB) \
+	  PARTITION_VIEWS=$(TOP_VIEWS) $(4) $(PNR) $(1) > $(3).log 2>&1 \
 	  || { grep -e 'FLOW FAIL' -e ERROR $(3).log | head -n 20; echo "$(1) failed, see $(3).log"; exit 1; }; \
 	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(3).log; then echo "FLOW FAIL: a constraint matches nothing"; exit 1; fi; \
-	echo "$(notdir $(3)): $$(( $$(date +%s) - start )) s"
+	echo "$(notdir $(3)): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/stage_times.txt; \
+	grep -E '^(clock|route|gds|wns):' $(3).log || true
 endef
 
 # build/wfp_top/1_synth.v, the top synthesized with the partition as a black box, comes from flow.mk
-
-# partition views, one session per corner
-$(eval $(call top_key,$(TOP_VIEWS)/views.key,$(PART_PLACED).def constraints/wfp_part.sdc flow/wfp_top/abstract.tcl \
-  flow/wfp_part/setup.tcl flow/lib/common.tcl))
-$(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_VIEWS)/wfp_part_fast.lib &: $(TOP_VIEWS)/views.key
-	$(call top_stage,flow/wfp_top/abstract.tcl,$(PART_PLACED).odb,$(TOP_VIEWS)/slow,CORNER=slow VIEW_DIR=$(TOP_VIEWS))
-	$(call top_stage,flow/wfp_top/abstract.tcl,$(PART_PLACED).odb,$(TOP_VIEWS)/fast,CORNER=fast VIEW_DIR=$(TOP_VIEWS))
-views-top: $(TOP_PART_LEF)
 
 # floorplan: die, partitions, pointer macros, pins, strips and keep-outs
 $(eval $(call top_key,$(TOP_DIR)/2_1_floorplan.key,$(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB) \
@@ -75,6 +69,39 @@ $(eval $(call top_key,$(TOP_DIR)/3_place.key,$(TOP_DIR)/3_2_stitch.def $(TOP_SDC
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v &: $(TOP_DIR)/3_place.key
 	$(call top_stage,flow/wfp_top/place.tcl,$(TOP_DIR)/3_2_stitch.odb,$(TOP_DIR)/3_place,SDC=$(TOP_SDC))
 place-top: $(TOP_DIR)/3_place.odb
+
+# clock tree up the vertical channel, then setup and hold repair at the slow and fast corners
+$(eval $(call top_key,$(TOP_DIR)/4_clock.key,$(TOP_DIR)/3_place.def $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_COMMON) \
+  flow/wfp_top/clock.tcl))
+$(TOP_DIR)/4_clock.odb $(TOP_DIR)/4_clock.def &: $(TOP_DIR)/4_clock.key
+	$(call top_stage,flow/wfp_top/clock.tcl,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/4_clock,SDC=$(TOP_SDC))
+clock-top: $(TOP_DIR)/4_clock.odb
+
+# global route, repair on its wires, detailed route and fill
+$(eval $(call top_key,$(TOP_DIR)/5_route.key,$(TOP_DIR)/4_clock.def $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_COMMON) \
+  flow/wfp_top/route.tcl))
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/5_route.key
+	$(call top_stage,flow/wfp_top/route.tcl,$(TOP_DIR)/4_clock.odb,$(TOP_DIR)/5_route,SDC=$(TOP_SDC))
+route-top: $(TOP_DIR)/5_route.odb
+
+# ECO on the routed database: timing repair by sizes on extracted wires, and the router's remaining passes
+$(eval $(call top_key,$(TOP_DIR)/5_1_eco.key,$(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_COMMON) \
+  flow/wfp_top/eco.tcl))
+$(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/5_1_eco.def &: $(TOP_DIR)/5_1_eco.key
+	$(call top_stage,flow/wfp_top/eco.tcl,$(TOP_DIR)/5_route.odb,$(TOP_DIR)/5_1_eco,SDC=$(TOP_SDC))
+eco-top: $(TOP_DIR)/5_1_eco.odb
+
+# final database, DEF and netlist, and the GDS with the partition's own layout merged in
+$(eval $(call top_key,$(TOP_DIR)/6_final.key,$(TOP_DIR)/5_1_eco.def $(TOP_PART_LEF) build/wfp_part/6_final.gds \
+  $(TOP_COMMON) flow/wfp_top/finish.tcl flow/wfp_top/gds.py))
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/6_final.key
+	$(call top_stage,flow/wfp_top/finish.tcl,$(TOP_DIR)/5_1_eco.odb,$(TOP_DIR)/6_final,PARTITION_GDS=build/wfp_part/6_final.gds)
+finish-top: $(TOP_DIR)/6_final.gds
+
+# the whole sign-off of the top, once the partition's own run has passed
+signoff-top: $(TOP_DIR)/6_final.gds
+	@test -f build/signoff/wfp_part/report.json || { echo "the partition has no sign-off report"; exit 1; }
+	$(SIGNOFF) run signoff/wfp_top.toml -j $(SIGNOFF_JOBS)
 
 # placed timing at the slow corner, by mode
 TOP_MODES := func bist

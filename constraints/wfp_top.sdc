@@ -69,6 +69,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
+# scan_en and test_mode change only with the shift clock, so they are given its 10 ns period here. At 888.889 ps the
+# repair chased their paths into the partitions, which need them 200 ps earlier than any buffer tree from the west
+# edge can reach, and gave up on the real paths.
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+
 # scan_en and test_mode reach the pclk side only through the reset bypass, which is static in every mode, so
 # those paths are not timed
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

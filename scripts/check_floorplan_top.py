@@ -23,6 +23,8 @@ PORT_SIDES = [
 ]
 # cells allowed in the channels: the clock trunk and repeaters
 CHANNEL_CELLS = r'(BUF|INV|HB|CKINV|TAPCELL)'
+# fill and decap of a routed layout, counted nowhere
+FILL_CELLS = r'(DECAP|FILLER)'
 # a pin's origin lies within this of its edge, and clk within this of the vertical channel's centre line
 EDGE = 0.5
 CLOCK_OFFSET = 1.0
@@ -158,7 +160,7 @@ def check_cells(components, sizes, blocks, channels, regions, settings, failures
     area = {strip: 0.0 for strip in regions}
     in_channel = 0
     for name, (master, x, y, _) in components.items():
-        if master not in sizes or master == 'wfp_part' or master.startswith('fakeram'):
+        if master not in sizes or master == 'wfp_part' or master.startswith('fakeram') or re.match(FILL_CELLS, master):
             continue
         width, height = sizes[master]
         centre = (x + width / 2, y + height / 2)

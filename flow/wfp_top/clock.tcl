@@ -1,4 +1,155 @@
-# clock tree of the top, not built yet: clk enters at the foot of the vertical channel and a trunk of buffers runs up
-# the channel to the die centre, where it branches to the four partition clock pins, the strips' registers and the
-# two pointer macros. The branches to the partitions are balanced against the insertion delay that their timing
-# views give, so that every flop and macro clock pin of the whole design stays under 595 ps with under 100 ps of skew
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/wfp_top/setup.tcl
+
+read_db $::env(STAGE_IN)
+read_top_corner_libraries {slow fast}
+read_sdc $::env(SDC)
+apply_block_settings
+
+# clock wires are estimated on M5, whose resistance is about a third of the platform's figure
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# latency of a rising clock edge at one pin, at one corner, in ps
+proc rise_latency {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# trunk: clk enters at the foot of the vertical channel and three buffers carry it up the channel to the crossing
+# of the two channels, where the tree starts. They are fixed and kept out of the tree builder's reach, which would
+# otherwise move the tree's root west of the crossing towards the mass of the west strip's registers.
+set port_box [[$block findBTerm clk] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set part_boxes [lmap part [macros_of_master $partition_master] { $part getBBox }]
+set crossing_y [expr {([[lindex $part_boxes 0] yMin] + [[lindex $part_boxes 2] yMax]) / 2.0 / $dbu}]
+set foot_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
+set trunk_net [get_nets clk]
+set trunk_buffers {}
+foreach {name y} [list trunk_foot $foot_y trunk_middle [expr {($foot_y + $crossing_y) / 2}] trunk_centre $crossing_y] {
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net $trunk_net -location [list $trunk_x $y] \
+    -buffer_name $name -net_name $name]
+  lappend trunk_buffers $buffer
+  set trunk_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  puts [format "clock: %s at %.2f %.2f" [get_full_name $buffer] $trunk_x $y]
+}
+detailed_placement
+foreach buffer $trunk_buffers {
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  set_dont_touch $buffer
+  [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
+}
+
+# tree below the crossing, to the four partition pins, the pointer macros and every register and gate of the top;
+# the partitions' insertion delay comes from their timing views
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the tree builder gives each partition pin its view's latest insertion, so the partitions' flops end up early
+# against the top's registers by half their own spread. Each pin is delayed instead, one buffer at a time beside it,
+# until the middle of its view's insertion meets the top's mean arrival at the slow corner.
+set view [open $::env(PARTITION_VIEWS)/${partition_master}_slow.lib]
+set view_text [read $view]
+close $view
+set insertion {}
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\S+\) \{\s*values\("([0-9.]+)} $kind]
+  if {![regexp $pattern $view_text -> value]} {
+    flow_fail "the partition's slow view has no ${kind}_clock_tree_path"
+  }
+  lappend insertion $value
+}
+set insertion_middle [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+set register_pins [lmap pin $register_pins { expr {[string match u_part* [get_full_name $pin]] ? [continue] : $pin} }]
+set part_pins [lmap part [macros_of_master $partition_master] { get_pins [$part getName]/clk }]
+for {set round 0} {$round < 4} {incr round} {
+  set latencies [lmap pin $register_pins { rise_latency $pin slow }]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set target [expr {$mean - $insertion_middle}]
+  puts [format "clock: top registers at %.1f ps on average, partition pins aimed at %.1f ps" $mean $target]
+  set early {}
+  foreach pin $part_pins {
+    set latency [rise_latency $pin slow]
+    puts [format "clock: %s at %.1f ps" [get_full_name $pin] $latency]
+    if {$target - $latency > $partition_balance} {
+      lappend early $pin
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach pin $early {
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $partition_delay_buffer -load_pins $pin -location $location \
+      -buffer_name clkbuf_partition -net_name clknet_partition]
+    set_dont_touch $buffer
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# sizes only go up and no threshold voltage is swapped here. Unbounded, the setup repair resized 14,000 cells for
+# area, 9,000 of them to RVT, to mend a 22 ps miss, and ended with less slack than this.
+repair_timing -setup -skip_vt_swap -skip_size_down
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+check_macro_placement $macro_orientations
+check_supplies $supply_nets
+check_tree_constraints
+if {[catch {check_placement -verbose} message]} {
+  flow_fail "placement is not legal: $message"
+}
+
+# insertion by unit at the slow corner, and its extremes at both
+set units [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  set instance [lindex [split [get_full_name $pin] /] 0]
+  regsub {[.\[].*} $instance {} unit
+  set latency [rise_latency $pin slow]
+  if {$latency ne ""} {
+    dict lappend units $unit $latency
+  }
+}
+dict for {unit values} $units {
+  set values [lsort -real $values]
+  puts [format "clock: slow %-24s %5d pins %6.1f to %6.1f ps" $unit [llength $values] [lindex $values 0] \
+    [lindex $values end]]
+}
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner -digits 1
+  report_clock_skew -corner $corner -digits 1
+}
+report_design_area
+foreach corner {slow fast} {
+  puts [format "wns: %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+puts "wns: tns [format %.1f [total_negative_slack -max]] ps"
+save_stage $::env(STAGE_OUT)

@@ -1,1 +1,98 @@
-# no ECO has been asked for on the top; one would be a script of its own on the routed database
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/wfp_top/setup.tcl
+
+# ECO on the routed top: timing repair by cell sizes on the extracted wires, the rewiring of the nets whose cells
+# changed, and more passes of the detailed router over what the routing stage left, ahead of fill.
+read_db $::env(STAGE_IN)
+read_top_corner_libraries {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+apply_block_settings
+set_propagated_clock [all_clocks]
+set stage_out $::env(STAGE_OUT)
+set block [ord::get_db_block]
+
+proc report_stage_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $label $corner [worst_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+  }
+  puts [format "eco: %s tns %.1f ps" $label [total_negative_slack -max]]
+}
+
+# master and origin of every cell, to find the cells that the repair changes or moves
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $states
+}
+
+extract_parasitics -for_timing -ext_model_file [platform_file rcx_patterns.rules]
+report_stage_slack extracted
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+
+remove_fillers
+global_route -start_incremental
+set before [cell_states]
+
+# sizes only: the routing stage's record shows that inserted buffers crowd the top of the vertical channel. The
+# margin covers the difference between this extraction and sign-off's.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_size_down -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# every net on a cell that is new, resized or moved loses its wires and is routed again
+set touched_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [expr {$changed}] cells changed or moved, [dict size $touched_nets] nets to route again"
+global_route -end_incremental -congestion_report_file ${stage_out}_congestion.rpt
+
+detailed_route -output_drc ${stage_out}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+set antenna_violations [check_antennas -report_file ${stage_out}_antenna.rpt]
+puts "eco: $antenna_violations antenna violations"
+
+filler_placement $fill_cells
+global_connect
+detailed_route -check_only -output_drc ${stage_out}_drc_filled.rpt
+
+check_macro_placement $macro_orientations
+check_supplies $supply_nets
+check_tree_constraints
+if {[catch {check_placement -verbose} message]} {
+  flow_fail "placement is not legal: $message"
+}
+report_design_area
+save_stage $stage_out
+
+extract_parasitics -for_timing -ext_model_file [platform_file rcx_patterns.rules]
+report_stage_slack routed
+foreach corner {slow fast} {
+  puts [format "wns: eco %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end

@@ -55,6 +55,30 @@ set first_stage_patterns {*sync.stage1*}
 # placement
 set place_density 0.60
 
+# clock tree
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set clock_max_skew 40
+set partition_balance 15
+set partition_delay_buffer BUFx8_ASAP7_75t_L
+set hold_margin 10
+
+# routing
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ECO on the routed database
+set eco_setup_margin 10
+set eco_route_iterations 30
+set fill_cells {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
 proc strip_of {name} {
   foreach {strip units} $::strip_units {
     foreach unit $units {
@@ -199,6 +223,43 @@ proc fill_strips {} {
 proc read_top_libraries {} {
   read_slow_libraries $::macro_masters
   read_liberty $::env(PARTITION_LIB)
+}
+
+# every endpoint constrained once the port delays count from a reference pin. The router's timer then lists each
+# input port that drives nothing (unused APB bits, cmd_ptr_addr[0]) as an unconstrained endpoint, which OpenSTA
+# does not, so those ports alone are let pass.
+proc check_tree_constraints {} {
+  set unused {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getITermCount] == 0} {
+      lappend unused [$bterm getName]
+    }
+  }
+  sta::redirect_string_begin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock]
+  set report [sta::redirect_string_end]
+  set others {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {[string match "  *" $line] && $name ni $unused} {
+      lappend others $name
+    }
+  }
+  if {!$clean && [llength $others]} {
+    puts $report
+    flow_fail "unconstrained endpoints or unclocked registers"
+  }
+  puts "constraints: every endpoint constrained, [llength $unused] input ports drive nothing"
+}
+
+# libraries of the stages after placement: the kit, the pointer macros and the partition's own view at each corner
+proc read_top_corner_libraries {corners} {
+  read_corner_libraries $corners $::macro_masters
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $::env(PARTITION_VIEWS)/${::partition_master}_$corner.lib
+  }
 }
 
 proc open_top_stage {sdc} {

@@ -24,7 +24,10 @@ proc connect_segment {order segment} {
   if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] getName] ne $partition} {
     flow_fail "$output_name is not driven by the scan output of $partition"
   }
+  # the net keeps the partition's scan output, so it is renamed: left with the port's name, a netlist written from
+  # the layout joins it to the port, which then has two drivers
   $output disconnect
+  $net rename ${partition}_scan_out_$segment
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     set old_net [$scan_input getNet]
