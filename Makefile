@@ -8,6 +8,7 @@ include flow.mk
 include flow_top.mk
 include tb/bench.mk
 include model/model.mk
+include checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

@@ -1,0 +1,29 @@
+#!/bin/bash
+# usage: power_activity.sh HARNESS TEST FIGURE_PREFIX OUT_DIR
+set -u
+harness=$1
+test=$2
+prefix=$3
+out=$4
+period=+period_ns=0.888889
+
+# the whole run first, for its verdict and its window
+$harness +test=$test $period > $out/$test.bench.log 2>&1
+last=$(grep -v '^- ' $out/$test.bench.log | tail -n 1)
+if [ "$last" != "BENCH PASS" ]; then
+  echo "POWER FAIL: test=$test does not pass on the netlist, see $out/$test.bench.log"
+  exit 1
+fi
+start=$(sed -n "s/^FIGURE ${prefix}_start_ns \([0-9]*\)$/\1/p" $out/$test.bench.log)
+end=$(sed -n "s/^FIGURE ${prefix}_end_ns \([0-9]*\)$/\1/p" $out/$test.bench.log)
+if [ -z "$start" ] || [ -z "$end" ]; then
+  echo "POWER FAIL: test=$test prints no ${prefix}_start_ns and ${prefix}_end_ns"
+  exit 1
+fi
+echo "test=$test window $start to $end ns"
+
+# the same run dumped up to each end of the window; the window is their difference
+$harness +test=$test $period +dump_file=$out/$test.start.saif +finish_ns=$start > $out/$test.start.log 2>&1 || exit 1
+$harness +test=$test $period +dump_file=$out/$test.end.saif +finish_ns=$end > $out/$test.end.log 2>&1 || exit 1
+python3 scripts/saif_window.py --start $out/$test.start.saif --end $out/$test.end.saif --out $out/$test.saif || exit 1
+rm -f $out/$test.start.saif $out/$test.end.saif
