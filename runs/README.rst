@@ -14,7 +14,19 @@ p1    6607b69    wfp_part, global placement   32      +40.8      0          no  
 t1    41852af    wfp_top, global placement    32      -3,538.1   -28,006.8  no       17,730 (0.9%) no       die 107,920
 t2    a362226    wfp_top, global placement    32      -77.2      -248.3     no       no            no       die 107,920
 t3    f1be00f    wfp_top, global placement    32      -4.4       -4.4       no       no            no       die 107,920, cells 9,198
+s7     a3d5892    wfp_part, whole sign-off     32      +49.5      0          +12.4    0             0        die 16,684
+top-s1 a3d5892    wfp_top, whole sign-off      32      +26.4      0          -301     11,458 (GR)   20       die 111,470
 ===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
+
+Run s7 is the partition routed with its clock tree and per-corner views;
+its sign-off passed in every mode (excerpt: ``runs/excerpts/s7_wfp_part.txt``).
+Run top-s1 is the top routed on those views, after the ECO stage, which
+took setup from -9.4 ps to +10.1 ps in the flow's extraction and the
+router's markers from 29 to 20; its sign-off failed ten checks
+(excerpt: ``runs/excerpts/top_s1_wfp_top.txt``), listed in
+``signoff/pending``.  Its global route left 11,458 tracks of overflow,
+121% of capacity at the top of the vertical channel, where most markers
+remain.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed).
