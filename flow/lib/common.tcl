@@ -118,6 +118,28 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+proc snap_nearest {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# The grid's V1 arrays on the M1 rails end 2 nm inside their M2, and a cell or signal V1 within 30 nm of an outer
+# cut then breaks the kit's corner rule for cuts without an M2 end cap (V1.S.3). Their M2 is stretched to 10 nm
+# past the outer cuts before routing, so the router works around the capped cuts.
+proc cap_rail_vias {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} {
+      continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] eq "M1" && [$params getXTopEnclosure] < round(0.010 * $dbu)} {
+      $params setXTopEnclosure [expr {round(0.010 * $dbu)}]
+      $via setViaParams $params
+      puts "route: [$via getName] given a 10 nm M2 end cap"
+    }
+  }
+}
+
 proc port_names {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -16,8 +16,10 @@ set line_width [expr {[[[lindex $line_buffers 0] getMaster] getWidth] / double($
 set line_height [expr {[[[lindex $line_buffers 0] getMaster] getHeight] / double($dbu)}]
 set row_width [expr {[[[lindex $row_buffers 0] getMaster] getWidth] / double($dbu)}]
 set row_height [expr {[[[lindex $row_buffers 0] getMaster] getHeight] / double($dbu)}]
-set core_width [snap_up [expr {sqrt($core_area)}] $x_grid]
-set core_height [snap_up [expr {$core_area / $core_width}] $y_grid]
+# the height is rounded to whole row groups and the width then taken to the nearest track so that the core's area,
+# not just its sides, comes closest to the starting utilization
+set core_height [snap_nearest [expr {sqrt($core_area)}] $y_grid]
+set core_width [snap_nearest [expr {$core_area / $core_height}] $x_grid]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
@@ -103,18 +105,21 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-# power grid with M1 rails, M5 and M6 straps and supply pins on M6, the macros joined from their M4 pins to M5
+# power grid with M1 and M2 rails, M5 and M6 straps and supply pins on M6, the macros joined from their M4 pins to M5.
+# The M2 rails halve the rails' resistance, which set the worst static drop at the clock buffers.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -macro -name macros -cells $macro_masters -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -27,20 +27,7 @@ foreach macro [block_macros] {
   lappend pin_column_blocks [odb::dbObstruction_create [ord::get_db_block] $m5 $left [$macro_box yMin] $right [$macro_box yMax]]
 }
 
-# the grid's V1 arrays on the M1 rails end 2 nm inside their M2, and a cell or signal V1 within 30 nm of an
-# outer cut then breaks the kit's corner rule for cuts without an M2 end cap (V1.S.3). Their M2 is stretched
-# to 10 nm past the outer cuts before routing, so the router works around the capped cuts.
-foreach via [[ord::get_db_block] getVias] {
-  if {![$via hasParams]} {
-    continue
-  }
-  set params [$via getViaParams]
-  if {[[$params getBottomLayer] getName] eq "M1" && [$params getXTopEnclosure] < round(0.010 * $dbu)} {
-    $params setXTopEnclosure [expr {round(0.010 * $dbu)}]
-    $via setViaParams $params
-    puts "route: [$via getName] given a 10 nm M2 end cap"
-  }
-}
+cap_rail_vias
 
 # global route
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
