@@ -6,6 +6,11 @@ synth_dir=$3
 out=$4
 rtl_files=$5
 black_boxes=$6
+# clocks, held inputs, resets and scan outputs, as words (NAME=VALUE for held inputs and resets)
+clocks=${7:-clk}
+held=${8:-scan_en=0}
+resets=${9:-rst_n=0}
+scan_ports=${10:-scan_out}
 
 lib_dir=$PLATFORM_DIR/lib/NLDM
 libs=()
@@ -33,21 +38,30 @@ box_args=()
 for box in $black_boxes; do
   box_args+=(--blackbox "$box")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+remove_args=()
+for port in $scan_ports; do
+  remove_args+=(--remove-port "$port")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" "${remove_args[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1
 
-# the same port off a copy of the netlist, out of the header and with its declaration made a wire
-python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+# the same ports off a copy of the netlist, out of the header and with their declarations made wires
+python3 - "$netlist" "$work/in/net.v" $scan_ports <<'PYTHON'
 import re, sys
-text = open(sys.argv[1]).read()
+netlist, copy, removed = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(netlist).read()
 header = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
 ports = [port.strip() for port in header.group(1).split(',')]
-kept = ', '.join(port for port in ports if port != 'scan_out')
+missing = [port for port in removed if port not in ports]
+if missing:
+    sys.exit('not ports of ' + netlist + ': ' + ' '.join(missing))
+kept = ', '.join(port for port in ports if port not in removed)
 text = text[:header.start(1)] + kept + text[header.end(1):]
-text, count = re.subn(r'\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;', r'wire\1 scan_out;', text)
-if count != 1:
-    sys.exit('scan_out is not declared once as an output in ' + sys.argv[1])
-open(sys.argv[2], 'w').write(text)
+for port in removed:
+    text, count = re.subn(r'\boutput(\s*\[[^\]]*\])?\s+' + re.escape(port) + r'\s*;', r'wire\1 ' + port + ';', text)
+    if count != 1:
+        sys.exit(port + ' is not declared once as an output in ' + netlist)
+open(copy, 'w').write(text)
 PYTHON
 
 cp -r "$synth_dir/stages" "$work/in/stages"
@@ -58,6 +72,23 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
   golden_x=dont_care
 fi
 liberty=$(printf "'%s', " "${libs[@]}")
+# job file maps and lists
+yaml_map() {
+  local out=''
+  for word in "$@"; do out+="${word%%=*}: ${word#*=}, "; done
+  echo "{${out%, }}"
+}
+yaml_list() {
+  local out=''
+  for word in "$@"; do out+="'$word', "; done
+  echo "[${out%, }]"
+}
+# eqcheck needs its pulse guard off with several clocks
+clock_count=$(wc -w <<< "$clocks")
+control_rule=''
+if (( clock_count > 1 )); then
+  control_rule=$'\ncontrol_rule: off'
+fi
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -68,9 +99,9 @@ liberty_files: [${liberty%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
-reset: {rst_n: 0}
+clock: $(yaml_list $clocks)
+constants: $(yaml_map $held)
+reset: $(yaml_map $resets)${control_rule}
 reset_cycles: 3
 hints: ['in/stages']
 report_json: 'report.json'

@@ -13,8 +13,10 @@ SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_BLACKBOX="$(4)" 
 # place and route: runs one OpenROAD Tcl script and exits
 PNR = laypnr -no_splash -no_init -threads $(FLOW_THREADS) -exit
 
-# equivalence of a layout netlist with the RTL: $(call EQUIVALENCE,TOP,NETLIST,SYNTH_DIR,OUT,RTL_FILES,BLACK_BOXES)
-EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
+# equivalence of a layout netlist with the RTL:
+# $(call EQUIVALENCE,TOP,NETLIST,SYNTH_DIR,OUT,RTL_FILES,BLACK_BOXES[,CLOCKS,HELD,RESETS,SCAN_OUTPUTS])
+# HELD and RESETS are NAME=VALUE words; left out, the four are clk, scan_en=0, rst_n=0 and scan_out
+EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" "$(9)" "$(10)"
 
 # testbench build, as sign-off runs it (the caller adds --top-module, --Mdir, -o and the files)
 SIM_BENCH = verilator --binary --timing -Wno-fatal -j $(FLOW_THREADS)
