@@ -7,7 +7,7 @@ PART_SETTINGS := flow/wfp_part/setup.tcl
 .SECONDARY:
 
 .PHONY: FORCE synth-part floorplan-part place-part clock-part route-part finish-part views-part signoff-part abstract-part \
-  timing-part equivalence-part check-floorplan-part picture-part synth-top
+  timing-part equivalence-part equivalence-top check-floorplan-part picture-part synth-top
 FORCE:
 
 # a stamp holds the sha256 of a stage's inputs and is rewritten only when that changes, so each stage reruns
@@ -165,6 +165,25 @@ $(PART)/equivalence/passed: $(PART)/stamps/equivalence.sha
 	  || { tail -n 8 $(PART)/equivalence/check.log; exit 1; }; \
 	echo "equivalence $$(( $$(date +%s) - start )) s" >> $(PART)/logs/stage_times.txt
 	@tail -n 1 $(PART)/equivalence/check.log
+	@touch $@
+
+# the top's latest netlist against the RTL, with the partition a black box as in its synthesis.
+# With two clocks the proof leaves glitches and clock crossings unchecked, which its pass line states.
+EQUIVALENCE_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_place.v)
+EQUIVALENCE_TOP_DIR ?= build/equivalence_top
+equivalence-top: $(EQUIVALENCE_TOP_DIR)/passed
+
+$(EQUIVALENCE_TOP_DIR)/stamps/equivalence.sha: FORCE $(EQUIVALENCE_TOP_NETLIST) tools/equivalence.sh $(RTL_FILES)
+	$(content_stamp)
+
+$(EQUIVALENCE_TOP_DIR)/passed: $(EQUIVALENCE_TOP_DIR)/stamps/equivalence.sha
+	@rm -f $@
+	@cp $(EQUIVALENCE_TOP_NETLIST) $(@D)/wfp_top.v
+	@start=$$(date +%s); \
+	$(call EQUIVALENCE,wfp_top,$(@D)/wfp_top.v,$(TOP)/synth,$(@D)/check,$(RTL_FILES),wfp_part,clk pclk,scan_en=0 test_mode=0,rst_n=0 presetn=0,scan_out) \
+	  || { tail -n 8 $(@D)/check/check.log; exit 1; }; \
+	echo "equivalence $(notdir $(EQUIVALENCE_TOP_NETLIST)) $$(( $$(date +%s) - start )) s" >> $(@D)/times.txt
+	@tail -n 1 $(@D)/check/check.log
 	@touch $@
 
 # floorplan and scan targets
