@@ -37,13 +37,13 @@ SCAN_DIR := $(CHECKS_DIR)/scan
 $(SCAN_DIR)/wfp_part.args: $(CHECK_PART_NETLIST) scripts/scan_chains.py
 	$(call need_files,$(CHECK_PART_NETLIST))
 	@mkdir -p $(@D)
-	python3 scripts/scan_chains.py --top wfp_part --plusargs $@.new $(CHECK_PART_NETLIST) | tee $(@D)/wfp_part.chains
+	set -o pipefail; python3 scripts/scan_chains.py --top wfp_part --plusargs $@.new $(CHECK_PART_NETLIST) | tee $(@D)/wfp_part.chains
 	@mv $@.new $@
 
 $(SCAN_DIR)/wfp_top.args: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) scripts/scan_chains.py
 	$(call need_files,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST))
 	@mkdir -p $(@D)
-	python3 scripts/scan_chains.py --top wfp_top --plusargs $@.new $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
+	set -o pipefail; python3 scripts/scan_chains.py --top wfp_top --plusargs $@.new $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
 	  | tee $(@D)/wfp_top.chains
 	@mv $@.new $@
 
@@ -104,17 +104,18 @@ CHECK_PART_DEF ?= $(firstword $(wildcard build/wfp_part/6_final.def) build/wfp_p
 CHECK_TOP_DEF ?= $(firstword $(wildcard build/wfp_top/6_final.def) build/wfp_top/3_place.def)
 CHECK_PART_FLOORPLAN := build/wfp_part/2_1_floorplan.def
 CHECK_PARTITION_LEF := build/wfp_part/views/wfp_part.lef
+CHECK_PART_SYNTH ?= build/wfp_part/1_synth.v
 
 # the floorplan checks' own verdicts are their targets' business; only their figures are read here
 check-figures: scripts/floorplan_figures.py scripts/check_floorplan.py scripts/check_floorplan_top.py
-	$(call need_files,$(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_FLOORPLAN) build/wfp_part/1_synth.v $(CHECK_PARTITION_LEF))
+	$(call need_files,$(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_FLOORPLAN) $(CHECK_PART_SYNTH) $(CHECK_PARTITION_LEF))
 	@mkdir -p $(FIGURES_DIR)
 	@python3 scripts/check_floorplan.py --def $(CHECK_PART_FLOORPLAN) --floorplan $(CHECK_PART_FLOORPLAN) \
 	  --settings flow/wfp_part/setup.tcl > $(FIGURES_DIR)/wfp_part_floorplan.txt 2>&1 || true
 	@python3 scripts/check_floorplan_top.py --def $(CHECK_TOP_DEF) --settings flow/wfp_top/setup.tcl \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(CHECK_PARTITION_LEF) > $(FIGURES_DIR)/wfp_top_floorplan.txt 2>&1 || true
-	python3 scripts/floorplan_figures.py --part-def $(CHECK_PART_DEF) --top-def $(CHECK_TOP_DEF) --part-synth build/wfp_part/1_synth.v \
+	python3 scripts/floorplan_figures.py --part-def $(CHECK_PART_DEF) --top-def $(CHECK_TOP_DEF) --part-synth $(CHECK_PART_SYNTH) \
 	  --part-floorplan-report $(FIGURES_DIR)/wfp_part_floorplan.txt --top-floorplan-report $(FIGURES_DIR)/wfp_top_floorplan.txt
 
 # flat timing across the hierarchy: the top's netlist linked with each partition copy's, each level's parasitics
@@ -235,3 +236,146 @@ check-power: scripts/power_activity.sh scripts/saif_window.py scripts/power_repo
 
 check-ir: scripts/ir_total.py
 	python3 scripts/ir_total.py --part $(SIGNOFF_PART_OUT)/report.json --top $(SIGNOFF_TOP_OUT)/report.json
+
+# each check above seen to fail on a bad copy of a good input
+
+FAULTS_DIR := build/checks_faults
+FAULTS_INPUTS := $(FAULTS_DIR)/inputs
+FAULT_POWER_RUNS := $(foreach test,workload quarter_load idle,$(POWER_DIR)/$(test).log $(POWER_DIR)/$(test).json)
+FAULT_TOP_SLACK_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/$(mode).$(corner).log))
+FAULT_TOP_CLOCK_LOGS := $(foreach corner,SS TT FF,$(FLAT_DIR)/clock.func.$(corner).log)
+FAULT_SOURCES := $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_FLOORPLAN) \
+  $(CHECK_PART_SYNTH) $(CHECK_PARTITION_LEF) $(SIGNOFF_PART_OUT)/layout/final.v \
+  $(foreach corner,SS TT FF,$(SIGNOFF_PART_OUT)/parasitics/$(corner).spef) \
+  $(SIGNOFF_PART_OUT)/report.json $(SIGNOFF_TOP_OUT)/report.json $(FAULT_POWER_RUNS) $(FAULT_TOP_SLACK_LOGS) $(FAULT_TOP_CLOCK_LOGS)
+
+# good inputs are copied first because the flow may rewrite them; a missing one stays missing and its faults say so
+fault_input = $(addprefix $(FAULTS_INPUTS)/,$(1))
+FAULT_PART_V := $(call fault_input,$(CHECK_PART_NETLIST))
+FAULT_TOP_V := $(call fault_input,$(CHECK_TOP_NETLIST))
+FAULT_PART_REPORT := $(call fault_input,$(SIGNOFF_PART_OUT)/report.json)
+FAULT_TOP_REPORT := $(call fault_input,$(SIGNOFF_TOP_OUT)/report.json)
+FAULT_PART_SESSIONS := $(foreach corner,SS TT FF,$(FAULTS_DIR)/flat/part_clock.func.$(corner).log)
+FAULT_FIGURES := CHECK_PART_DEF=$(call fault_input,$(CHECK_PART_DEF)) CHECK_PART_FLOORPLAN=$(call fault_input,$(CHECK_PART_FLOORPLAN)) \
+  CHECK_PART_SYNTH=$(call fault_input,$(CHECK_PART_SYNTH)) CHECK_PARTITION_LEF=$(call fault_input,$(CHECK_PARTITION_LEF))
+FAULT = python3 scripts/make_faults.py
+# $(call expect,fail|pass,CHECK,NAME,[INPUTS]): the rest of the line is the check's own command
+expect = scripts/run_fault.sh $(1) $(2) $(3) $(FAULTS_DIR) $(4) --
+SUBMAKE = $(MAKE) --no-print-directory
+
+.PHONY: check-faults
+check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
+	@rm -rf $(FAULTS_INPUTS) $(FAULTS_DIR)/logs $(FAULTS_DIR)/missed.txt $(FAULTS_DIR)/*.fault $(FAULTS_DIR)/scan_*/*.args
+	@for file in $(FAULT_SOURCES); do \
+	  if [ -f $$file ]; then mkdir -p $(FAULTS_INPUTS)/$$(dirname $$file); cp -p $$file $(FAULTS_INPUTS)/$$file; fi; \
+	done
+
+	@echo "scan"
+	@$(FAULT) scan cut --netlist $(FAULT_PART_V) --top wfp_part --out $(FAULTS_DIR)/scan_cut.v > $(FAULTS_DIR)/scan_cut.fault || true
+	@$(FAULT) scan skip --netlist $(FAULT_PART_V) --top wfp_part --out $(FAULTS_DIR)/scan_skip.v > $(FAULTS_DIR)/scan_skip.fault || true
+	@$(FAULT) scan enable --netlist $(FAULT_PART_V) --top wfp_part --out $(FAULTS_DIR)/scan_enable.v > $(FAULTS_DIR)/scan_enable.fault || true
+	@$(FAULT) scan cut --netlist $(FAULT_TOP_V) --partition $(FAULT_PART_V) --top wfp_top --out $(FAULTS_DIR)/scan_top_cut.v \
+	  > $(FAULTS_DIR)/scan_top_cut.fault || true
+	@$(call expect,pass,check-scan-part,scan_good,$(FAULT_PART_V)) \
+	  $(SUBMAKE) CHECK_PART_NETLIST=$(FAULT_PART_V) SCAN_DIR=$(FAULTS_DIR)/scan_good check-scan-part
+	@$(call expect,fail,check-scan-part,scan_cut) \
+	  $(SUBMAKE) CHECK_PART_NETLIST=$(FAULTS_DIR)/scan_cut.v SCAN_DIR=$(FAULTS_DIR)/scan_cut $(FAULTS_DIR)/scan_cut/wfp_part.args
+	@$(call expect,fail,check-scan-part,scan_skip) \
+	  $(SUBMAKE) CHECK_PART_NETLIST=$(FAULTS_DIR)/scan_skip.v SCAN_DIR=$(FAULTS_DIR)/scan_skip $(FAULTS_DIR)/scan_skip/wfp_part.args
+	@$(call expect,fail,check-scan-part,scan_enable) \
+	  $(SUBMAKE) CHECK_PART_NETLIST=$(FAULTS_DIR)/scan_enable.v SCAN_DIR=$(FAULTS_DIR)/scan_enable check-scan-part
+	@$(call expect,pass,check-scan-top,scan_top_good,$(FAULT_TOP_V) $(FAULT_PART_V)) $(SUBMAKE) CHECK_TOP_NETLIST=$(FAULT_TOP_V) \
+	  CHECK_PART_NETLIST=$(FAULT_PART_V) SCAN_DIR=$(FAULTS_DIR)/scan_top_good $(FAULTS_DIR)/scan_top_good/wfp_top.args
+	@$(call expect,fail,check-scan-top,scan_top_cut) $(SUBMAKE) CHECK_TOP_NETLIST=$(FAULTS_DIR)/scan_top_cut.v \
+	  CHECK_PART_NETLIST=$(FAULT_PART_V) SCAN_DIR=$(FAULTS_DIR)/scan_top_cut $(FAULTS_DIR)/scan_top_cut/wfp_top.args
+
+	@echo "reset"
+	@$(FAULT) reset --netlist $(FAULT_PART_V) --top wfp_part --register 'u_queue.level[0]' --out $(FAULTS_DIR)/reset_part.v \
+	  > $(FAULTS_DIR)/reset_part.fault || true
+	@rm -rf $(FAULTS_DIR)/reset_top_rtl
+	@$(FAULT) rtl-reset --rtl rtl --file wfp_cmd_queue.v --register count --out $(FAULTS_DIR)/reset_top_rtl \
+	  > $(FAULTS_DIR)/reset_top.fault || true
+	@$(call expect,pass,check-reset-part,reset_part_good,$(FAULT_PART_V)) \
+	  $(SUBMAKE) CHECK_PART_NETLIST=$(FAULT_PART_V) RESET_DIR=$(FAULTS_DIR)/reset_good check-reset-part
+	@$(call expect,fail,check-reset-part,reset_part) \
+	  $(SUBMAKE) CHECK_PART_NETLIST=$(FAULTS_DIR)/reset_part.v RESET_DIR=$(FAULTS_DIR)/reset check-reset-part
+	@$(call expect,pass,check-reset-top,reset_top_good) $(SUBMAKE) RESET_DIR=$(FAULTS_DIR)/reset_good check-reset-top
+	@$(call expect,fail,check-reset-top,reset_top) $(SUBMAKE) RESET_DIR=$(FAULTS_DIR)/reset \
+	  CHECK_RTL='$$(sort $$(wildcard $(FAULTS_DIR)/reset_top_rtl/*.v))' check-reset-top
+
+	@echo "figures"
+	@$(FAULT) channel --def $(call fault_input,$(CHECK_TOP_DEF)) --lef $(call fault_input,$(CHECK_PARTITION_LEF)) \
+	  --out $(FAULTS_DIR)/channel.def > $(FAULTS_DIR)/figures_channel.fault || true
+	@$(call expect,pass,check-figures,figures_good,$(call fault_input,$(CHECK_TOP_DEF))) \
+	  $(SUBMAKE) $(FAULT_FIGURES) CHECK_TOP_DEF=$(call fault_input,$(CHECK_TOP_DEF)) FIGURES_DIR=$(FAULTS_DIR)/figures_good check-figures
+	@$(call expect,fail,check-figures,figures_channel) \
+	  $(SUBMAKE) $(FAULT_FIGURES) CHECK_TOP_DEF=$(FAULTS_DIR)/channel.def FIGURES_DIR=$(FAULTS_DIR)/figures check-figures
+	@$(FAULT) drop-line --input $(FAULTS_DIR)/figures_good/wfp_top_floorplan.txt --pattern '^partitions: ' \
+	  --out $(FAULTS_DIR)/figures_report/wfp_top_floorplan.txt > $(FAULTS_DIR)/figures_report.fault || true
+	@$(call expect,fail,check-figures,figures_report) python3 scripts/floorplan_figures.py \
+	  --part-def $(call fault_input,$(CHECK_PART_DEF)) --top-def $(call fault_input,$(CHECK_TOP_DEF)) --part-synth $(call fault_input,$(CHECK_PART_SYNTH)) \
+	  --part-floorplan-report $(FAULTS_DIR)/figures_good/wfp_part_floorplan.txt \
+	  --top-floorplan-report $(FAULTS_DIR)/figures_report/wfp_top_floorplan.txt
+
+	@echo "flat timing and clock tree"
+	@$(call expect,pass,check-clock-tree-part,clock_part_good,$(call fault_input,$(SIGNOFF_PART_OUT)/layout/final.v)) \
+	  $(SUBMAKE) FLAT_DIR=$(FAULTS_DIR)/flat FLAT_PART_V=$(call fault_input,$(SIGNOFF_PART_OUT)/layout/final.v) \
+	  FLAT_PART_SPEF=$(call fault_input,$(SIGNOFF_PART_OUT)/parasitics/CORNER.spef) check-clock-tree-part
+	@mkdir -p $(FAULTS_DIR)/clock_part_insertion $(FAULTS_DIR)/clock_part_skew $(FAULTS_DIR)/slack_part_setup \
+	  $(FAULTS_DIR)/slack_part_result
+	@for name in clock_part_insertion clock_part_skew slack_part_setup slack_part_result; do \
+	  cp $(FAULT_PART_SESSIONS) $(FAULTS_DIR)/$$name 2>/dev/null; done; true
+	@$(FAULT) flat-log --log $(FAULTS_DIR)/flat/part_clock.func.SS.log --corner SS --set insertion=610.0 \
+	  --out $(FAULTS_DIR)/clock_part_insertion/part_clock.func.SS.log > $(FAULTS_DIR)/clock_part_insertion.fault || true
+	@$(FAULT) flat-log --log $(FAULTS_DIR)/flat/part_clock.func.TT.log --corner TT --set skew=105.0 \
+	  --out $(FAULTS_DIR)/clock_part_skew/part_clock.func.TT.log > $(FAULTS_DIR)/clock_part_skew.fault || true
+	@$(FAULT) flat-log --log $(FAULTS_DIR)/flat/part_clock.func.SS.log --corner SS --set setup=-12.0 \
+	  --out $(FAULTS_DIR)/slack_part_setup/part_clock.func.SS.log > $(FAULTS_DIR)/slack_part_setup.fault || true
+	@$(FAULT) drop-line --input $(FAULTS_DIR)/flat/part_clock.func.FF.log --pattern '^flat func FF ' \
+	  --out $(FAULTS_DIR)/slack_part_result/part_clock.func.FF.log > $(FAULTS_DIR)/slack_part_result.fault || true
+	@$(call expect,fail,check-clock-tree-part,clock_part_insertion) python3 scripts/flat_results.py clocks --corners SS TT FF \
+	  --logs $(subst $(FAULTS_DIR)/flat,$(FAULTS_DIR)/clock_part_insertion,$(FAULT_PART_SESSIONS))
+	@$(call expect,fail,check-clock-tree-part,clock_part_skew) python3 scripts/flat_results.py clocks --corners SS TT FF \
+	  --logs $(subst $(FAULTS_DIR)/flat,$(FAULTS_DIR)/clock_part_skew,$(FAULT_PART_SESSIONS))
+	@$(call expect,pass,check-flat-timing,slack_part_good,$(FAULT_PART_SESSIONS)) python3 scripts/flat_results.py slack \
+	  --modes func --corners SS TT FF --logs $(FAULT_PART_SESSIONS)
+	@$(call expect,fail,check-flat-timing,slack_part_setup) python3 scripts/flat_results.py slack --modes func --corners SS TT FF \
+	  --logs $(subst $(FAULTS_DIR)/flat,$(FAULTS_DIR)/slack_part_setup,$(FAULT_PART_SESSIONS))
+	@$(call expect,fail,check-flat-timing,slack_part_result) python3 scripts/flat_results.py slack --modes func --corners SS TT FF \
+	  --logs $(subst $(FAULTS_DIR)/flat,$(FAULTS_DIR)/slack_part_result,$(FAULT_PART_SESSIONS))
+	@mkdir -p $(FAULTS_DIR)/slack_top_setup $(FAULTS_DIR)/clock_top_skew
+	@cp $(call fault_input,$(FAULT_TOP_SLACK_LOGS)) $(FAULTS_DIR)/slack_top_setup 2>/dev/null; \
+	  cp $(call fault_input,$(FAULT_TOP_CLOCK_LOGS)) $(FAULTS_DIR)/clock_top_skew 2>/dev/null; true
+	@$(FAULT) flat-log --log $(call fault_input,$(FLAT_DIR)/func.SS.log) --corner SS --set setup=-12.0 \
+	  --out $(FAULTS_DIR)/slack_top_setup/func.SS.log > $(FAULTS_DIR)/slack_top_setup.fault || true
+	@$(FAULT) flat-log --log $(call fault_input,$(FLAT_DIR)/clock.func.SS.log) --corner SS --set skew=105.0 \
+	  --out $(FAULTS_DIR)/clock_top_skew/clock.func.SS.log > $(FAULTS_DIR)/clock_top_skew.fault || true
+	@$(call expect,fail,check-flat-timing,slack_top_setup,$(call fault_input,$(FAULT_TOP_SLACK_LOGS))) python3 scripts/flat_results.py \
+	  slack --modes $(FLAT_MODES) --corners SS FF --logs $(subst $(FLAT_DIR),$(FAULTS_DIR)/slack_top_setup,$(FAULT_TOP_SLACK_LOGS))
+	@$(call expect,fail,check-clock-tree,clock_top_skew,$(call fault_input,$(FAULT_TOP_CLOCK_LOGS))) python3 scripts/flat_results.py \
+	  clocks --corners SS TT FF --logs $(subst $(FLAT_DIR),$(FAULTS_DIR)/clock_top_skew,$(FAULT_TOP_CLOCK_LOGS))
+
+	@echo "power"
+	@rm -rf $(FAULTS_DIR)/power_idle $(FAULTS_DIR)/power_field
+	@$(FAULT) power-idle --dir $(call fault_input,$(POWER_DIR)) --limits signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml \
+	  --share 0.20 --out $(FAULTS_DIR)/power_idle > $(FAULTS_DIR)/power_idle.fault || true
+	@$(FAULT) power-field --dir $(call fault_input,$(POWER_DIR)) --test workload --group macro \
+	  --out $(FAULTS_DIR)/power_field > $(FAULTS_DIR)/power_field.fault || true
+	@$(call expect,fail,check-power,power_idle) python3 scripts/power_ratios.py --dir $(FAULTS_DIR)/power_idle \
+	  --limits signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml
+	@$(call expect,fail,check-power,power_field) python3 scripts/power_ratios.py --dir $(FAULTS_DIR)/power_field \
+	  --limits signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml
+
+	@echo "ir"
+	@$(FAULT) ir-drop --report $(FAULT_PART_REPORT) --percent 2.5 --out $(FAULTS_DIR)/ir_drop/report.json \
+	  > $(FAULTS_DIR)/ir_drop.fault || true
+	@$(FAULT) ir-remove --report $(FAULT_PART_REPORT) --out $(FAULTS_DIR)/ir_remove/report.json > $(FAULTS_DIR)/ir_remove.fault || true
+	@$(call expect,pass,check-ir,ir_good,$(FAULT_PART_REPORT) $(FAULT_TOP_REPORT)) \
+	  python3 scripts/ir_total.py --part $(FAULT_PART_REPORT) --top $(FAULT_TOP_REPORT)
+	@$(call expect,fail,check-ir,ir_drop,$(FAULT_TOP_REPORT)) \
+	  python3 scripts/ir_total.py --part $(FAULTS_DIR)/ir_drop/report.json --top $(FAULT_TOP_REPORT)
+	@$(call expect,fail,check-ir,ir_remove) \
+	  python3 scripts/ir_total.py --part $(FAULTS_DIR)/ir_remove/report.json --top $(FAULT_TOP_REPORT)
+
+	@test ! -s $(FAULTS_DIR)/missed.txt || { sed 's/^/CHECK FAIL: /' $(FAULTS_DIR)/missed.txt; exit 1; }
+	@echo "check faults: PASS"

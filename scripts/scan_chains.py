@@ -152,6 +152,8 @@ class Level:
                         self.loads.setdefault(net, []).append((master, name, port))
                     else:
                         self.outputs[(name, port)] = net
+        self.scan_flops = {name for master, name, connections in module.instances
+                           if master not in modules and SCAN_INPUT in connections}
         self.port_nets = {}
         for port, direction in module.ports.items():
             if direction != 'output':
@@ -188,9 +190,10 @@ class Level:
         return stops
 
 
-def trace(levels, module_name, start_port):
+def trace(levels, module_name, start_port, visited):
     """Flops, parity, partition segments and the scan_out port of the chain that starts at start_port."""
     level = levels[module_name]
+    chained = visited.setdefault(module_name, set())
     net = start_port
     flops = 0
     own = 0
@@ -212,6 +215,7 @@ def trace(levels, module_name, start_port):
             if target in seen:
                 raise NetlistError('chain from %s loops at %s' % (start_port, target))
             seen.add(target)
+            chained.add(target)
             flops += 1
             own += 1
             # the scan flop holds the complement of what it takes in
@@ -221,7 +225,7 @@ def trace(levels, module_name, start_port):
                 raise NetlistError('scan flop %s has no %s' % (target, SCAN_OUTPUT))
             continue
         instance, master, pin = target
-        inner_flops, inner_parity, inner_segments, _, exit_port = trace(levels, master, pin)
+        inner_flops, inner_parity, inner_segments, _, exit_port = trace(levels, master, pin, visited)
         flops += inner_flops
         parity ^= inner_parity
         segments.append((instance, pin, exit_port, inner_flops))
@@ -247,8 +251,9 @@ def main():
         if 'scan_in' not in top.ports or not inputs:
             raise NetlistError('%s has no scan_in port' % arguments.top)
         chains = []
+        visited = {}
         for port in reversed(inputs):
-            chains.append((port,) + trace(levels, arguments.top, port))
+            chains.append((port,) + trace(levels, arguments.top, port, visited))
     except (NetlistError, OSError, ValueError, IndexError) as error:
         print('scan chains: FAIL, %s' % error)
         return 1
@@ -266,6 +271,12 @@ def main():
             failed = True
         exits.add(exit_port)
         plusargs += ['+length%d=%d' % (index, flops), '+invert%d=%d' % (index, parity)]
+    # a flop that has left its chain still shifts, so it is found here or nowhere
+    for name in sorted(visited):
+        unchained = sorted(levels[name].scan_flops - visited[name])
+        if unchained:
+            print('scan chains: FAIL, %d scan flops of %s on no chain, %s among them' % (len(unchained), name, unchained[0]))
+            failed = True
     if arguments.plusargs:
         with open(arguments.plusargs, 'w') as stream:
             stream.write('\n'.join(plusargs) + '\n')

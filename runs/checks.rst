@@ -1,0 +1,133 @@
+Check faults
+============
+
+Every check of ``checks.mk`` is seen to fail once on a bad input, with
+``make check-faults``.  The target copies the good inputs into
+``build/checks_faults/inputs``, writes one bad copy per fault with
+``scripts/make_faults.py`` and runs the check's own target or script on it
+through ``scripts/run_fault.sh``, which prints the fault and the first FAIL
+line of the check.  Each check is also run on its good copy, because a
+fault shown on an input that already fails proves nothing.  The target
+fails when a check passes on a bad input or fails on a good one, and when a
+good input is missing, which it reports as ``input missing``.
+
+The run used the partition's routed netlist and DEF, the top's placed
+netlist and DEF (``3_place``), and the partition's sign-off export of its
+netlist with SPEF at SS, TT and FF, on which ``check-clock-tree-part``
+was run first to give the flat timing logs.  Every check whose good input
+was there passed on it.
+
+Faults seen to fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 34 22
+
+   * - check
+     - fault injected
+     - line printed
+     - command
+   * - check-scan-part
+     - scan input of flop 100 of chain 0 (``desc_length_q[2]``) tied low
+     - ``scan chains: FAIL, chain from scan_in[0] stops at _05707_ in wfp_part``
+     - ``make check-scan-part`` (its tracer step), ``CHECK_PART_NETLIST`` on the copy
+   * - check-scan-part
+     - the same flop taken out of its chain, the next flop fed from its scan input
+     - ``scan chains: FAIL, 1 scan flops of wfp_part on no chain, \desc_length_q[2]$_DFF_P_ among them``
+     - as above
+   * - check-scan-part
+     - scan enable of the same flop tied low
+     - ``SCAN SHIFT FAIL: 1 of 4 chains``
+     - ``make check-scan-part``
+   * - check-scan-top
+     - scan input of flop 100 of the top's own segment of chain 0 tied low
+     - ``scan chains: FAIL, chain from scan_in[0] stops at _02303_ in wfp_top``
+     - ``make check-scan-top`` (its tracer step), ``CHECK_TOP_NETLIST`` on the copy
+   * - check-reset-part
+     - reset gate of ``u_queue.level[0]`` bypassed in the netlist
+     - ``FAIL: desc_credit is x at 17000 ps``
+     - ``make check-reset-part``
+   * - check-reset-top
+     - reset value of ``count`` removed from ``wfp_cmd_queue.v``
+     - ``FAIL: cmd_ready is x at 20000 ps``
+     - ``make check-reset-top``, ``CHECK_RTL`` on the copy
+   * - check-figures
+     - ``u_part1`` and ``u_part3`` moved east, vertical channel 10.824 to 12.500 um
+     - ``FAIL  channel widths  12.500 um vertical, 10.800 um horizontal, at most 12 um``
+     - ``make check-figures``, ``CHECK_TOP_DEF`` on the copy
+   * - check-figures
+     - channel line removed from the top's floorplan report
+     - ``FAIL  channel widths  no channel line in .../wfp_top_floorplan.txt``
+     - ``floorplan_figures.py``
+   * - check-clock-tree-part
+     - SS insertion set from 243.0 to 610.0 ps
+     - ``FAIL: clk at SS: insertion 610.0 ps at u_assembly.row_length[0]$_DFFE_PP_/CLK, limit 595``
+     - ``flat_results.py clocks``
+   * - check-clock-tree-part
+     - TT skew set from 44.3 to 105.0 ps
+     - ``FAIL: clk at TT: skew 105.0 ps from ... to u_assembly.active[3]$_SDFF_PP0_/CLK, limit 100``
+     - ``flat_results.py clocks``
+   * - check-flat-timing
+     - SS setup slack set from 52.3 to -12.0 ps
+     - ``FAIL: func at SS: setup -12.0 ps, hold 28.4 ps``
+     - ``flat_results.py slack``
+   * - check-flat-timing
+     - FF result line removed
+     - ``FAIL: no slack for func at FF``
+     - ``flat_results.py slack``
+   * - check-ir
+     - ir check removed from the partition's ``report.json``
+     - ``FAIL: build/checks_faults/ir_remove/report.json has no ir check``
+     - ``ir_total.py``
+
+The slack faults were judged on the partition's own sessions (``func`` at
+SS, TT and FF), because the top has no flat timing logs yet.  The
+``check-ir`` fault was made from the partition's sign-off report alone,
+since the script reads that report first.
+
+Not run yet
+-----------
+
+These faults printed ``input missing``, so ``make check-faults`` still fails.
+
+======================= ============================================ =====================================================
+check                   fault                                        input that is missing
+======================= ============================================ =====================================================
+check-flat-timing       SS setup slack of the top set to -12.0 ps    ``build/checks/flat/*.log`` of ``make check-flat-timing``
+check-clock-tree        SS skew of the top set to 105.0 ps           ``build/checks/flat/clock.*.log`` of ``make check-clock-tree``
+check-power             idle at 20% of full load                     ``build/checks/power`` runs of ``make check-power``
+check-power             ``Macro`` group removed from the workload    as above
+check-ir                partition VDD drop from 0.226% to 2.5%       ``build/signoff/wfp_top/report.json``
+======================= ============================================ =====================================================
+
+The top's flat logs wait for its layout, and the power runs and the ir sum
+wait for both levels' sign-off.  The power faults have not been run on real
+power reports.
+
+Weaknesses fixed
+----------------
+
+A flop taken out of its chain, with the next flop fed from its scan input,
+passed ``check-scan-part``.  The chain is one flop shorter and still
+shifts, and the tracer hands the testbench the shorter length.  The tracer
+now lists every scan flop (an instance with an SI pin) of each module that
+it walks, and fails when one is on no chain.
+
+The tracer's verdict was also lost in its make rule, which piped it through
+``tee``.  A tracer failure that still writes its plusargs (a chain that ends
+at the wrong port, or an unchained flop) went on to the simulation.  Both
+tracer rules now set ``pipefail``.
+
+================================= ======================================= =============================================
+input                             before                                  after
+================================= ======================================= =============================================
+flop taken out, tracer            exit 0, chain 0 of 1,811 flops          ``scan chains: FAIL, 1 scan flops ... on no chain``
+flop taken out, scan shift        ``SCAN SHIFT PASS``                     not reached
+good partition netlist            four chains of 1,812 flops, pass        the same, pass
+good top netlist (``3_place``)    eight chains, pass                      the same, pass
+================================= ======================================= =============================================
+
+``check-figures`` now takes the synthesized netlist from
+``CHECK_PART_SYNTH``, so that it can be pointed at a copy like its other
+inputs.
