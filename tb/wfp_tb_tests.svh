@@ -3,7 +3,17 @@
   longint rst_rise_cycle = -1;
   longint first_accept_after_reset = -1;
 
+  // lengths of the runs of cycles with cmd_ready low, each taken when it rises again
+  longint cmd_ready_fell = -1;
+  longint cmd_ready_closed [$];
+
   always @(posedge clk) begin
+    if (cmd_ready === 1'b1 && cmd_ready_last_high != cycle - 1 && cmd_ready_fell >= 0) begin
+      cmd_ready_closed.push_back(cycle - cmd_ready_fell);
+    end
+    if (cmd_ready !== 1'b1 && cmd_ready_last_high == cycle - 1) begin
+      cmd_ready_fell = cycle;
+    end
     if (cmd_ready === 1'b1) begin
       cmd_ready_last_high = cycle;
     end
@@ -83,6 +93,27 @@
         fatal("BIST not done after 400 polls");
       end
     end while (!status[2]);
+  endtask
+
+  // cmd_ready is low from the controller's check state to the end of its release state. The run state ends on the
+  // last engine's done, so a cycle more or less here means that some engine reported done late or early.
+  localparam int BIST_CLOSED_CYCLES = 5137;
+
+  task automatic check_bist_window();
+    int waited;
+    waited = 0;
+    while (cmd_ready_closed.size() == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fatal("command port still closed after BIST");
+      end
+    end
+    $display("NOTE command port closed for %0d cycles by BIST", cmd_ready_closed[0]);
+    if (cmd_ready_closed[0] != BIST_CLOSED_CYCLES) begin
+      fail($sformatf("command port closed for %0d cycles by BIST, expected %0d", cmd_ready_closed[0],
+                     BIST_CLOSED_CYCLES));
+    end
   endtask
 
   // sustained workload, back-to-back tiles
@@ -613,6 +644,7 @@
     wait_drained(5000);
     check_quiet_registers();
 
+    cmd_ready_closed.delete();
     apb_write(REG_CTRL, 32'h101);
     started = cycle;
     accepted = commands_accepted;
@@ -632,6 +664,7 @@
     end
     wait_bist_done(status);
     $display("NOTE BIST done after about %0d cycles", cycle - started);
+    check_bist_window();
     if (status[3:1] != 3'b110) begin
       fail($sformatf("STATUS %h after BIST: expected done and pass", status));
     end
@@ -643,23 +676,30 @@
     check_quiet_registers();
   endtask
 
-  // bist with a stuck-at cell in one macro
+  // bist with faulty cells, +bist_macro the lowest failing macro and +bist_fail every failing macro
+  // when there is more than one
 
   task automatic test_bist_fault();
     logic [31:0] status;
+    logic [31:0] failing;
     int macro;
     int address;
     if (!$value$plusargs("bist_macro=%d", macro) || !$value$plusargs("mem_fault_addr=%d", address)) begin
       fatal("bist_fault needs +bist_macro and +mem_fault_addr");
     end
+    if (!$value$plusargs("bist_fail=%h", failing)) begin
+      failing = 32'h1 << macro;
+    end
     set_latency(4, 30);
     reset_all();
+    cmd_ready_closed.delete();
     apb_write(REG_CTRL, 32'h101);
     wait_bist_done(status);
+    check_bist_window();
     if (status[3:1] != 3'b010) begin
       fail($sformatf("STATUS %h after BIST with a fault: expected done and not pass", status));
     end
-    apb_expect(REG_BIST_FAIL, 32'h1 << macro, 32'h03FF_FFFF, "BIST_FAIL");
+    apb_expect(REG_BIST_FAIL, failing, 32'h03FF_FFFF, "BIST_FAIL");
     apb_expect(REG_BIST_FIRST, {1'b1, 10'h0, 5'(macro), 8'h0, 8'(address)}, 32'h801F_00FF, "BIST_FIRST");
 
     core_reset_assert();

@@ -9,12 +9,17 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
-  // stuck-at cell for BIST runs: +mem_fault=<part of this instance's path>
-  string fault_path;
-  int    fault_addr;
-  int    fault_bit;
-  int    fault_value;
-  bit    faulty;
+  // faulty cells for BIST runs: +mem_fault=<part of this instance's path> with _addr, _bit and _value, and up to
+  // three more as +mem_fault1 to +mem_fault3. A cell is stuck at _value, or with _kind=disturb is inverted by every
+  // write of _value that finds it at _value. With _aggressor it is coupled to the same bit of that word instead. A
+  // rising write of that bit then forces the cell to _value, or with _kind=disturb every write of 1 to it inverts it.
+  localparam int FAULTS = 4;
+  bit    faulty [FAULTS];
+  int    fault_addr [FAULTS];
+  int    fault_bit [FAULTS];
+  int    fault_value [FAULTS];
+  int    fault_aggressor [FAULTS];
+  bit    fault_disturb [FAULTS];
 
   // an instance path in a form that the RTL and a flat netlist share: a flat netlist names the instance with an
   // escaped identifier, such as u_part3.\u_u_erb.g_macro[1].u_sram.u_mem , with its hierarchy in the name and
@@ -48,20 +53,29 @@ module fakeram7_64x256 (
   endfunction
 
   initial begin
-    faulty = 1'b0;
-    if ($value$plusargs("mem_fault=%s", fault_path)) begin
-      string here;
-      string wanted;
-      here = instance_key($sformatf("%m"));
-      wanted = instance_key(fault_path);
-      for (int i = 0; i + wanted.len() <= here.len(); i++) begin
-        if (here.substr(i, i + wanted.len() - 1) == wanted) begin
-          faulty = 1'b1;
+    for (int k = 0; k < FAULTS; k++) begin
+      string name;
+      string path;
+      string kind;
+      name = k == 0 ? "mem_fault" : $sformatf("mem_fault%0d", k);
+      faulty[k] = 1'b0;
+      if ($value$plusargs({name, "=%s"}, path)) begin
+        string here;
+        string wanted;
+        here = instance_key($sformatf("%m"));
+        wanted = instance_key(path);
+        for (int i = 0; i + wanted.len() <= here.len(); i++) begin
+          if (here.substr(i, i + wanted.len() - 1) == wanted) begin
+            faulty[k] = 1'b1;
+          end
         end
       end
-      if (!$value$plusargs("mem_fault_addr=%d", fault_addr)) fault_addr = 0;
-      if (!$value$plusargs("mem_fault_bit=%d", fault_bit)) fault_bit = 0;
-      if (!$value$plusargs("mem_fault_value=%d", fault_value)) fault_value = 1;
+      if (!$value$plusargs({name, "_addr=%d"}, fault_addr[k])) fault_addr[k] = 0;
+      if (!$value$plusargs({name, "_bit=%d"}, fault_bit[k])) fault_bit[k] = 0;
+      if (!$value$plusargs({name, "_value=%d"}, fault_value[k])) fault_value[k] = 1;
+      if (!$value$plusargs({name, "_aggressor=%d"}, fault_aggressor[k])) fault_aggressor[k] = -1;
+      if (!$value$plusargs({name, "_kind=%s"}, kind)) kind = "coupling";
+      fault_disturb[k] = kind == "disturb";
     end
   end
 
@@ -69,8 +83,22 @@ module fakeram7_64x256 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        if (faulty && addr_in == fault_addr[5:0]) begin
-          mem[addr_in][fault_bit] <= fault_value[0];
+        for (int k = 0; k < FAULTS; k++) begin
+          if (faulty[k] && fault_aggressor[k] < 0 && addr_in == fault_addr[k][5:0]) begin
+            if (!fault_disturb[k]) begin
+              mem[addr_in][fault_bit[k]] <= fault_value[k][0];
+            end else if (wd_in[fault_bit[k]] == fault_value[k][0]
+                         && mem[addr_in][fault_bit[k]] == fault_value[k][0]) begin
+              mem[addr_in][fault_bit[k]] <= ~wd_in[fault_bit[k]];
+            end
+          end
+          if (faulty[k] && fault_aggressor[k] >= 0 && addr_in == fault_aggressor[k][5:0] && wd_in[fault_bit[k]]) begin
+            if (fault_disturb[k]) begin
+              mem[fault_addr[k][5:0]][fault_bit[k]] <= ~mem[fault_addr[k][5:0]][fault_bit[k]];
+            end else if (!mem[addr_in][fault_bit[k]]) begin
+              mem[fault_addr[k][5:0]][fault_bit[k]] <= fault_value[k][0];
+            end
+          end
         end
       end else begin
         rd_out <= mem[addr_in];
