@@ -9,11 +9,14 @@ set_clock_uncertainty -setup 25 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # the apb request and acknowledge each pass a two-flop synchronizer, and the payload beside them is held until the
-# other side has answered, so each direction is bounded by one clk period and takes no hold check
+# other side has answered, so each direction is bounded by one clk period
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# In shift the tester drives both clocks from one source, and the crossings then take a hold check against the same
+# edge. The layout holds them to it in every mode, since it is timed in one mode alone.
+set_min_delay 0 -from [get_clocks pclk] -to [get_clocks clk]
+set_min_delay 0 -from [get_clocks clk] -to [get_clocks pclk]
 
 # rst_n and presetn are asserted asynchronously into the reset synchronizers, and in test mode they pass the bypass
 # to the synchronous resets, so they are bounded by one clk period and take no hold check

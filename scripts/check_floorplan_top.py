@@ -273,10 +273,12 @@ def check_settings(settings, failures):
     clock_high = settings['clock_layers'].split('-')[1]
     if LAYER_ORDER.index(clock_high) > LAYER_ORDER.index(SIGNAL_TOP_LAYER):
         fail(failures, 'clock layers %s reach above %s' % (settings['clock_layers'], SIGNAL_TOP_LAYER))
-    if float(settings['channel_width']) > CHANNEL_LIMIT:
-        fail(failures, 'channel width %s um is over %.0f um' % (settings['channel_width'], CHANNEL_LIMIT))
-    print('settings: signals %s, clock %s, channels %s um' % (settings['signal_layers'], settings['clock_layers'],
-                                                                 settings['channel_width']))
+    widths = [settings['vertical_channel_width'], settings['horizontal_channel_width']]
+    for width in widths:
+        if float(width) > CHANNEL_LIMIT:
+            fail(failures, 'channel width %s um is over %.0f um' % (width, CHANNEL_LIMIT))
+    print('settings: signals %s, clock %s, channels %s um (vertical) and %s um (horizontal)' % (
+        settings['signal_layers'], settings['clock_layers'], widths[0], widths[1]))
 
 
 def main():

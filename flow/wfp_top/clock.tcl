@@ -108,6 +108,35 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# In shift the tester drives clk and pclk from one source and each chain passes from clk flops to pclk flops, so
+# the small pclk tree is delayed at its root, one buffer at a time, until its registers meet the top's clk registers
+# at the slow corner. Left alone, they led them by 370 ps and every crossing missed hold in shift.
+set clk_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"]
+set clk_pins [lmap pin $clk_pins { expr {[string match u_part* [get_full_name $pin]] ? [continue] : $pin} }]
+set register_latencies [lmap pin $clk_pins { rise_latency $pin slow }]
+set clk_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+set apb_pins [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "is_clock"]
+set apb_port_box [[$block findBTerm pclk] getBBox]
+set apb_location [list [expr {[$apb_port_box xMax] / double($dbu) + 3.0}] \
+  [expr {([$apb_port_box yMin] + [$apb_port_box yMax]) / 2.0 / $dbu}]]
+for {set index 0} {$index < 40} {incr index} {
+  set apb_latencies [lmap pin $apb_pins { rise_latency $pin slow }]
+  set apb_mean [expr {[tcl::mathop::+ {*}$apb_latencies] / [llength $apb_latencies]}]
+  puts [format "clock: pclk registers at %.1f ps on average, clk registers at %.1f ps" $apb_mean $clk_mean]
+  if {$clk_mean - $apb_mean < $apb_delay_step / 2.0} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $apb_delay_buffer -net [get_nets pclk] -location $apb_location \
+    -buffer_name pclk_delay_$index -net_name pclk_delay_$index]
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {$clk_mean - $apb_mean >= $apb_delay_step / 2.0} {
+  flow_fail [format "pclk registers still %.1f ps ahead of clk registers" [expr {$clk_mean - $apb_mean}]]
+}
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -38,6 +38,61 @@ remove_fillers
 global_route -start_incremental
 set before [cell_states]
 
+# slew against the sign-off bar of 320 ps, with room for the difference between the two extractions. The driver of
+# each pin over the bar takes the next drive of its kind, or a buffer where it has none. A design repair here
+# buffered 1,700 nets that cross the partitions, took setup from -8 to -130 ps and left 5,500 router markers.
+set_max_transition $eco_max_slew [current_design]
+set library_cells [lsort -unique [lmap cell [get_lib_cells *] { get_name $cell }]]
+for {set round 0} {$round < 2} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach instance [dict keys $drivers] {
+    if {[string match clk* $instance] || [string match *trunk* $instance] || [string match pclk_delay* $instance]} {
+      continue
+    }
+    set master [get_name [get_lib_cells -of_objects [get_cells $instance]]]
+    set choice ""
+    set choice_drive 1000
+    if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive fast suffix]} {
+      set kind ""
+    }
+    foreach candidate [expr {$kind eq "" ? {} : $library_cells}] {
+      if {[regexp "^[string map {. \\.} $kind]x(\\d+)f?_$suffix\$" $candidate -> other] && $other > $drive \
+          && $other < $choice_drive} {
+        set choice $candidate
+        set choice_drive $other
+      }
+    }
+    if {$choice ne ""} {
+      set failed [catch {replace_cell [get_cells $instance] [lindex [get_lib_cells */$choice] 0]} message]
+    } else {
+      set output [get_pins -of_objects [get_cells $instance] -filter "direction == output"]
+      set failed [catch {insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets -of_objects [lindex $output 0]] \
+        -buffer_name slew_buffer -net_name slew_net} message]
+    }
+    if {$failed} {
+      puts "eco: $instance left as it is: $message"
+      continue
+    }
+    incr resized
+  }
+  puts "eco: slew round $round, [dict size $drivers] drivers over $eco_max_slew ps, $resized resized or buffered"
+  if {!$resized} {
+    break
+  }
+}
+
 # sizes only: the routing stage's record shows that inserted buffers crowd the top of the vertical channel. The
 # margin covers the difference between this extraction and sign-off's.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \

@@ -51,8 +51,8 @@ foreach strip {north south west} {
 # grids: 0.432 um is 8 sites and 9 M5 tracks, 2.16 um is 8 rows and 45 M4 tracks
 set x_grid 0.432
 set y_grid 2.16
-set array_width [expr {2 * $part_width + $channel_width}]
-set array_height [expr {2 * $part_height + $channel_width}]
+set array_width [expr {2 * $part_width + $vertical_channel_width}]
+set array_height [expr {2 * $part_height + $horizontal_channel_width}]
 
 # signals that leave each strip, to a port on another edge, a partition or another strip; about half of them pass
 # the strip's middle, along it
@@ -131,7 +131,8 @@ set core_top [expr {$core_margin + $core_height}]
 set array_left [expr {$core_left + $west_width}]
 set array_bottom [expr {$core_bottom + $south_height}]
 set array_top [expr {$array_bottom + $array_height}]
-puts [format "floorplan: partition %.3f x %.3f um, channels %.2f um" $part_width $part_height $channel_width]
+puts [format "floorplan: partition %.3f x %.3f um, channels %.3f um (vertical) and %.3f um (horizontal)" $part_width \
+  $part_height $vertical_channel_width $horizontal_channel_width]
 puts [format "floorplan: strips north %.2f um, south %.2f um, west %.3f um" $north_height $south_height $west_width]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
@@ -140,8 +141,8 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 source [platform_file openRoad/make_tracks.tcl]
 
 # partitions, west column in R0 and east column in MY, so both clock pins face the vertical channel
-set column_x [dict create west $array_left east [expr {$array_left + $part_width + $channel_width}]]
-set row_y [dict create south $array_bottom north [expr {$array_bottom + $part_height + $channel_width}]]
+set column_x [dict create west $array_left east [expr {$array_left + $part_width + $vertical_channel_width}]]
+set row_y [dict create south $array_bottom north [expr {$array_bottom + $part_height + $horizontal_channel_width}]]
 foreach {name slot} $partition_slots {
   lassign $slot column row orientation
   place_macro -macro_name $name -location [list [dict get $column_x $column] [dict get $row_y $row]] \
@@ -150,7 +151,7 @@ foreach {name slot} $partition_slots {
 
 # pointer macros against the west column, one each side of the horizontal channel, pins facing west into the strip
 set pointer_x [snap_down [expr {$array_left - 2 * $block_halo - $pointer_width}] $x_grid]
-set middle [expr {$array_bottom + $part_height + $channel_width / 2}]
+set middle [expr {$array_bottom + $part_height + $horizontal_channel_width / 2}]
 set pointer_y [list [snap_down [expr {$middle - $block_halo - $pointer_height}] $y_grid] \
   [snap_up [expr {$middle + $block_halo}] $y_grid]]
 foreach macro $pointer_macros y $pointer_y {
@@ -164,8 +165,8 @@ foreach macro [block_macros] {
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width $block_halo
 set channel_x [expr {$array_left + $part_width}]
 set channel_y [expr {$array_bottom + $part_height}]
-create_blockage -soft -region [list $channel_x $array_bottom [expr {$channel_x + $channel_width}] $array_top]
-create_blockage -soft -region [list $array_left $channel_y $core_right [expr {$channel_y + $channel_width}]]
+create_blockage -soft -region [list $channel_x $array_bottom [expr {$channel_x + $vertical_channel_width}] $array_top]
+create_blockage -soft -region [list $array_left $channel_y $core_right [expr {$channel_y + $horizontal_channel_width}]]
 
 # strips as regions; their units' cells join them just before placement, once the scan flops are in
 set west_edge [expr {$array_left - $block_halo}]
@@ -191,7 +192,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
 }
 
 # clk enters at the foot of the vertical channel; the tile halves sit under the partition columns that fill them
-set clock_x [expr {$channel_x + $channel_width / 2}]
+set clock_x [expr {$channel_x + $vertical_channel_width / 2}]
 set_io_pin_constraint -pin_names clk -region [pin_region bottom [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]]
 lappend placed_ports clk
 set names [port_names {cmd_*}]

@@ -22,9 +22,19 @@ for library in cell_gds_list.split():
 
 # a block's GDS holds its own copy of every standard cell it uses. Read with the default rule, those shapes would
 # be added a second time to the cells already read, so only the cells that are still empty are taken from it.
+# The block's own cell holds its LEF abstract after the DEF read, and would be skipped, so it is emptied and marked a
+# ghost first, which the read then fills with the block's drawn layout.
 block_options = db.LoadLayoutOptions()
 block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for block in block_gds_list.split():
+    names = db.Layout()
+    names.read(block)
+    for block_top in names.top_cells():
+        cell = layout.cell(block_top.name)
+        if cell is None:
+            sys.exit(f'{block_top.name} of {block} is not placed in {top.name}')
+        cell.clear()
+        cell.ghost_cell = True
     layout.read(block, block_options)
 
 empty = sorted(cell.name for cell in layout.each_cell()

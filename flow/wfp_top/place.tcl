@@ -3,6 +3,36 @@ source flow/lib/checks.tcl
 source flow/wfp_top/setup.tcl
 
 open_top_stage $::env(SDC)
+
+# a port that meets logic other than a flop, a buffer or a block gets a buffer of its own, kept through the repairs,
+# so that an input sees one known load and an output one known driver
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [$bterm getName] in {clk pclk}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match {BUF*} [$master getName]] && ![string match {*DF*} [$master getName]] &&
+        ![string match {TIE*} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "ports: $port_buffers ports given a buffer"
 fill_strips
 
 # nets are weighted by timing, but the netlist is left alone here, since cells that the placer adds would join no strip

@@ -10,6 +10,8 @@ apply_block_settings
 set_propagated_clock [all_clocks]
 set stage_out $::env(STAGE_OUT)
 
+cap_rail_vias
+
 # global route
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

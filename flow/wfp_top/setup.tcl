@@ -9,7 +9,11 @@ set clock_layers M4-M7
 # floorplan
 set site asap7sc7p5t
 set core_margin 2.16
-set channel_width 10.8
+# the vertical channel carries the south row's beats and row words to the north strip, and its routes ran over
+# capacity in run top-s2, so it takes the width up to the 12 um bar on the 0.432 um grid; the horizontal one stays
+# at five rows
+set vertical_channel_width 11.664
+set horizontal_channel_width 10.8
 set block_halo 1.08
 set strip_utilization 0.50
 set track_share 0.4
@@ -54,6 +58,7 @@ set first_stage_patterns {*sync.stage1*}
 
 # placement
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_R
 
 # clock tree
 set trunk_buffer BUFx16f_ASAP7_75t_L
@@ -64,6 +69,8 @@ set clock_cluster_diameter 50
 set clock_max_skew 40
 set partition_balance 15
 set partition_delay_buffer BUFx8_ASAP7_75t_L
+set apb_delay_buffer BUFx4_ASAP7_75t_R
+set apb_delay_step 25
 set hold_margin 10
 
 # routing
@@ -71,6 +78,8 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # ECO on the routed database
 set eco_setup_margin 10
+set eco_max_slew 280
+set eco_slew_buffer BUFx4_ASAP7_75t_R
 set eco_route_iterations 30
 set fill_cells {}
 foreach vt {R L} {
