@@ -191,12 +191,24 @@ check-floorplan-part: $(PART)/3_place.def
 	python3 scripts/check_floorplan.py --def $(PART)/3_place.def --floorplan $(PART)/2_1_floorplan.def \
 	  --settings flow/wfp_part/setup.tcl
 
-# layout picture
-picture-part: $(PART)/3_place.png
+# layout pictures, placed and routed
+picture-part: $(PART)/3_place.png $(PART)/6_final.png
 
-$(PART)/3_place.png: $(PART)/3_place.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(PART)/3_place.def IMAGE=$@ MACROS="fakeregfile_128x64 fakeram7_64x256" \
-	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(PART)/logs/picture.log 2>&1
+$(PART)/%.png: $(PART)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ MACROS="fakeregfile_128x64 fakeram7_64x256" \
+	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(PART)/logs/picture_$*.log 2>&1
+
+# the routed layouts' pictures in doc/images, drawn from the final DEFs
+.PHONY: doc-images
+doc-images: doc/images/wfp_part_route.png doc/images/wfp_top_route.png
+
+doc/images/wfp_part_route.png: $(PART)/6_final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=800 MACROS="fakeregfile_128x64 fakeram7_64x256" \
+	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(PART)/logs/picture_doc.log 2>&1
+
+doc/images/wfp_top_route.png: $(TOP)/6_final.def $(PART)/views/wfp_part.lef scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=800 MACROS=fakeram7_256x32 BLOCK_LEFS=$(PART)/views/wfp_part.lef \
+	  openroad -no_splash -no_init -exit scripts/layout_picture.tcl > $(TOP)/picture_doc.log 2>&1
 
 # the top, with the partition as a black box
 synth-top: $(TOP)/1_synth.v

@@ -20,4 +20,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1600 $::env(IMAGE)
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] $::env(IMAGE)
