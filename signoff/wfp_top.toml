@@ -71,6 +71,15 @@ modes = ["func", "bist"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# the two top scan segments that end on pclk flops cross from them to their scan_out. This entry stands ahead of the
+# apb payload's, which would otherwise take these scan paths.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_slave.*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan paths, which a flop takes only with scan_en high; scan_en is held low in func and bist"
+
 # apb handshake: each direction is one level, held until the other side answers, through a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
@@ -109,13 +118,12 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "the synchronizers are bypassed in test mode, and the tester holds both resets steady while it shifts"
 
-# each top scan segment crosses once from clk flops to the pclk flops at its end, and from them to its scan_out
-[[crossing]]
-scheme = "other"
-from = ["u_part*.scan_out", "u_apb_slave.*"]
-to = ["u_apb_slave.*", "scan_out"]
-modes = ["func", "bist"]
-reason = "scan paths, which a flop takes only with scan_en high; scan_en is held low in func and bist"
+# fetch bookkeeping whose next-state logic synthesis simplified with don't-cares of unreachable states: flight_count
+# and flight_first are loaded on read_go and read only in the next cycle, and g_hold[].base is read only once its
+# hold_known bit is set by the same lookup that loads it
+[[retimed]]
+registers = ["u_walker.u_fetch.flight_count*", "u_walker.u_fetch.flight_first*", "u_walker.u_fetch.g_hold*.base*"]
+reason = "synthesis kept these registers but simplified their next state outside the states reachable from reset; make equivalence-top proves the routed netlist equal to the RTL from reset"
 
 # scan flops are swapped in after the floorplan and stitched after the first placement
 [[inserted]]
