@@ -28,6 +28,14 @@ early: build/wfp_part/3_place.def build/wfp_top/1_synth.v
 .PHONY: test
 test: check-rtl place-part equivalence-part early check-floorplan-part
 
+# every level from a clean checkout to GDS, both sign-off runs and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) views-part finish-top
+	$(MAKE) signoff-part
+	$(MAKE) signoff-top
+	$(MAKE) -k checks
+
 .PHONY: clean
 clean:
 	rm -rf build/wfp_part build/wfp_top build/signoff

@@ -567,32 +567,33 @@ Partition
 
 The outline is a rectangle at 54% starting utilization, the synthesized
 cell area plus the macro area over the core area.  The figures are those
-of run p1.
+of run s8.
 
 ==================================== ======================== =============
 item                                 size (um)                area (um2)
 ==================================== ======================== =============
-standard cells, 24,905 synthesized                            3,958
+standard cells, 25,718 synthesized                            4,073
 line buffer, ``fakeregfile_128x64``  4 x 8.36 x 33.6          1,124
 expanded rows, ``fakeram7_64x256``   2 x 33.25 x 46.8         3,112
-total                                                         8,194
-core at 54%                          8,194 / 0.54             15,174
-core as built                        123.55 x 123.12          15,212 (53.9%)
-die, 2.16 um margin                  127.872 x 127.44         16,296
+total                                                         8,309
+core at 54%                          8,309 / 0.54             15,387
+core as built                        124.848 x 123.12         15,371 (54.1%)
+die, 2.16 um margin                  129.168 x 127.44         16,461
 ==================================== ======================== =============
 
-The core is snapped to 0.432 um in x and 2.16 um in y, so macros and pins
-stay on the routing tracks when the top mirrors the partition.  The four
-line-buffer macros stand along the north edge, one at the east end of each
-quarter of the width, next to the beat pins of their 64 bits.  A quarter is
-30.9 um, which leaves ``30.9 - 8.36 - 2 x 2.0 = 18.5`` um beside each macro
-for its pin channel, above the 14 um below which rows beside a macro get no
-taps.  The two expanded-row macros stand in the south corners with their
-pins facing a ``123.55 - 2 x 33.25 - 2 x 2.0 = 53.1`` um output channel.
-The band between the macro rows, ``123.12 - 33.6 - 46.8 - 2 x 2.0 = 38.7``
-um tall, holds the row assembly, aligner and expander.  Every macro has a
-2 um halo.  Placement raised the utilization to 58.8% with scan flops,
-repair and taps.
+The core's height is rounded to the nearest 2.16 um and its width then to
+the nearest 0.432 um, so macros and pins stay on the routing tracks when
+the top mirrors the partition and the core area stays within 0.1 point of
+the target.  The four line-buffer macros stand along the north edge, one at
+the east end of each quarter of the width, next to the beat pins of their
+64 bits.  A quarter is 31.2 um, which leaves ``31.2 - 8.36 - 2 x 2.0 =
+18.8`` um beside each macro for its pin channel, above the 14 um below
+which rows beside a macro get no taps.  The two expanded-row macros stand
+in the south corners with their pins facing a ``124.848 - 2 x 33.25 - 2 x
+2.0 = 54.3`` um output channel.  The band between the macro rows, ``123.12
+- 33.6 - 46.8 - 2 x 2.0 = 38.7`` um tall, holds the row assembly, aligner
+and expander.  Every macro has a 2 um halo.  In run p1, placement raised
+the utilization to 58.8% with scan flops, repair and taps.
 
 ========= ===== ===== ===================================================================
 edge      pins  layer ports
@@ -623,21 +624,26 @@ output repeaters and wire 270, setup 55,        520 ps    344 ps for clock to ou
 hold   fastest launch at FF, about 75 ps        60 ps     input delay minimum 60 ps
 ====== ======================================== ========= =====================================
 
-Signals use M2 to M6.  The partition grid has M1 rails on every row, M5
-straps (0.12 um wide, 2.16 um pitch) and M6 straps (0.288 um wide, 4.32 um
-pitch), with the supply pins on M6.  The macros' M4 supply pins join the M5
-straps.
+Signals use M2 to M6.  The partition grid has M1 and M2 rails on every
+row, M5 straps (0.12 um wide, 2.16 um pitch) and M6 straps (0.288 um wide,
+4.32 um pitch), with the supply pins on M6.  The macros' M4 supply pins join
+the M5 straps.  With M1 rails alone, the worst static drop was 0.48% of VSS
+at a clock buffer in the s8 floorplan, over the partition's 0.4% share; the
+M2 rails bring it to 0.23% (run s8).
 
 Top
 ~~~
 
-``wfp_top`` is 316.224 x 341.280 um.  The partitions form a 2 x 2 array in
+``wfp_top`` is 322.272 x 343.44 um.  The partitions form a 2 x 2 array in
 its north-east corner with one plain channel each way.  ``u_part0`` is
 north-west, ``u_part1`` north-east, ``u_part2`` south-west and ``u_part3``
 south-east.  The west column is in R0 and the east column in MY, so all
-four clock pins face the vertical channel.  Both channels are 10.8 um wide
-(10.824 um for the vertical one once the mirrored column is moved half an
-M5 pitch onto the top's tracks), below the 12 um limit.  They carry soft
+four clock pins face the vertical channel.  The horizontal channel is
+10.8 um high, five row groups.  The vertical channel is 11.664 um wide, the
+widest on the 0.432 um grid under the 12 um limit, because at 10.8 um its
+global routes ran up to 38% over capacity where it meets the north strip
+(run top-s2).  Both widths grow by part of an M5 pitch once the mirrored
+column is moved onto the top's tracks.  They carry soft
 blockages and hold only the clock trunk and repeaters.
 
 Three strips hold the top's logic.  The north strip holds the slice ports,
@@ -654,16 +660,17 @@ per um each way, of which 40% are taken as free, 25.7 per um.
 strip  cells   cell area for cells  signals out  for wires  size with 1.08 um halo
                          (um)                    (um)       (um)
 ====== ======= ========= ========== ============ ========== =====================
-north  13,346  2,585 um2 19.4       2,183        42.5       45.36 high
-south  11,679  2,881 um2 21.6       1,180        23.0       25.92 high
-west   17,007  2,955 um2 20.3       1,698        43.6       44.928 wide
+north  13,594  2,611 um2 19.3       2,309        44.9       47.52 high
+south  11,644  2,883 um2 21.4       1,183        23.0       25.92 high
+west   17,267  2,970 um2 20.3       1,826        46.1       47.52 wide
 ====== ======= ========= ========== ============ ========== =====================
 
-The west strip's wire width includes the pointer macros and their halos,
-which close M1 to M4.  Heights are rounded up to 2.16 um and widths to
-0.432 um.  The die is ``2.16 + 44.928 + 2 x 127.872 + 10.8 + 0.432 + 2.16 =
-316.224`` um wide and ``2.16 + 25.92 + 2 x 127.44 + 10.8 + 45.36 + 2.16 =
-341.28`` um high.  Strips sized for cells alone left a global-routing
+The figures are those of the synthesis of run top-s3.  The west strip's
+wire width includes the pointer macros and their halos, which close M1 to
+M4.  Heights are rounded up to 2.16 um and widths to 0.432 um.  The die is
+``2.16 + 47.52 + 2 x 129.168 + 11.664 + 0.432 + 2.16 = 322.272`` um wide
+and ``2.16 + 25.92 + 2 x 127.44 + 10.8 + 47.52 + 2.16 = 343.44`` um high,
+110,681 um2.  Strips sized for cells alone left a global-routing
 overflow of 195,000 tracks, nearly all along the north and south strips.
 Sized as above, t1 left 17,730 (0.9% of the die over capacity).
 
@@ -690,7 +697,7 @@ Clock entry and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` enters on the south edge at the centre line of the vertical
-channel, x = 180.36 um.  The trunk runs 161 um up the channel to the
+channel, x = 184.24 um.  The trunk runs 161 um up the channel to the
 crossing of the two channels at y = 160.9 um and branches there to the four
 partition clock pins, which lie 63 to 75 um from the crossing between each
 partition's corner macros, and to the three strips and the pointer macros.
@@ -714,8 +721,11 @@ Within a partition the spread was 14 ps in p1.  The four branches are
 balanced against the insertion delay in the partitions' timing models, and
 the top's own flops, which lie up to about 350 um from the crossing in the
 west strip, are balanced to the partitions' mean, so the skew budget is 14
-ps inside a partition and at most 80 ps between branches.  The top's tree
-is not yet built, so these are estimates, and p1's tree is at SS only.
+ps inside a partition and at most 80 ps between branches.  Measured flat
+on top-s3 and s8, insertion is 467.1 ps at SS, within budget, but skew is
+120.4 ps at SS, from the earliest merge word registers to the clock-gated
+slice entries and the walker.  The pclk tree is delayed at its root to meet
+the clk registers' mean, because both clocks come from one source in shift.
 
 Power grid
 ~~~~~~~~~~
@@ -970,21 +980,29 @@ west 18,692, and 2,365 repeaters stood in the channels.  The whole design is
 Layout status
 -------------
 
-==================================== ============================== ==============================
-figure                               p1, partition                  t3, top
-==================================== ============================== ==============================
-stage reached                        placement, trial clock tree    placement
-setup WNS, SS, func and bist         +40.8 ps, TNS 0                -4.4 ps, TNS -4.4 ps
-after the trial clock tree, SS       WNS +39.2 ps, hold +10.2 ps,   not built
-                                     423 clock buffers
-utilization                          58.8%                          strips 24.4% north, 45.3%
-                                                                    south, 21.2% west
-equivalence to RTL                   proved on the placed netlist   not run
-==================================== ============================== ==============================
+Both levels have reached GDS.  The partition passed its whole sign-off in
+every mode (run s8).  The top's latest whole sign-off (run top-s3) failed
+on the items listed in ``signoff/pending``, and the project's own checks on
+both levels' final layouts are recorded in the README.
 
-The p1 paths with least slack run from the row assembly's ``row_pick``
-registers into the aligner's held row.  The t3 figures use the partition
-abstract with an ideal clock.  Its worst path runs between two slice
-buffers, and the top's placements move by some 40 ps from run to run.
-Hold at FF, routing, the top's clock tree, power and drop have not been
-run at either level.
+============================ ============================== ==============================
+figure                       s8, partition                  top-s3, top
+============================ ============================== ==============================
+die                          129.168 x 127.44 um, 16,461    322.272 x 343.44 um, 110,681
+                             um2                            um2
+setup WNS, SS                +54.0 ps                       +10.7 ps
+hold, worst corner           +11.5 ps                       -18.0 ps at FF (slice inputs)
+router markers               0                              5
+static drop, worst rail      0.23%                          2.10% (VSS)
+power at full load           42.8 mW                        200.7 mW
+equivalence to RTL           proved, routed netlist         proved, routed netlist
+============================ ============================== ==============================
+
+The die outlines above come from the 54% starting utilization of the
+partition and the strip and channel sizing of the top, and can join the
+limits when the RTL is frozen.  The RTL is not yet ready to freeze.  The
+register comparison still differs in the walker's fetch unit, and the top's
+mutant score (83.3% against 85% in top-s3) asks for better tests, which
+may call for RTL changes.  The layout misses (hold at the clock-gated slice
+entry registers, the channel mouth's shorts, the VSS drop and the flat
+skew) need no RTL change.

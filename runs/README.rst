@@ -16,6 +16,9 @@ t2    a362226    wfp_top, global placement    32      -77.2      -248.3     no  
 t3    f1be00f    wfp_top, global placement    32      -4.4       -4.4       no       no            no       die 107,920, cells 9,198
 s7     a3d5892    wfp_part, whole sign-off     32      +49.5      0          +12.4    0             0        die 16,684
 top-s1 a3d5892    wfp_top, whole sign-off      32      +26.4      0          -301     11,458 (GR)   20       die 111,470
+s8     1dcb4a6    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-s2 1dcb4a6+   wfp_top, whole sign-off      32      +4.3       0          -32.8    8,054 (GR)    23       die 110,384
+top-s3 580c583    wfp_top, whole sign-off      32      +10.7      0          -18.0    3,729 (GR)    5        die 110,681
 ===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -28,5 +31,15 @@ router's markers from 29 to 20; its sign-off failed ten checks
 121% of capacity at the top of the vertical channel, where most markers
 remain.
 
+Run s8 is the partition at 54.1% starting utilization with M2 rails, and
+passed in every mode.  Top-s2 was made from 1dcb4a6 with the top changes
+that commit 580c583 then took in (all but the channel width, the output
+buffers, the flow SDC's minimum delays and the slew buffers); top-s3 is
+580c583 itself.  Both top runs failed, each miss listed in
+``signoff/pending`` (excerpts ``excerpts/top_s2_wfp_top.txt`` and
+``excerpts/top_s3_wfp_top.txt``).
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
-placed), ``t1.rst`` (the top placed, and the two fixes that followed).
+placed), ``t1.rst`` (the top placed, and the two fixes that followed),
+``top_s2.rst`` (s8, top-s2 and top-s3), ``checks.rst`` (the own checks
+seen to fail).

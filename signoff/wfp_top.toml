@@ -118,13 +118,6 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "the synchronizers are bypassed in test mode, and the tester holds both resets steady while it shifts"
 
-# fetch bookkeeping whose next-state logic synthesis simplified with don't-cares of unreachable states: flight_count
-# and flight_first are loaded on read_go and read only in the next cycle, and g_hold[].base is read only once its
-# hold_known bit is set by the same lookup that loads it
-[[retimed]]
-registers = ["u_walker.u_fetch.flight_count*", "u_walker.u_fetch.flight_first*", "u_walker.u_fetch.g_hold*.base*"]
-reason = "synthesis kept these registers but simplified their next state outside the states reachable from reset; make equivalence-top proves the routed netlist equal to the RTL from reset"
-
 # scan flops are swapped in after the floorplan and stitched after the first placement
 [[inserted]]
 hold = { scan_en = 0 }
