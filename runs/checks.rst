@@ -131,3 +131,30 @@ good top netlist (``3_place``)    eight chains, pass                      the sa
 ``check-figures`` now takes the synthesized netlist from
 ``CHECK_PART_SYNTH``, so that it can be pointed at a copy like its other
 inputs.
+
+Run on the final layouts
+------------------------
+
+``make check-faults`` ran again on the layouts of runs s8 and top-s3, with
+the top's flat timing, clock tree and ir inputs now present.  Every fault
+failed its check except two, and the two power faults were not made,
+because ``check-power`` had not finished its gate-level bench build.
+
+The two misses were both in ``check-figures``.  The check read the channel
+widths from the first line of the top's floorplan report that gives two
+widths, and the report's settings line took that form once the vertical
+and horizontal channels got widths of their own.  The check then read the
+settings, not the placed partitions, and a 12.5 um channel passed::
+
+   check-figures  figures_channel  ... vertical channel 11.688 um to 12.500 um => PASSED
+
+The pattern is now anchored to the ``partitions:`` line.  Rerun by hand on
+the same copies, the good input passes at 11.688 um and both bad inputs
+fail::
+
+   FAIL  channel widths  12.500 um vertical, 10.800 um horizontal, at most 12 um
+   FAIL  channel widths  no channel line in .../figures_report/wfp_top_floorplan.txt
+
+The top's flat setup and skew faults fail, but the top's good inputs fail
+already (flat setup -18.8 ps, skew 120.4 ps), so those two lines show only
+that the check reads the changed figure.

@@ -88,7 +88,9 @@ on the items below, each now in ``signoff/pending``.
 - VSS drop 2.10% inside ``u_part2``, unchanged by the partition's M2 rails.
 - The register comparison.  The ``[[retimed]]`` entry added for the fetch
   unit's flight_count, flight_first and g_hold[].base freed those registers
-  and left 295 registers of their fan-out unproved, so it was removed.
+  and left 295 registers of their fan-out unproved, so it was removed.  The
+  rtl check alone, run again on top-s3 without it, finds the same 10
+  registers as top-s1.
 - Mutants, 25 of 30 caught against 85%, on a new draw that follows the
   changed bench.
 

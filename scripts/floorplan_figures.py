@@ -110,7 +110,7 @@ def main():
         result(False, 'starting utilization', str(error))
 
     try:
-        vertical, horizontal = figure(r'channels ([\d.]+) um \(vertical\) and ([\d.]+) um \(horizontal\)',
+        vertical, horizontal = figure(r'^partitions: .*channels ([\d.]+) um \(vertical\) and ([\d.]+) um \(horizontal\)',
                                       arguments.top_floorplan_report, 'channel')
         result(max(vertical, horizontal) <= CHANNEL_LIMIT, 'channel widths',
                '%.3f um vertical, %.3f um horizontal, at most %.0f um' % (vertical, horizontal, CHANNEL_LIMIT))
