@@ -44,7 +44,8 @@ module wfp_walk_fetch (
   // table parameters, entry = table[2:0]
   wire [7:0]  entry_valid;
   wire [4:0]  entry_table  [0:7];
-  wire [5:1]  entry_offset [0:7];
+  // halfword offset of the table in its line, bits 5:1 of its address held as [4:0]
+  wire [4:0]  entry_offset [0:7];
   wire [3:0]  entry_words  [0:7];
   wire [2:0]  entry_pairs  [0:7];
   wire [1:0]  entry_stop   [0:7];
@@ -139,7 +140,7 @@ module wfp_walk_fetch (
                             & (entry_table[setup_entry] == lookup_tag[4:0]);
   wire [3:0]   setup_need   = {1'b0, entry_need[setup_entry] & ~entry_got[setup_entry]};
   wire         setup_used   = setup_match & setup_need[setup_beat];
-  wire [5:2]   setup_base   = entry_offset[setup_entry][5:2];
+  wire [5:2]   setup_base   = entry_offset[setup_entry][4:1];
   wire [3:0]   setup_max    = entry_words[setup_entry];
 
   always @(posedge clk) begin
@@ -273,7 +274,7 @@ module wfp_walk_fetch (
   wire [2:0]  read_entry  = read_table[2:0];
   wire        read_ready  = entry_valid[read_entry] & (entry_table[read_entry] == read_table)
                           & entry_whole[read_entry] & ~entry_done[read_entry];
-  wire        read_odd    = entry_offset[read_entry][1];
+  wire        read_odd    = entry_offset[read_entry][0];
   wire        read_final  = entry_pairs[read_entry] == read_pair;
   wire [1:0]  read_first  = (read_pair == 3'd0) ? {1'b0, read_odd} : 2'd0;
   wire [1:0]  read_stop   = read_final ? entry_stop[read_entry] : 2'd3;
