@@ -701,6 +701,51 @@ module wfp_tb;
     end
   end
 
+  // a full buffer holds the port's last two beats. Weight beats drain within a few cycles, since every
+  // partition output serves the four slices in turn; a pointer beat waits for the walker and is left out.
+  localparam int WEIGHT_WAIT_LIMIT = 6;
+
+  int  beats_since_reset [4];
+  bit  pointer_in_buffer [4][2];
+  int  ready_low_cycles [4];
+  int  ready_low_longest = 0;
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      beats_since_reset[k] = 0;
+      pointer_in_buffer[k] = '{1'b0, 1'b0};
+      ready_low_cycles[k] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        beats_since_reset[k] = 0;
+        ready_low_cycles[k] = 0;
+      end else begin
+        if (rsp_ready[k] === 1'b0 && beats_since_reset[k] >= 2 && !pointer_in_buffer[k][0]
+            && !pointer_in_buffer[k][1]) begin
+          ready_low_cycles[k]++;
+          if (ready_low_cycles[k] > ready_low_longest) begin
+            ready_low_longest = ready_low_cycles[k];
+          end
+          if (ready_low_cycles[k] == WEIGHT_WAIT_LIMIT + 1) begin
+            fail($sformatf("slc%0d_rsp_ready low for more than %0d cycles with only weight beats in its buffer",
+                           k, WEIGHT_WAIT_LIMIT));
+          end
+        end else begin
+          ready_low_cycles[k] = 0;
+        end
+        if (rsp_valid[k] && rsp_ready[k] === 1'b1) begin
+          pointer_in_buffer[k][1] = pointer_in_buffer[k][0];
+          pointer_in_buffer[k][0] = rsp_tag[k][7];
+          beats_since_reset[k]++;
+        end
+      end
+    end
+  end
+
   task automatic inject_response(int k, logic [7:0] tag);
     line_request_t request;
     request.addr = WINDOW_BASE;
@@ -1126,6 +1171,7 @@ module wfp_tb;
     $display("NOTE response beats per port %0d %0d %0d %0d, cycles held by rsp_ready %0d %0d %0d %0d",
              port_beats[0], port_beats[1], port_beats[2], port_beats[3], port_stalls[0], port_stalls[1],
              port_stalls[2], port_stalls[3]);
+    $display("NOTE longest rsp_ready low with only weight beats buffered: %0d cycles", ready_low_longest);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;

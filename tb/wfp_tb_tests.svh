@@ -118,6 +118,8 @@
 
   // sustained workload, back-to-back tiles
 
+  localparam int FULL_RATE_CYCLES = 16;
+
   task automatic test_workload();
     set_latency(4, WORKLOAD_LATENCY_HIGH);
     schedule_ports = 1'b1;
@@ -128,6 +130,10 @@
     $display("FIGURE workload_end_ns %0d", now_ns());
     $display("FIGURE stream_cycles %0d", last_tile_cycle - first_tile_cycle);
     $display("FIGURE stream_intervals %0d", tiles_in_run - 1);
+    if (last_tile_cycle - first_tile_cycle > FULL_RATE_CYCLES * (tiles_in_run - 1)) begin
+      fail($sformatf("%0d tiles took %0d cycles, beyond one tile every %0d cycles", tiles_in_run,
+                     last_tile_cycle - first_tile_cycle, FULL_RATE_CYCLES));
+    end
     $display("NOTE longest slice round trip %0d cycles, not counting the port's cycles held by rsp_ready",
              round_trip_unblocked_longest);
     if (round_trip_unblocked_longest > 40) begin
@@ -138,6 +144,8 @@
   endtask
 
   // isolated tiles with adverse return orders
+
+  localparam int LATENCY_LIMIT = 28;
 
   task automatic test_latency();
     longint worst;
@@ -163,6 +171,9 @@
       wait_tiles(s + 1, 4000);
       latency = last_tile_cycle - last_response_cycle;
       $display("NOTE latency entry %0d: %0d cycles", entry, latency);
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("latency of entry %0d is %0d cycles, over the limit of %0d", entry, latency, LATENCY_LIMIT));
+      end
       if (latency > worst) begin
         worst = latency;
       end
@@ -392,9 +403,19 @@
     play_segment(3);
     wait_drained(20000);
     check_quiet_registers();
+
+    // the ring again, first after a core reset: slot 0 is then the held line's, and no line has ended yet
+    core_reset_assert();
+    repeat (5) @(negedge clk);
+    core_reset_release();
+    play_segment(2);
+    wait_drained(20000);
+    check_quiet_registers();
   endtask
 
   // core reset alone, in traffic and during apb accesses
+
+  localparam int TRAFFIC_RESET_PASSES = 6;
 
   task automatic test_core_reset();
     logic [31:0] value;
@@ -539,9 +560,27 @@
     wait_drained(20000);
     check_first_accept();
     check_quiet_registers();
+
+    // short resets at random points of a stream, then a whole stream that numbers every slot again
+    for (int pass = 0; pass < TRAFFIC_RESET_PASSES; pass++) begin
+      start_segment(0);
+      for (int r = 0; r < 3; r++) begin
+        repeat (random_range(20, 150)) @(posedge clk);
+        core_reset_assert();
+        repeat (3) @(negedge clk);
+        core_reset_release();
+      end
+      wait_segment(20000);
+      wait_drained(20000);
+    end
+    play_segment(0);
+    wait_drained(20000);
+    check_quiet_registers();
+
     $display("NOTE readies checked at the release of %0d core resets", releases_checked);
-    if (releases_checked != 28) begin
-      fail($sformatf("readies checked at %0d core reset releases, expected 28", releases_checked));
+    if (releases_checked != 28 + 3 * TRAFFIC_RESET_PASSES) begin
+      fail($sformatf("readies checked at %0d core reset releases, expected %0d", releases_checked,
+                     28 + 3 * TRAFFIC_RESET_PASSES));
     end
   endtask
 
