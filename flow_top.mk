@@ -2,7 +2,7 @@
 
 TOP_DIR := build/wfp_top
 TOP_SDC := constraints/wfp_top.sdc
-TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/wfp_top/setup.tcl
+TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/wfp_top/setup.tcl $(PNR_HOOKS)
 
 # the partition's LEF and its timing views at each corner, written by the partition flow from its final database
 TOP_VIEWS := build/wfp_part/views

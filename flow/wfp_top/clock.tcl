@@ -5,31 +5,15 @@ source flow/wfp_top/setup.tcl
 read_db $::env(STAGE_IN)
 read_top_corner_libraries {slow fast}
 read_sdc $::env(SDC)
-apply_block_settings
+apply_top_settings
 
-# clock wires are estimated on M5, whose resistance is about a third of the platform's figure
+# clock wires are estimated on M5, whose resistance is about a third of the platform's figure, where the router
+# does not estimate from the extraction rules
 set_wire_rc -clock -layer M5
+estimates_follow_extraction
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# latency of a rising clock edge at one pin, at one corner, in ps
-proc rise_latency {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
 
 # trunk: clk enters at the foot of the vertical channel and three buffers carry it up the channel to the crossing
 # of the two channels, where the tree starts. They are fixed and kept out of the tree builder's reach, which would
@@ -59,9 +43,122 @@ foreach buffer $trunk_buffers {
 # the partitions' insertion delay comes from their timing views
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# branches of the tree, by the cell that the crossing drives, with the clk registers of the top below each
+proc tree_branches {centre_net} {
+  set roots {}
+  foreach iterm [$centre_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots [[$iterm getInst] getName]
+    }
+  }
+  set branch_of [dict create]
+  set branches [dict create]
+  foreach pin [top_register_clock_pins clk] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set path {}
+    set root ""
+    while {$root eq "" && [llength $path] < 40} {
+      set name [$inst getName]
+      if {[dict exists $branch_of $name]} {
+        set root [dict get $branch_of $name]
+        break
+      }
+      lappend path $name
+      if {$name in $roots} {
+        set root $name
+        break
+      }
+      set driver ""
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] in {CLK A}} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst $driver
+    }
+    foreach name $path {
+      dict set branch_of $name $root
+    }
+    if {$root ne ""} {
+      dict lappend branches $root $pin
+    }
+  }
+  return $branches
+}
+
+# The south strip's branch comes back down the channel from the crossing and, with repeaters on it, ended 40 ps
+# after the rest of the tree. It is taken from the middle of the trunk instead, and then every branch is delayed,
+# one buffer at a time beside its first cell, until it meets the latest.
+set centre_net [[$block findInst [get_full_name [lindex $trunk_buffers 2]]] findITerm Y]
+set centre_net [$centre_net getNet]
+set middle_net [[[$block findInst [get_full_name [lindex $trunk_buffers 1]]] findITerm Y] getNet]
+set branches [tree_branches $centre_net]
+set south_root ""
+set south_count 0
+dict for {root pins} $branches {
+  set count 0
+  foreach pin $pins {
+    if {[strip_of [get_full_name $pin]] eq "south"} {
+      incr count
+    }
+  }
+  if {$count > $south_count} {
+    set south_root $root
+    set south_count $count
+  }
+}
+unset_dont_touch [get_nets [$middle_net getName]]
+if {$south_root ne ""} {
+  foreach iterm [[$block findInst $south_root] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $centre_net} {
+      $iterm disconnect
+      $iterm connect $middle_net
+    }
+  }
+  puts "clock: $south_root, the south strip's branch, taken from the middle of the trunk"
+  estimate_parasitics -placement
+}
+for {set round 0} {$round < 6} {incr round} {
+  set means [dict create]
+  dict for {root pins} $branches {
+    dict set means $root [mean_rise_latency $pins slow]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  dict for {root mean} $means {
+    puts [format "clock: branch %s, %d registers at %.1f ps on average" $root [llength [dict get $branches $root]] $mean]
+    if {$latest - $mean > $branch_balance} {
+      lappend early $root
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach root $early {
+    set inst [$block findInst $root]
+    set input [lindex [get_pins -of_objects [get_cells $root] -filter "direction == input"] 0]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $branch_delay_buffer -load_pins $input \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_branch \
+      -net_name clknet_branch]
+    set_dont_touch $buffer
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set_dont_touch [get_nets [$middle_net getName]]
 
 # the tree builder gives each partition pin its view's latest insertion, so the partitions' flops end up early
 # against the top's registers by half their own spread. Each pin is delayed instead, one buffer at a time beside it,
@@ -78,12 +175,10 @@ foreach kind {min max} {
   lappend insertion $value
 }
 set insertion_middle [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
-set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
-set register_pins [lmap pin $register_pins { expr {[string match u_part* [get_full_name $pin]] ? [continue] : $pin} }]
+set register_pins [concat [top_register_clock_pins clk] [top_register_clock_pins pclk]]
 set part_pins [lmap part [macros_of_master $partition_master] { get_pins [$part getName]/clk }]
 for {set round 0} {$round < 4} {incr round} {
-  set latencies [lmap pin $register_pins { rise_latency $pin slow }]
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set mean [mean_rise_latency $register_pins slow]
   set target [expr {$mean - $insertion_middle}]
   puts [format "clock: top registers at %.1f ps on average, partition pins aimed at %.1f ps" $mean $target]
   set early {}
@@ -111,17 +206,13 @@ for {set round 0} {$round < 4} {incr round} {
 # In shift the tester drives clk and pclk from one source and each chain passes from clk flops to pclk flops, so
 # the small pclk tree is delayed at its root, one buffer at a time, until its registers meet the top's clk registers
 # at the slow corner. Left alone, they led them by 370 ps and every crossing missed hold in shift.
-set clk_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"]
-set clk_pins [lmap pin $clk_pins { expr {[string match u_part* [get_full_name $pin]] ? [continue] : $pin} }]
-set register_latencies [lmap pin $clk_pins { rise_latency $pin slow }]
-set clk_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
-set apb_pins [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "is_clock"]
+set clk_mean [mean_rise_latency [top_register_clock_pins clk] slow]
+set apb_pins [top_register_clock_pins pclk]
 set apb_port_box [[$block findBTerm pclk] getBBox]
 set apb_location [list [expr {[$apb_port_box xMax] / double($dbu) + 3.0}] \
   [expr {([$apb_port_box yMin] + [$apb_port_box yMax]) / 2.0 / $dbu}]]
 for {set index 0} {$index < 40} {incr index} {
-  set apb_latencies [lmap pin $apb_pins { rise_latency $pin slow }]
-  set apb_mean [expr {[tcl::mathop::+ {*}$apb_latencies] / [llength $apb_latencies]}]
+  set apb_mean [mean_rise_latency $apb_pins slow]
   puts [format "clock: pclk registers at %.1f ps on average, clk registers at %.1f ps" $apb_mean $clk_mean]
   if {$clk_mean - $apb_mean < $apb_delay_step / 2.0} {
     break

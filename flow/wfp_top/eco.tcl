@@ -8,7 +8,7 @@ read_db $::env(STAGE_IN)
 read_top_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-apply_block_settings
+apply_top_settings
 set_propagated_clock [all_clocks]
 set stage_out $::env(STAGE_OUT)
 set block [ord::get_db_block]

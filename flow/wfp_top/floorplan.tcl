@@ -221,6 +221,6 @@ foreach bterm [$block getBTerms] {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-apply_block_settings
+apply_top_settings
 check_macro_placement $macro_orientations
 save_stage $::env(STAGE_OUT)

@@ -42,7 +42,8 @@ set partition_slots {
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
 set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 2.16}
-set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
+# M7 feeds the partitions' M6 pins. At a 10.8 um pitch the VSS drop at the partitions was 2.10% in run top-s3.
+set strap_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 2.7}
 set strap_m8 {width 1.6 spacing 1.6 pitch 6.4 offset 1.6}
 set strap_m9 {width 1.6 spacing 1.6 pitch 6.4 offset 1.6}
 
@@ -67,11 +68,21 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUF
 set clock_cluster_size 30
 set clock_cluster_diameter 50
 set clock_max_skew 40
+# Long tree nets read far slower on the global routes than on the placed estimate: in the first try of run top-a,
+# the 230 um net from the channel crossing to the west strip's branch added 85 ps there. Repeaters at most 60 um
+# apart keep the tree's balance from placement to routing.
+set clock_buffer_distance 60
 set partition_balance 15
+set branch_balance 12
+set branch_delay_buffer BUFx8_ASAP7_75t_L
 set partition_delay_buffer BUFx8_ASAP7_75t_L
 set apb_delay_buffer BUFx4_ASAP7_75t_R
 set apb_delay_step 25
 set hold_margin 10
+# Sign-off times one corner at a time, and its clk port budgets at the fast corner count from a register nearer
+# that corner's own mean. In run top-s3 the flow's two-corner timing read hold at the slice inputs 27 ps better than
+# sign-off did, so hold is repaired to a wider margin before detailed routing.
+set route_hold_margin 25
 
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
@@ -271,9 +282,50 @@ proc read_top_corner_libraries {corners} {
   }
 }
 
+# the router's own extensions, where it has them
+proc estimates_follow_extraction {} {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc apply_top_settings {} {
+  apply_block_settings
+  estimates_follow_extraction
+}
+
 proc open_top_stage {sdc} {
   read_db $::env(STAGE_IN)
   read_top_libraries
   read_sdc $sdc
-  apply_block_settings
+  apply_top_settings
+}
+
+# latency of a rising clock edge at one pin, at one corner, in ps
+proc rise_latency {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc mean_rise_latency {pins corner} {
+  set latencies [lmap pin $pins { rise_latency $pin $corner }]
+  set latencies [lsearch -all -inline -not -exact $latencies ""]
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# clock pins of the top's own registers on one clock, the partitions left out
+proc top_register_clock_pins {clock} {
+  set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+  return [lmap pin $pins { expr {[string match u_part* [get_full_name $pin]] ? [continue] : $pin} }]
 }
