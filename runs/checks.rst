@@ -102,8 +102,7 @@ check-ir                partition VDD drop from 0.226% to 2.5%       ``build/sig
 ======================= ============================================ =====================================================
 
 The top's flat logs wait for its layout, and the power runs and the ir sum
-wait for both levels' sign-off.  The power faults have not been run on real
-power reports.
+wait for both levels' sign-off.
 
 Weaknesses fixed
 ----------------
@@ -158,3 +157,15 @@ fail::
 The top's flat setup and skew faults fail, but the top's good inputs fail
 already (flat setup -18.8 ps, skew 120.4 ps), so those two lines show only
 that the check reads the changed figure.
+
+Power faults
+------------
+
+Once ``make check-power`` had run on the routed netlists of runs top-s3
+and s8, its two faults were made and judged by hand with the commands of
+``check-faults``, on copies of the three power reports.  The good reports
+pass, and both faults fail::
+
+   good         idle 6.9% of full load, quarter_load 24.7%   power ratios: PASS
+   power_idle   FAIL: idle at 20.0% of full load, limit 15%  power ratios: FAIL
+   power_field  FAIL: no group macro in the power report     power ratios: FAIL
