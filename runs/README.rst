@@ -19,6 +19,7 @@ top-s1 a3d5892    wfp_top, whole sign-off      32      +26.4      0          -30
 s8     1dcb4a6    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-s2 1dcb4a6+   wfp_top, whole sign-off      32      +4.3       0          -32.8    8,054 (GR)    23       die 110,384
 top-s3 580c583    wfp_top, whole sign-off      32      +10.7      0          -18.0    3,729 (GR)    5        die 110,681
+s9     9ca3a5c    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 ===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -38,6 +39,10 @@ buffers, the flow SDC's minimum delays and the slew buffers); top-s3 is
 580c583 itself.  Both top runs failed, each miss listed in
 ``signoff/pending`` (excerpts ``excerpts/top_s2_wfp_top.txt`` and
 ``excerpts/top_s3_wfp_top.txt``).
+
+Run s9 is the layout of s8 judged again after the bench gained its drain,
+rate and latency checks, and passed in every mode, with 29 of 30 mutants
+caught (excerpt ``excerpts/s9_wfp_part.txt``).
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
