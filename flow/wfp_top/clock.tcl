@@ -98,16 +98,22 @@ proc tree_branches {centre_net} {
   return $branches
 }
 
-# The south strip's branch comes back down the channel from the crossing and, with repeaters on it, ended 40 ps
-# after the rest of the tree. It is taken from the middle of the trunk instead, and then every branch is delayed,
-# one buffer at a time beside its first cell, until it meets the latest.
-set centre_net [[$block findInst [get_full_name [lindex $trunk_buffers 2]]] findITerm Y]
-set centre_net [$centre_net getNet]
+# Branches are counted from the tree's first split, at the crossing or a cell or two below it. The south strip's
+# branch comes back down the channel from there and, with repeaters on it, ended 40 ps after the rest in a trial
+# of run top-a. Where it is the latest, it is taken from the middle of the trunk instead. Then every branch is
+# delayed, one buffer at a time beside its first cell, until it meets the latest.
 set middle_net [[[$block findInst [get_full_name [lindex $trunk_buffers 1]]] findITerm Y] getNet]
-set branches [tree_branches $centre_net]
+set split_net [[[$block findInst [get_full_name [lindex $trunk_buffers 2]]] findITerm Y] getNet]
+set branches [tree_branches $split_net]
+for {set level 0} {$level < 4 && [dict size $branches] == 1} {incr level} {
+  set split_net [[[$block findInst [lindex [dict keys $branches] 0]] findITerm Y] getNet]
+  set branches [tree_branches $split_net]
+}
+set means [dict create]
 set south_root ""
 set south_count 0
 dict for {root pins} $branches {
+  dict set means $root [mean_rise_latency $pins slow]
   set count 0
   foreach pin $pins {
     if {[strip_of [get_full_name $pin]] eq "south"} {
@@ -119,10 +125,12 @@ dict for {root pins} $branches {
     set south_count $count
   }
 }
+set others [dict values [dict remove $means $south_root]]
 unset_dont_touch [get_nets [$middle_net getName]]
-if {$south_root ne ""} {
+if {$south_root ne "" && [llength $others]
+    && [dict get $means $south_root] - [tcl::mathfunc::max {*}$others] > $branch_balance} {
   foreach iterm [[$block findInst $south_root] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq $centre_net} {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $split_net} {
       $iterm disconnect
       $iterm connect $middle_net
     }

@@ -29,7 +29,7 @@ foreach corner {slow fast} {
 # routing overflow from 7,080 to 68,000 tracks, which the detailed router could not clear.
 global_route -start_incremental
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file ${stage_out}_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -42,10 +42,11 @@ set partition_slots {
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
 set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 2.16}
-# M7 feeds the partitions' M6 pins. At a 10.8 um pitch the VSS drop at the partitions was 2.10% in run top-s3.
-set strap_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 2.7}
-set strap_m8 {width 1.6 spacing 1.6 pitch 6.4 offset 1.6}
-set strap_m9 {width 1.6 spacing 1.6 pitch 6.4 offset 1.6}
+set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
+# M8 and M9 carry no signals, so they take their widest straps for the VSS drop of 2.10% in run
+# top-s3. The straps keep their centres, which the bump sources name.
+set strap_m8 {width 2.0 spacing 1.2 pitch 6.4 offset 1.6}
+set strap_m9 {width 2.0 spacing 1.2 pitch 6.4 offset 1.6}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -79,10 +80,6 @@ set partition_delay_buffer BUFx8_ASAP7_75t_L
 set apb_delay_buffer BUFx4_ASAP7_75t_R
 set apb_delay_step 25
 set hold_margin 10
-# Sign-off times one corner at a time, and its clk port budgets at the fast corner count from a register nearer
-# that corner's own mean. In run top-s3 the flow's two-corner timing read hold at the slice inputs 27 ps better than
-# sign-off did, so hold is repaired to a wider margin before detailed routing.
-set route_hold_margin 25
 
 # routing
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
