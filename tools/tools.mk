@@ -13,7 +13,7 @@ SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_BLACKBOX="$(4)" 
 # place and route: runs one OpenROAD Tcl script and exits
 # PNR_HOOKS: the router's own commands, which the top's layout scripts call where they exist
 PNR_HOOKS := tools/pnr_hooks.tcl
-PNR = PNR_HOOKS=$(PNR_HOOKS) laypnr -no_splash -no_init -threads $(FLOW_THREADS) -exit
+PNR = env PNR_HOOKS=$(PNR_HOOKS) laypnr -no_splash -no_init -threads $(FLOW_THREADS) -exit
 
 # equivalence of a layout netlist with the RTL:
 # $(call EQUIVALENCE,TOP,NETLIST,SYNTH_DIR,OUT,RTL_FILES,BLACK_BOXES[,CLOCKS,HELD,RESETS,SCAN_OUTPUTS])
