@@ -6,21 +6,22 @@ and the 25 ps setup uncertainty, ideal clocks and estimated wires, in
 ``func`` (``bist`` gave the same figures in every run below).  Hold, global
 routing overflow and DRC are given only where the stage was reached.
 
-===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
-run   commit     level and stage reached      W       WNS (ps)   TNS (ps)   hold     overflow      DRC      area (um2)
-===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
-s1    6b93e89    wfp_part, synthesis          24..48  met        0          no       no            no       cells 23,174 to 31,762
-p1    6607b69    wfp_part, global placement   32      +40.8      0          no       no            no       core 15,212, cells 4,623
-t1    41852af    wfp_top, global placement    32      -3,538.1   -28,006.8  no       17,730 (0.9%) no       die 107,920
-t2    a362226    wfp_top, global placement    32      -77.2      -248.3     no       no            no       die 107,920
-t3    f1be00f    wfp_top, global placement    32      -4.4       -4.4       no       no            no       die 107,920, cells 9,198
+====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
+run    commit     level and stage reached      W       WNS (ps)   TNS (ps)   hold     overflow      DRC      area (um2)
+====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
+s1     6b93e89    wfp_part, synthesis          24..48  met        0          no       no            no       cells 23,174 to 31,762
+p1     6607b69    wfp_part, global placement   32      +40.8      0          no       no            no       core 15,212, cells 4,623
+t1     41852af    wfp_top, global placement    32      -3,538.1   -28,006.8  no       17,730 (0.9%) no       die 107,920
+t2     a362226    wfp_top, global placement    32      -77.2      -248.3     no       no            no       die 107,920
+t3     f1be00f    wfp_top, global placement    32      -4.4       -4.4       no       no            no       die 107,920, cells 9,198
 s7     a3d5892    wfp_part, whole sign-off     32      +49.5      0          +12.4    0             0        die 16,684
 top-s1 a3d5892    wfp_top, whole sign-off      32      +26.4      0          -301     11,458 (GR)   20       die 111,470
 s8     1dcb4a6    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-s2 1dcb4a6+   wfp_top, whole sign-off      32      +4.3       0          -32.8    8,054 (GR)    23       die 110,384
 top-s3 580c583    wfp_top, whole sign-off      32      +10.7      0          -18.0    3,729 (GR)    5        die 110,681
 s9     9ca3a5c    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
-===== ========== ============================ ======= ========== ========== ======== ============= ======== =====================
+top-a  409954c    wfp_top, whole sign-off      32      -9.0       -33.2      -0.5     4,272 (GR)    0        die 110,681
+====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
 its sign-off passed in every mode (excerpt: ``runs/excerpts/s7_wfp_part.txt``).
@@ -44,7 +45,14 @@ Run s9 is the layout of s8 judged again after the bench gained its drain,
 rate and latency checks, and passed in every mode, with 29 of 30 mutants
 caught (excerpt ``excerpts/s9_wfp_part.txt``).
 
+Run top-a is the top with a clock tree that keeps its balance from
+placement to routing, and the fetch unit's zero-based offsets.  Routing,
+lvs, ir, rtl and mutants now pass.  It failed on slew, two unbuffered scan
+outputs, setup of -9.0 ps and hold of -0.5 ps in shift (excerpt
+``excerpts/top_a_wfp_top.txt``).
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
-``top_s2.rst`` (s8, top-s2 and top-s3), ``checks.rst`` (the own checks
+``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
+from placement to routing, and top-a), ``checks.rst`` (the own checks
 seen to fail).
