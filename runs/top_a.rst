@@ -88,8 +88,14 @@ A fix stage on the ECO's database resized 84 slew drivers, gave 39 output
 ports whose driver also feeds logic a buffer of their own, and repaired
 setup by sizes to 25 ps.  Its detailed route of 483 nets stood between 18
 and 119 markers for 14 iterations (45 at the last), so it was stopped and
-is not part of the flow.  The next try should resize only the flagged
-drivers and buffer only the two flagged ports.
+is not part of the flow.  A second try with a 300 ps bar, 19 drivers and a
+15 ps setup margin rerouted 263 nets and ended at +15.1 ps setup and no
+slew over the bar in the flow's extraction, but with 53 router markers:
+35 at the channel mouth (170 to 180 um, 290 to 300 um) and 18 in the west
+strip beside the APB ports, whose 32 ``apb_prdata`` outputs it had also
+buffered, since their flops feed logic as well.  Sign-off flags only
+``scan_out[2]`` and ``scan_out[3]``, so the next try buffers those two
+alone and keeps its resized drivers out of the channel mouth's nets.
 
 ============================ ============== ==============
 item                         top-s3         top-a
@@ -112,5 +118,7 @@ flat hold, FF (ps)           -33.2          -52.4 (shift)
 
 The flat hold miss at FF is at ``scan_out[2]`` in shift, against a port
 budget that the flat session counts from a partition register at
-354.9 ps.  The scan shift and reset simulations were not run again on
-top-a's netlists.
+354.9 ps.  On top-a's netlists the scan shift through all eight top chains (5,524 or
+5,525 flops each) and the four-state reset simulation pass, and the sum of
+the two levels' drop at 1.25 times full load is 2.47% of VSS and 2.24% of
+VDD.
