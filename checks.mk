@@ -142,6 +142,8 @@ ifneq ($(wildcard $(SIGNOFF_TOP_OUT)/layout/final.v),)
 FLAT_TOP_KIND := extracted
 FLAT_TOP_V := $(SIGNOFF_TOP_OUT)/layout/final.v
 FLAT_TOP_SPEF := $(SIGNOFF_TOP_OUT)/parasitics/CORNER.spef
+# the top's port budgets count from the reference registers that its sign-off applied
+FLAT_TOP_REFERENCES := $(SIGNOFF_TOP_OUT)/timing
 else
 FLAT_TOP_KIND := estimated
 FLAT_TOP_V := $(FLAT_DIR)/wfp_top.v
@@ -168,11 +170,19 @@ define flat_sessions
 	@for mode in $(2); do for corner in $(3); do \
 	  log=$(FLAT_DIR)/$(8)$$mode.$$corner.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(1) FLAT_NETLISTS="$(5)" FLAT_CLOCKS=$(4) \
+	    FLAT_REFERENCES=$(if $(filter wfp_top,$(1)),$(FLAT_TOP_REFERENCES)) FLAT_SDC_OUT=$(FLAT_DIR)/$(8)$$mode.$$corner.sdc \
 	    FLAT_TOP_SPEF=$$(echo $(6) | sed "s/CORNER/$$corner/") FLAT_PART_SPEF=$$(echo $(7) | sed "s/CORNER/$$corner/") \
 	    FLAT_PARASITICS="$(9)" $(CHECK_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $$log 2>&1; \
 	  grep -e '^flat' -e '^FLAT' -e '^clock sinks' $$log || echo "$$log: the session ended without a result"; \
 	done; done
 endef
+
+# one session of the top on its extracted netlists, whose exit status alone is judged; its log is the caller's:
+# $(call flat_session,MODE,CORNER,REFERENCES,SDC_PREFIX)
+flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=wfp_top FLAT_NETLISTS="$(FLAT_TOP_V) $(FLAT_PART_V)" FLAT_CLOCKS=0 \
+  FLAT_REFERENCES=$(3) FLAT_SDC_OUT=$(4).sdc FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) \
+  FLAT_PART_SPEF=$(subst CORNER,$(2),$(FLAT_PART_SPEF)) FLAT_PARASITICS="$(FLAT_PARASITICS)" \
+  $(CHECK_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 
 FLAT_PART_INPUTS := $(FLAT_PART_V) $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(FLAT_PART_SPEF)))
 FLAT_INPUTS := $(FLAT_TOP_V) $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(FLAT_TOP_SPEF))) $(FLAT_PART_INPUTS)
@@ -247,7 +257,8 @@ FAULT_TOP_CLOCK_LOGS := $(foreach corner,SS TT FF,$(FLAT_DIR)/clock.func.$(corne
 FAULT_SOURCES := $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_FLOORPLAN) \
   $(CHECK_PART_SYNTH) $(CHECK_PARTITION_LEF) $(SIGNOFF_PART_OUT)/layout/final.v \
   $(foreach corner,SS TT FF,$(SIGNOFF_PART_OUT)/parasitics/$(corner).spef) \
-  $(SIGNOFF_PART_OUT)/report.json $(SIGNOFF_TOP_OUT)/report.json $(FAULT_POWER_RUNS) $(FAULT_TOP_SLACK_LOGS) $(FAULT_TOP_CLOCK_LOGS)
+  $(SIGNOFF_PART_OUT)/report.json $(SIGNOFF_TOP_OUT)/report.json $(FAULT_POWER_RUNS) $(FAULT_TOP_SLACK_LOGS) $(FAULT_TOP_CLOCK_LOGS) \
+  $(SIGNOFF_TOP_OUT)/timing/func/SS/effective.sdc
 
 # good inputs are copied first because the flow may rewrite them; a missing one stays missing and its faults say so
 fault_input = $(addprefix $(FAULTS_INPUTS)/,$(1))
@@ -354,6 +365,13 @@ check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
 	  slack --modes $(FLAT_MODES) --corners SS FF --logs $(subst $(FLAT_DIR),$(FAULTS_DIR)/slack_top_setup,$(FAULT_TOP_SLACK_LOGS))
 	@$(call expect,fail,check-clock-tree,clock_top_skew,$(call fault_input,$(FAULT_TOP_CLOCK_LOGS))) python3 scripts/flat_results.py \
 	  clocks --corners SS TT FF --logs $(subst $(FLAT_DIR),$(FAULTS_DIR)/clock_top_skew,$(FAULT_TOP_CLOCK_LOGS))
+
+	@$(FAULT) drop-line --input $(call fault_input,$(SIGNOFF_TOP_OUT)/timing/func/SS/effective.sdc) --pattern 'reference_pin' \
+	  --out $(FAULTS_DIR)/references/func/SS/effective.sdc > $(FAULTS_DIR)/flat_top_references.fault || true
+	@$(call expect,pass,check-flat-timing,flat_top_references_good,$(call fault_input,$(SIGNOFF_TOP_OUT)/timing/func/SS/effective.sdc)) \
+	  $(call flat_session,func,SS,$(FAULTS_INPUTS)/$(SIGNOFF_TOP_OUT)/timing,$(FAULTS_DIR)/flat_top_references_good)
+	@$(call expect,fail,check-flat-timing,flat_top_references) \
+	  $(call flat_session,func,SS,$(FAULTS_DIR)/references,$(FAULTS_DIR)/flat_top_references)
 
 	@echo "power"
 	@rm -rf $(FAULTS_DIR)/power_idle $(FAULTS_DIR)/power_field

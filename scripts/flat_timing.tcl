@@ -38,7 +38,54 @@ puts [format "clock sinks: %d, widest clock net %s with %d pins, %s" [llength $s
 if {$built} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$top.$mode.sdc
+set sdc constraints/$top.$mode.sdc
+
+# The top's port budgets count from the top's own registers, since its sign-off reads the partitions as blocks.
+# Flat, the mean arrival would take in the partitions' registers, which sit deeper in the tree, and so move every
+# budget of the top's ports: in run top-a the reference register at FF arrived at 354.9 ps flat against the top's
+# 320 ps. Where the top's sign-off has run, each clock's reference register is taken from the constraints that it
+# applied in this mode and corner.
+if {[info exists ::env(FLAT_REFERENCES)] && $::env(FLAT_REFERENCES) ne ""} {
+  set applied [file join $::env(FLAT_REFERENCES) $mode $corner effective.sdc]
+  if {![file exists $applied]} {
+    puts "FLAT FAIL: no constraints of the top's sign-off at $applied"
+    exit 1
+  }
+  set references [dict create]
+  set file [open $applied]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+           $line -> kind clock pin]} {
+      if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+        puts "FLAT FAIL: $applied gives $clock two reference registers"
+        exit 1
+      }
+      dict set references $clock $pin
+    }
+  }
+  close $file
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  foreach clock [lsort -unique [lmap {match name} [regexp -all -inline {at_mean_arrival (\w+)} $text] { set name }]] {
+    if {![dict exists $references $clock]} {
+      puts "FLAT FAIL: $applied gives $clock no reference register"
+      exit 1
+    }
+    set pin [dict get $references $clock]
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    puts "flat reference $clock $pin"
+  }
+  if {[string first at_mean_arrival $text] >= 0} {
+    puts "FLAT FAIL: $sdc keeps a mean arrival that the top's references do not replace"
+    exit 1
+  }
+  set sdc $::env(FLAT_SDC_OUT)
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
+}
+read_sdc $sdc
 if {$built} {
   set_propagated_clock [all_clocks]
 }
