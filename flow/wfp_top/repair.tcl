@@ -1,0 +1,155 @@
+# Repairs on the routed top, shared by the ECO stage and the fix stage.
+
+# master, origin and orientation of every cell, to find the cells that a repair changes or moves
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $states
+}
+
+# The names of the cells that are new, resized or moved since the states in before.
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Slew against a bar below the sign-off one, with room for the difference between the two extractions. The driver
+# of each pin over the bar takes the next drive of its kind, or a buffer beside it where it has none, as a partition
+# has none; two rounds at most.
+# Pins of ports are not cells' pins and are passed by, and so are the clock tree's cells.
+proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition $bar [current_design]
+  set library_cells [lsort -unique [lmap cell [get_lib_cells *] { get_name $cell }]]
+  set total 0
+  for {set round 0} {$round < 2} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] \
+                        -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] $driver 1
+      }
+    }
+    set resized 0
+    foreach instance [dict keys $drivers] {
+      if {[string match clk* $instance] || [string match *trunk* $instance] || [string match pclk_delay* $instance]} {
+        continue
+      }
+      set master [get_name [get_lib_cells -of_objects [get_cells $instance]]]
+      set choice ""
+      set choice_drive 1000
+      if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive fast suffix]} {
+        set kind ""
+      }
+      foreach candidate [expr {$kind eq "" ? {} : $library_cells}] {
+        if {[regexp "^[string map {. \\.} $kind]x(\\d+)f?_$suffix\$" $candidate -> other] && $other > $drive \
+            && $other < $choice_drive} {
+          set choice $candidate
+          set choice_drive $other
+        }
+      }
+      if {$choice ne ""} {
+        if {[catch {replace_cell [get_cells $instance] [lindex [get_lib_cells */$choice] 0]} message]} {
+          puts "$stage: $instance left as it is: $message"
+          continue
+        }
+        puts "$stage: $instance $master to $choice"
+        incr resized
+        continue
+      }
+      # each driving pin over the bar gets a buffer beside it: left to itself, the buffer went beside the loads,
+      # where it cures nothing
+      foreach output [dict keys [dict get $drivers $instance]] {
+        set iterm [[$block findInst $instance] findITerm [lindex [split [get_full_name $output] /] end]]
+        lassign [$iterm getAvgXY] found x y
+        set place [expr {$found ? [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]] : {}}]
+        if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $output] {*}$place \
+               -buffer_name ${buffer_name}_buffer -net_name ${buffer_name}_net} message]} {
+          puts "$stage: [get_full_name $output] left as it is: $message"
+          continue
+        }
+        puts "$stage: [get_full_name $output] of $master given a buffer $place"
+        incr resized
+      }
+    }
+    puts "$stage: slew round $round, [dict size $drivers] drivers over $bar ps, $resized resized or buffered"
+    incr total $resized
+    if {!$resized} {
+      break
+    }
+  }
+  return $total
+}
+
+# Every net on a cell that is new, resized or moved loses its wires, to be routed again.
+proc unroute_changed_nets {stage before} {
+  set block [ord::get_db_block]
+  set touched_nets [dict create]
+  set changed [changed_cells $before]
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$stage: [llength $changed] cells changed or moved, [dict size $touched_nets] nets to route again"
+}
+
+# Detailed routing of what lost its wires. A call that does not close leaves its violations in the report; the nets
+# named there then lose their wires too and are routed again, up to two more times.
+proc route_changed {stage report iterations} {
+  set block [ord::get_db_block]
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+  for {set round 1} {1} {incr round} {
+    set nets [dict create]
+    set markers 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+    close $file
+    puts "$stage: route call $round left $markers violations on [dict size $nets] signal nets"
+    if {!$markers || $round > 2} {
+      return $markers
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+  }
+}
