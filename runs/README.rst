@@ -21,6 +21,7 @@ top-s2 1dcb4a6+   wfp_top, whole sign-off      32      +4.3       0          -32
 top-s3 580c583    wfp_top, whole sign-off      32      +10.7      0          -18.0    3,729 (GR)    5        die 110,681
 s9     9ca3a5c    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-a  409954c    wfp_top, whole sign-off      32      -9.0       -33.2      -0.5     4,272 (GR)    0        die 110,681
+top-b  55e0857    wfp_top, whole sign-off      32      +8.5       0          +9.2     4,272 (GR)    0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -51,8 +52,16 @@ lvs, ir, rtl and mutants now pass.  It failed on slew, two unbuffered scan
 outputs, setup of -9.0 ps and hold of -0.5 ps in shift (excerpt
 ``excerpts/top_a_wfp_top.txt``).
 
+Run top-b is top-a's ECO database passed through a fix stage of its own.
+The stage buffers the two scan outputs and treats the slew drivers.  It
+takes out the ECO's buffers that hung from partition pins, and repairs
+setup against port budgets read after extraction.  It routes only the
+changed nets.  Its sign-off passed every check, SIGNOFF PASS (excerpt
+``excerpts/top_b_wfp_top.txt``), and its figures are in ``signoff.csv``.
+The route stage was not run again, so its overflow is top-a's.
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
-from placement to routing, and top-a), ``checks.rst`` (the own checks
-seen to fail).
+from placement to routing, and top-a), ``top_b.rst`` (the fix stage and
+its tries, and top-b), ``checks.rst`` (the own checks seen to fail).

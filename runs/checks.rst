@@ -169,3 +169,32 @@ pass, and both faults fail::
    good         idle 6.9% of full load, quarter_load 24.7%   power ratios: PASS
    power_idle   FAIL: idle at 20.0% of full load, limit 15%  power ratios: FAIL
    power_field  FAIL: no group macro in the power report     power ratios: FAIL
+
+Flat timing references
+----------------------
+
+``check-flat-timing`` takes each clock's reference register for the top's
+port budgets from the constraints that the top's sign-off applied in the
+same mode and corner. A session that finds no such reference fails.
+``make check-faults`` runs one session at SS in ``func`` twice:
+
+- on a copy of the applied constraints of the top's latest sign-off run
+  (top-a when the check was written, top-b since);
+- on the same copy with every line that names a reference register taken
+  out.
+
+The first exits 0, and the second fails::
+
+   check-flat-timing  flat_top_references_good  good input =>
+   check-flat-timing  flat_top_references  5076 line(s) matching "reference_pin" removed from effective.sdc
+     => FLAT FAIL: build/checks_faults/references/func/SS/effective.sdc gives clk no reference register
+
+Run on top-b
+------------
+
+``make check-faults`` ran whole on the inputs of runs top-b and s9
+(commit 55e0857) and ended in ``check faults: PASS``.  Every good input
+passed its check and every fault failed its own.  The top's good flat logs
+now pass too (flat setup +8.5 ps, skew 83.8 ps).  The top's flat setup and
+skew faults therefore show a passing check turned to a failing one, which
+top-s3 could not show.
