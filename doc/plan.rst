@@ -985,29 +985,38 @@ west 18,692, and 2,365 repeaters stood in the channels.  The whole design is
 Layout status
 -------------
 
-Both levels have reached GDS.  The partition passed its whole sign-off in
-every mode (run s8).  The top's latest whole sign-off (run top-s3) failed
-on the items listed in ``signoff/pending``, and the project's own checks on
-both levels' final layouts are recorded in the README.
+Both levels are signed off.  The partition passed its whole sign-off in
+every mode in run s9, on the layout of run s8.  The top passed its whole
+sign-off in every mode in run top-b, commit 55e0857.  The project's own
+checks on both levels' final layouts are recorded in the README and in
+``runs/``.
 
 ============================ ============================== ==============================
-figure                       s8, partition                  top-s3, top
+figure                       s9, partition (s8 layout)      top-b, top
 ============================ ============================== ==============================
 die                          129.168 x 127.44 um, 16,461    322.272 x 343.44 um, 110,681
                              um2                            um2
-setup WNS, SS                +54.0 ps                       +10.7 ps
-hold, worst corner           +11.5 ps                       -18.0 ps at FF (slice inputs)
-router markers               0                              5
-static drop, worst rail      0.23%                          2.10% (VSS)
-power at full load           42.8 mW                        200.7 mW
-equivalence to RTL           proved, routed netlist         proved, routed netlist
+setup WNS, SS                +54.0 ps                       +8.5 ps
+hold, worst corner           +11.5 ps                       +9.2 ps at FF
+router markers               0                              0
+static drop, worst rail      0.23%                          1.75% (VSS)
+power at full load           42.8 mW                        199.7 mW
+equivalence to RTL           proved, placed netlist         proved, routed netlist
 ============================ ============================== ==============================
 
 The die outlines above come from the 54% starting utilization of the
-partition and the strip and channel sizing of the top, and can join the
-limits when the RTL is frozen.  The RTL is not yet ready to freeze.  The
-register comparison still differs in the walker's fetch unit, and the top's
-mutant score (83.3% against 85% in top-s3) asks for better tests, which
-may call for RTL changes.  The layout misses (hold at the clock-gated slice
-entry registers, the channel mouth's shorts, the VSS drop and the flat
-skew) need no RTL change.
+partition and the strip and channel sizing of the top.  They can join the
+limits when the RTL is frozen.
+
+The RTL is ready to freeze.  Both levels signed off on it, in every mode,
+with the register comparison equal and 27 of 30 of the top's mutants
+caught.  The last RTL change, the fetch unit's zero-based offsets (commit
+bf25ce5), came from the register comparison.  The runs since then have
+asked for layout work alone.  The mutants that survive at the top are:
+
+- 8, which cannot change an output;
+- 16, which adds clock edges only;
+- 26, which needs a BIST fault run whose first failing macro is in
+  partition 3.
+
+They ask for tests, not RTL.
