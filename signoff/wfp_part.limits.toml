@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 54% starting utilization gives 129.168 x 127.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 16500

@@ -74,3 +74,9 @@ max = 16.0
 figure = "latency_cycles"
 value = "bench_latency_cycles"
 max = 28
+
+# outline at RTL freeze: the 2 x 2 partition array, channels under 12 um and the strips, 322.272 x 343.44 um;
+# within 1% of it
+[[goal]]
+figure = "die_area_um2"
+max = 111800
