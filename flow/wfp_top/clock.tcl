@@ -244,6 +244,7 @@ estimate_parasitics -placement
 # sizes only go up and no threshold voltage is swapped here. Unbounded, the setup repair resized 14,000 cells for
 # area, 9,000 of them to RVT, to mend a 22 ps miss, and ended with less slack than this.
 repair_timing -setup -skip_vt_swap -skip_size_down
+hold_crossing_nets [crossing_nets [strip_assignment]] 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -184,10 +184,30 @@ foreach strip {north south west} {
 # pins: slice ports by quarter of the north edge, tile and command ports south, APB, reset and test west
 set placed_ports {}
 set quarter [expr {$array_width / 4}]
+
+# Each slice's ports are spread evenly over its quarter, request first and then response, bits in order. Left to
+# the pin placer, which sees no cells yet, they crowded into 25 um of each quarter towards the die's middle, and the
+# four slices' response logic and the crossbar followed them there.
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
+set m5_offset 0.012
+set pin_y [expr {$die_height - 0.042}]
 for {set slice 0} {$slice < 4} {incr slice} {
-  set names [port_names [list slc${slice}_*]]
-  set_io_pin_constraint -pin_names $names \
-    -region [pin_region top [expr {$array_left + $slice * $quarter}] [expr {$array_left + ($slice + 1) * $quarter}]]
+  set ports [port_names [list slc${slice}_*]]
+  set names {}
+  foreach group {req_valid req_ready req_tag req_addr rsp_valid rsp_ready rsp_last rsp_tag rsp_data} {
+    lappend names {*}[lmap name $ports { expr {[regsub {\[\d+\]$} $name {}] eq "slc${slice}_$group" ? $name : [continue]} }]
+  }
+  if {[llength $names] != [llength $ports]} {
+    flow_fail "slice $slice has ports outside the request and response groups"
+  }
+  set step [expr {$quarter / [llength $names]}]
+  set start [expr {$array_left + $slice * $quarter}]
+  set index 0
+  foreach name $names {
+    set x [expr {$m5_offset + $m5_pitch * round(($start + ($index + 0.5) * $step - $m5_offset) / $m5_pitch)}]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $pin_y] -pin_size {0.024 0.084}
+    incr index
+  }
   lappend placed_ports {*}$names
 }
 

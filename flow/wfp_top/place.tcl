@@ -4,18 +4,22 @@ source flow/wfp_top/setup.tcl
 
 open_top_stage $::env(SDC)
 
-# a port that meets logic other than a flop, a buffer or a block gets a buffer of its own, kept through the repairs,
-# so that an input sees one known load and an output one known driver
+# A port that meets logic other than a flop, a buffer or a block gets a buffer of its own, kept through the repairs,
+# so that an input sees one known load and an output one known driver. So does an output whose driver also feeds
+# other cells: its buffer drives the port alone, and the logic keeps the driver's own net.
+set block [ord::get_db_block]
 set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
       [$bterm getName] in {clk pclk}} {
     continue
   }
   set logic 0
+  set shared 0
   foreach iterm [$net getITerms] {
     if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
+      set shared 1
       continue
     }
     set master [[$iterm getInst] getMaster]
@@ -23,6 +27,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         ![string match {TIE*} [$master getName]]} {
       set logic 1
     }
+  }
+  if {$shared} {
+    set port_net [odb::dbNet_create $block port_output_$port_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_output_$port_buffers]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set_dont_touch [get_cells port_output_$port_buffers]
+    incr port_buffers
+    continue
   }
   if {!$logic} {
     continue
@@ -34,6 +49,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "ports: $port_buffers ports given a buffer"
 fill_strips
+set crossing [crossing_nets [strip_assignment]]
+hold_crossing_nets $crossing 1
 
 # nets are weighted by timing, but the netlist is left alone here, since cells that the placer adds would join no strip
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0

@@ -82,12 +82,16 @@ set apb_delay_step 25
 set hold_margin 10
 
 # routing
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 and M7 hold no cell pins, so the detailed router needs less room kept free there; at 0.25 the crossbar's
+# horizontal traffic in the north strip overflowed M4 where M6 had tracks left
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 
-# ECO on the routed database
-set eco_setup_margin 10
-set eco_max_slew 280
+# repairs on the global routes and on the extracted wires; doc/plan.rst derives the bars and margins
+set route_max_slew 280
+set eco_max_slew 300
 set eco_slew_buffer BUFx4_ASAP7_75t_R
+set eco_slew_passes 2
+set eco_setup_margin 10
 set eco_route_iterations 30
 set fill_cells {}
 foreach vt {R L} {
@@ -326,3 +330,61 @@ proc top_register_clock_pins {clock} {
   set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
   return [lmap pin $pins { expr {[string match u_part* [get_full_name $pin]] ? [continue] : $pin} }]
 }
+
+# Nets that cross a partition row: a pin on a partition's edge that faces the horizontal channel, joined to a cell
+# or port in the strip beyond the other row (the south row's beats from the north strip, the north row's row words
+# to the south strip). Over a partition only M7 is open, and it runs north and south, so such a net crosses the row
+# straight on M7 unless the repairs give it a repeater: one cannot stand over a partition, so legalization moved
+# each into a channel and drew the net through the channel mouths. Routed on M7 they need none (130 um of M7 is
+# about 1.6 kOhm and 19 fF), so the placement's repairs leave them unbuffered and size only their drivers.
+proc crossing_nets {assignment} {
+  set block [ord::get_db_block]
+  set partitions [macros_of_master $::partition_master]
+  set middle 0.0
+  foreach part $partitions {
+    set box [$part getBBox]
+    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $partitions]}]
+  }
+  set nets [dict create]
+  foreach part $partitions {
+    set box [$part getBBox]
+    set row [expr {[$box yMin] > $middle ? "north" : "south"}]
+    set far [expr {$row eq "north" ? "south" : "north"}]
+    foreach iterm [$part getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {$row eq "north" ? [$pin yMax] > [$box yMin] + [$pin getDY] : [$pin yMin] < [$box yMax] - [$pin getDY]} {
+        continue
+      }
+      set beyond 0
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[dict exists $assignment $inst] && [dict get $assignment $inst] eq $far} {
+          set beyond 1
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[port_strip $bterm] eq $far} {
+          set beyond 1
+        }
+      }
+      if {$beyond} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# the crossing nets held from buffering, or let go for the hold repair, which puts its buffers beside the
+# partition pin at the channel
+proc hold_crossing_nets {nets hold} {
+  foreach net $nets {
+    $net setDoNotTouch $hold
+  }
+  puts "crossing: [llength $nets] nets [expr {$hold ? {held from} : {let go for}}] buffering"
+}
+
