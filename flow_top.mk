@@ -10,7 +10,7 @@ TOP_PART_LEF := $(TOP_VIEWS)/wfp_part.lef
 TOP_PART_LIB := $(TOP_VIEWS)/wfp_part_slow.lib
 TOP_PART_LIBS := $(TOP_PART_LIB) $(TOP_VIEWS)/wfp_part_fast.lib
 
-.PHONY: place-top clock-top route-top eco-top fix-top finish-top signoff-top timing-top picture-top check-floorplan-top \
+.PHONY: place-top clock-top route-top eco-top finish-top signoff-top timing-top picture-top check-floorplan-top \
   top-key-always
 
 # A stage runs again only when the content of one of its inputs changes. Its key file holds the inputs' hashes and
@@ -84,26 +84,19 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/5_route.key
 	$(call top_stage,flow/wfp_top/route.tcl,$(TOP_DIR)/4_clock.odb,$(TOP_DIR)/5_route,SDC=$(TOP_SDC))
 route-top: $(TOP_DIR)/5_route.odb
 
-# ECO on the routed database: timing repair by sizes on extracted wires, and the router's remaining passes
+# ECO on the routed database: slew, setup by sizes and hold on the extracted wires, with only the changed cells'
+# nets routed again
 $(eval $(call top_key,$(TOP_DIR)/5_1_eco.key,$(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_COMMON) \
-  flow/wfp_top/eco.tcl))
+  flow/lib/routed.tcl flow/wfp_top/eco.tcl))
 $(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/5_1_eco.def &: $(TOP_DIR)/5_1_eco.key
 	$(call top_stage,flow/wfp_top/eco.tcl,$(TOP_DIR)/5_route.odb,$(TOP_DIR)/5_1_eco,SDC=$(TOP_SDC))
 eco-top: $(TOP_DIR)/5_1_eco.odb
 
-# last fixes on the routed database: buffers for the output ports that share a register with logic, slew drivers,
-# and sizes against port budgets taken from the extracted tree
-$(eval $(call top_key,$(TOP_DIR)/5_2_fix.key,$(TOP_DIR)/5_1_eco.def $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_COMMON) \
-  flow/wfp_top/fix.tcl flow/wfp_top/repair.tcl))
-$(TOP_DIR)/5_2_fix.odb $(TOP_DIR)/5_2_fix.def &: $(TOP_DIR)/5_2_fix.key
-	$(call top_stage,flow/wfp_top/fix.tcl,$(TOP_DIR)/5_1_eco.odb,$(TOP_DIR)/5_2_fix,SDC=$(TOP_SDC))
-fix-top: $(TOP_DIR)/5_2_fix.odb
-
 # final database, DEF and netlist, and the GDS with the partition's own layout merged in
-$(eval $(call top_key,$(TOP_DIR)/6_final.key,$(TOP_DIR)/5_2_fix.def $(TOP_PART_LEF) build/wfp_part/6_final.gds \
+$(eval $(call top_key,$(TOP_DIR)/6_final.key,$(TOP_DIR)/5_1_eco.def $(TOP_PART_LEF) build/wfp_part/6_final.gds \
   $(TOP_COMMON) flow/wfp_top/finish.tcl flow/wfp_top/gds.py))
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/6_final.key
-	$(call top_stage,flow/wfp_top/finish.tcl,$(TOP_DIR)/5_2_fix.odb,$(TOP_DIR)/6_final,PARTITION_GDS=build/wfp_part/6_final.gds)
+	$(call top_stage,flow/wfp_top/finish.tcl,$(TOP_DIR)/5_1_eco.odb,$(TOP_DIR)/6_final,PARTITION_GDS=build/wfp_part/6_final.gds)
 finish-top: $(TOP_DIR)/6_final.gds
 
 # the whole sign-off of the top, once the partition's own run has passed

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
+source flow/lib/routed.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 read_db $::env(STAGE_IN)
@@ -11,14 +12,7 @@ set_propagated_clock [all_clocks]
 
 source flow/$::env(BLOCK)/route.tcl
 
-check_macro_placement $macro_orientations
-check_supplies $supply_nets
-check_constraints
-if {[catch {check_placement -verbose} message]} {
-  flow_fail "placement is not legal: $message"
-}
-report_design_area
-save_stage $::env(STAGE_OUT)
+close_routed_stage route $::env(STAGE_OUT) check_constraints
 
 # routed timing, after the database is saved because extraction drops the router's patches
 extract_parasitics -for_timing -ext_model_file [platform_file rcx_patterns.rules]

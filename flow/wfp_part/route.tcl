@@ -55,12 +55,3 @@ detailed_route -output_drc ${stage_out}_drc.rpt -verbose 1
 foreach block $pin_column_blocks {
   odb::dbObstruction_destroy $block
 }
-set antenna_violations [check_antennas -report_file ${stage_out}_antenna.rpt]
-puts "route: $antenna_violations antenna violations"
-
-# fill
-filler_placement $fill_cells
-global_connect
-
-# the router's check again, with the fill in
-detailed_route -check_only -output_drc ${stage_out}_drc_filled.rpt

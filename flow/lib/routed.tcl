@@ -1,5 +1,3 @@
-# Repairs on the routed top, shared by the ECO stage and the fix stage.
-
 # master, origin and orientation of every cell, to find the cells that a repair changes or moves
 proc cell_states {} {
   set states [dict create]
@@ -88,7 +86,9 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
         incr resized
       }
     }
-    puts "$stage: slew round $round, [dict size $drivers] drivers over $bar ps, $resized resized or buffered"
+    set pins [tcl::mathop::+ 0 {*}[lmap instance [dict keys $drivers] { dict size [dict get $drivers $instance] }]]
+    puts "$stage: slew round $round, $pins pins of [dict size $drivers] cells drive pins over $bar ps,\
+      $resized resized or buffered"
     incr total $resized
     if {!$resized} {
       break
@@ -97,12 +97,11 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
   return $total
 }
 
-# Every net on a cell that is new, resized or moved loses its wires, to be routed again.
-proc unroute_changed_nets {stage before} {
+# every net on the changed cells loses its wires, to be routed again
+proc unroute_cells {stage names} {
   set block [ord::get_db_block]
   set touched_nets [dict create]
-  set changed [changed_cells $before]
-  foreach name $changed {
+  foreach name $names {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -116,7 +115,33 @@ proc unroute_changed_nets {stage before} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "$stage: [llength $changed] cells changed or moved, [dict size $touched_nets] nets to route again"
+  puts "$stage: [llength $names] cells changed or moved, [dict size $touched_nets] nets to route again"
+}
+
+# The cells that did not change are held while the new and resized ones are legalized, so that no other wire moves;
+# then the nets of the changed cells are routed again, globally and in detail.
+proc place_and_route_changed {stage before stage_out pass iterations} {
+  set block [ord::get_db_block]
+  set changed [changed_cells $before]
+  set moving [dict create]
+  foreach name $changed {
+    dict set moving $name 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "$stage: pass $pass, [llength $held] cells held while [llength $changed] were legalized"
+  unroute_cells $stage $changed
+  global_route -end_incremental -congestion_report_file ${stage_out}_congestion_$pass.rpt
+  return [route_changed $stage ${stage_out}_drc.rpt $iterations]
 }
 
 # Detailed routing of what lost its wires. A call that does not close leaves its violations in the report; the nets
@@ -152,4 +177,40 @@ proc route_changed {stage report iterations} {
     }
     detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   }
+}
+
+# Antenna check and repair, fill, the router's check with the fill in, the placement, supply and constraint checks,
+# and the database, at the end of every routed stage
+proc close_routed_stage {stage stage_out constraint_check} {
+  set antenna_violations [check_antennas -report_file ${stage_out}_antenna.rpt]
+  if {$antenna_violations} {
+    repair_antennas
+    detailed_route -output_drc ${stage_out}_drc_antenna.rpt -verbose 1
+    set antenna_violations [check_antennas -report_file ${stage_out}_antenna.rpt]
+  }
+  puts "$stage: $antenna_violations antenna violations"
+
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -check_only -output_drc ${stage_out}_drc_filled.rpt
+
+  check_macro_placement $::macro_orientations
+  check_supplies $::supply_nets
+  $constraint_check
+  if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement is not legal: $message"
+  }
+  report_design_area
+  save_stage $stage_out
+}
+
+# gcell edges that a global route left over capacity, from its congestion report
+proc congestion_edges {report} {
+  if {![file exists $report]} {
+    flow_fail "no congestion report $report"
+  }
+  set file [open $report]
+  set edges [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $edges
 }
