@@ -10,7 +10,7 @@ TOP_PART_LEF := $(TOP_VIEWS)/wfp_part.lef
 TOP_PART_LIB := $(TOP_VIEWS)/wfp_part_slow.lib
 TOP_PART_LIBS := $(TOP_PART_LIB) $(TOP_VIEWS)/wfp_part_fast.lib
 
-.PHONY: place-top clock-top route-top eco-top fix-top finish-top signoff-top timing-top picture-top check-floorplan-top \
+.PHONY: place-top clock-top route-top eco-top fix-top finish-top views-top signoff-top timing-top picture-top check-floorplan-top \
   top-key-always
 
 # A stage runs again only when the content of one of its inputs changes. Its key file holds the inputs' hashes and
@@ -133,3 +133,14 @@ check-floorplan-top: $(TOP_DIR)/3_place.def $(TOP_PART_LEF)
 	python3 scripts/check_floorplan_top.py --def $(TOP_DIR)/3_place.def --settings flow/wfp_top/setup.tcl \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TOP_PART_LEF)
+
+# views for integration, one corner a session, from the final database: Liberty and parasitics at each corner, and
+# the abstract with the slow corner
+TOP_VIEW_DIR := $(TOP_DIR)/views
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_key,$(TOP_VIEW_DIR)/wfp_top_$(corner).key,$(TOP_DIR)/6_final.def \
+  constraints/wfp_top.views.sdc $(TOP_VIEWS)/wfp_part_$(corner).lib $(TOP_COMMON) flow/wfp_top/views.tcl)))
+$(TOP_VIEW_DIR)/wfp_top_%.lib: $(TOP_VIEW_DIR)/wfp_top_%.key
+	$(call top_stage,flow/wfp_top/views.tcl,$(TOP_DIR)/6_final.odb,$(TOP_VIEW_DIR)/wfp_top_$*,MODE=$*)
+$(TOP_VIEW_DIR)/wfp_top.lef $(TOP_VIEW_DIR)/wfp_top_slow.spef: $(TOP_VIEW_DIR)/wfp_top_slow.lib
+$(TOP_VIEW_DIR)/wfp_top_%.spef: $(TOP_VIEW_DIR)/wfp_top_%.lib ;
+views-top: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/wfp_top_$(corner).lib)
