@@ -9,6 +9,7 @@ include flow_top.mk
 include tb/bench.mk
 include model/model.mk
 include checks.mk
+include views.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -28,14 +29,14 @@ early: build/wfp_part/3_place.def build/wfp_top/1_synth.v
 .PHONY: test
 test: check-rtl place-part equivalence-part early check-floorplan-part
 
-# every level from a clean checkout to GDS, both sign-off runs and the project's own checks
+# every level from a clean checkout to GDS and its views, both sign-off runs and the project's own checks
 .PHONY: signoff
 signoff:
-	$(MAKE) views-part finish-top
+	$(MAKE) views-part finish-top views
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
 	$(MAKE) -k checks
 
 .PHONY: clean
 clean:
-	rm -rf build/wfp_part build/wfp_top build/signoff
+	rm -rf build/wfp_part build/wfp_top build/views build/signoff

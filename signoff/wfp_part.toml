@@ -59,5 +59,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# the committed views equal those that make views builds from this layout
+[[rebuilt]]
+committed = "views/wfp_part.lef"
+built = "build/views/wfp_part/wfp_part.lef"
+
+[[rebuilt]]
+committed = "views/wfp_part_*.lib"
+built = "build/views/wfp_part/wfp_part_*.lib"
+
 [power]
 workload = "test=workload"

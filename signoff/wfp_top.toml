@@ -38,6 +38,15 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# the committed views equal those that make views builds from this layout
+[[rebuilt]]
+committed = "views/wfp_top.lef"
+built = "build/views/wfp_top/wfp_top.lef"
+
+[[rebuilt]]
+committed = "views/wfp_top_*.lib"
+built = "build/views/wfp_top/wfp_top_*.lib"
+
 [power]
 workload = "test=workload"
 # a 50 um bump array centred on the die, VDD and VSS in a checkerboard; each bump feeds its rail at the M9 straps
