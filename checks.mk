@@ -10,9 +10,9 @@ CHECK_PART_NETLIST ?= $(firstword $(wildcard build/wfp_part/6_final.v) build/wfp
 CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/wfp_top/6_final.v) build/wfp_top/3_place.v)
 
 .PHONY: checks check-scan check-scan-part check-scan-top check-reset check-reset-top check-reset-part \
-  check-figures check-flat-timing check-clock-tree check-clock-tree-part check-ir check-power
+  check-figures check-flat-timing check-clock-tree check-clock-tree-part check-timing-model check-ir check-power
 
-checks: check-scan check-reset check-figures check-flat-timing check-clock-tree check-ir check-power
+checks: check-scan check-reset check-figures check-flat-timing check-clock-tree check-timing-model check-ir check-power
 
 # a missing input fails the check by name, rather than as a make rule that is not found
 define need_files
@@ -207,6 +207,36 @@ check-clock-tree-part: $(sort $(filter $(FLAT_DIR)/%,$(FLAT_PART_INPUTS))) scrip
 	$(call flat_sessions,wfp_part,func,SS TT FF,1,$(FLAT_PART_V),$(FLAT_PART_SPEF),,part_clock.,partition $(FLAT_PART_KIND))
 	python3 scripts/flat_results.py clocks --corners SS TT FF --logs $(foreach corner,SS TT FF,$(FLAT_DIR)/part_clock.func.$(corner).log)
 
+# the top's timing model against flat timing, port by port, at SS and FF: flat on sign-off's extraction as in
+# check-flat-timing, and flat on the views' own parasitics, from which the model was written
+
+MODEL_DIR := $(CHECKS_DIR)/model
+MODEL_VIEWS ?= build/views
+MODEL_KINDS ?= model flat views
+MODEL_CORNERS := SS FF
+MODEL_GROUPS := slc=clk:slc* command_tile=clk:cmd_*,tile_* apb=pclk:apb_* scan=clk:scan_*
+model_view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+
+# $(call port_session,KIND,CORNER): the model alone, flat on sign-off's extraction, or flat on the views' parasitics
+port_session = env PORT_KIND=$(1) FLAT_CORNER=$(2) FLAT_TOP=wfp_top PORT_GROUPS="$(MODEL_GROUPS)" \
+  $(if $(filter model,$(1)),PORT_MODEL=$(MODEL_VIEWS)/wfp_top/wfp_top_$(call model_view_corner,$(2)).lib \
+    PORT_WRAPPER=$(MODEL_DIR)/wrapper.v FLAT_NETLISTS=$(MODEL_VIEWS)/wfp_top/wfp_top.v) \
+  $(if $(filter flat,$(1)),FLAT_NETLISTS="$(FLAT_TOP_V) $(FLAT_PART_V)" FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) \
+    FLAT_PART_SPEF=$(subst CORNER,$(2),$(FLAT_PART_SPEF)) FLAT_PARASITICS="$(FLAT_PARASITICS)") \
+  $(if $(filter views,$(1)),FLAT_NETLISTS="$(MODEL_VIEWS)/wfp_top/wfp_top.v $(MODEL_VIEWS)/wfp_part/wfp_part.v" \
+    FLAT_TOP_SPEF=$(MODEL_VIEWS)/wfp_top/wfp_top_$(call model_view_corner,$(2)).spef \
+    FLAT_PART_SPEF=$(MODEL_VIEWS)/wfp_part/wfp_part_$(call model_view_corner,$(2)).spef FLAT_PARASITICS="top views partition views") \
+  $(CHECK_TIMEOUT) $(PNR) scripts/port_timing.tcl
+
+check-timing-model: $(if $(filter flat,$(MODEL_KINDS)),$(FLAT_ESTIMATES)) scripts/port_timing.tcl scripts/flat_design.tcl \
+    scripts/timing_model.py
+	@mkdir -p $(MODEL_DIR)
+	@$(foreach kind,$(MODEL_KINDS),$(foreach corner,$(MODEL_CORNERS),\
+	  $(call port_session,$(kind),$(corner)) > $(MODEL_DIR)/$(kind).$(corner).log 2>&1 \
+	    || echo "$(MODEL_DIR)/$(kind).$(corner).log: the session failed";))
+	python3 scripts/timing_model.py --corners $(MODEL_CORNERS) \
+	  --logs $(foreach kind,model flat views,$(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(kind).$(corner).log))
+
 # power: idle and quarter load against full load, each from its own bench run on the final netlists
 
 POWER_DIR := $(CHECKS_DIR)/power
@@ -254,11 +284,13 @@ FAULTS_INPUTS := $(FAULTS_DIR)/inputs
 FAULT_POWER_RUNS := $(foreach test,workload quarter_load idle,$(POWER_DIR)/$(test).log $(POWER_DIR)/$(test).json)
 FAULT_TOP_SLACK_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/$(mode).$(corner).log))
 FAULT_TOP_CLOCK_LOGS := $(foreach corner,SS TT FF,$(FLAT_DIR)/clock.func.$(corner).log)
+FAULT_MODEL_LOGS := $(foreach kind,flat views,$(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(kind).$(corner).log))
+FAULT_MODEL_VIEWS := $(addprefix $(MODEL_VIEWS)/wfp_top/,wfp_top_slow.lib wfp_top_fast.lib wfp_top.v)
 FAULT_SOURCES := $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_FLOORPLAN) \
   $(CHECK_PART_SYNTH) $(CHECK_PARTITION_LEF) $(SIGNOFF_PART_OUT)/layout/final.v \
   $(foreach corner,SS TT FF,$(SIGNOFF_PART_OUT)/parasitics/$(corner).spef) \
   $(SIGNOFF_PART_OUT)/report.json $(SIGNOFF_TOP_OUT)/report.json $(FAULT_POWER_RUNS) $(FAULT_TOP_SLACK_LOGS) $(FAULT_TOP_CLOCK_LOGS) \
-  $(SIGNOFF_TOP_OUT)/timing/func/SS/effective.sdc
+  $(SIGNOFF_TOP_OUT)/timing/func/SS/effective.sdc $(FAULT_MODEL_LOGS) $(FAULT_MODEL_VIEWS)
 
 # good inputs are copied first because the flow may rewrite them; a missing one stays missing and its faults say so
 fault_input = $(addprefix $(FAULTS_INPUTS)/,$(1))
@@ -372,6 +404,22 @@ check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
 	  $(call flat_session,func,SS,$(FAULTS_INPUTS)/$(SIGNOFF_TOP_OUT)/timing,$(FAULTS_DIR)/flat_top_references_good)
 	@$(call expect,fail,check-flat-timing,flat_top_references) \
 	  $(call flat_session,func,SS,$(FAULTS_DIR)/references,$(FAULTS_DIR)/flat_top_references)
+
+	@echo "timing model"
+	@rm -rf $(FAULTS_DIR)/model_good $(FAULTS_DIR)/model_hold $(FAULTS_DIR)/model_output
+	@for name in model_good model_hold model_output; do \
+	  mkdir -p $(FAULTS_DIR)/$$name/views/wfp_top; cp $(call fault_input,$(FAULT_MODEL_LOGS)) $(FAULTS_DIR)/$$name 2>/dev/null; \
+	  cp $(call fault_input,$(FAULT_MODEL_VIEWS)) $(FAULTS_DIR)/$$name/views/wfp_top 2>/dev/null; done; true
+	@$(FAULT) liberty-arc --lib $(call fault_input,$(MODEL_VIEWS)/wfp_top/wfp_top_fast.lib) --pins 'slc*' --timing-type hold_rising \
+	  --add -40 --out $(FAULTS_DIR)/model_hold/views/wfp_top/wfp_top_fast.lib > $(FAULTS_DIR)/model_hold.fault || true
+	@$(FAULT) liberty-arc --lib $(call fault_input,$(MODEL_VIEWS)/wfp_top/wfp_top_fast.lib) --pins 'tile_*' --timing-type rising_edge \
+	  --add 150 --out $(FAULTS_DIR)/model_output/views/wfp_top/wfp_top_fast.lib > $(FAULTS_DIR)/model_output.fault || true
+	@$(call expect,pass,check-timing-model,model_good,$(call fault_input,$(FAULT_MODEL_LOGS) $(FAULT_MODEL_VIEWS))) \
+	  $(SUBMAKE) MODEL_DIR=$(FAULTS_DIR)/model_good MODEL_VIEWS=$(FAULTS_DIR)/model_good/views MODEL_KINDS=model check-timing-model
+	@$(call expect,fail,check-timing-model,model_hold) \
+	  $(SUBMAKE) MODEL_DIR=$(FAULTS_DIR)/model_hold MODEL_VIEWS=$(FAULTS_DIR)/model_hold/views MODEL_KINDS=model check-timing-model
+	@$(call expect,fail,check-timing-model,model_output) \
+	  $(SUBMAKE) MODEL_DIR=$(FAULTS_DIR)/model_output MODEL_VIEWS=$(FAULTS_DIR)/model_output/views MODEL_KINDS=model check-timing-model
 
 	@echo "power"
 	@rm -rf $(FAULTS_DIR)/power_idle $(FAULTS_DIR)/power_field

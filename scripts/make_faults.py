@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Writes a bad copy of a good check input: netlist, RTL, DEF, flat timing log, power runs or sign-off report."""
+"""Writes a bad copy of a good check input: netlist, RTL, DEF, flat timing log, timing model, power runs or sign-off
+report."""
 
 import argparse
+import fnmatch
 import glob
 import json
 import os
@@ -183,6 +185,56 @@ def flat_log(arguments):
                                                       os.path.basename(arguments.log))
 
 
+def group_end(text, start):
+    depth = 0
+    for index in range(text.index('{', start), len(text)):
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise FaultError('unbalanced group at character %d' % start)
+
+
+def liberty_arc(arguments):
+    text = read(arguments.lib)
+    number = re.compile(r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?')
+    pieces = []
+    done = 0
+    pins = 0
+    groups = 0
+    for match in re.finditer(r'\bpin\("([^"]+)"\)\s*\{', text):
+        if match.start() < done or not fnmatch.fnmatch(match.group(1), arguments.pins):
+            continue
+        end = group_end(text, match.start())
+        body = text[match.start():end]
+        changed = []
+        position = 0
+        before = groups
+        for timing in re.finditer(r'\btiming\(\)\s*\{', body):
+            if timing.start() < position:
+                continue
+            timing_end = group_end(body, timing.start())
+            group = body[timing.start():timing_end]
+            if re.search(r'timing_type : %s;' % re.escape(arguments.timing_type), group):
+                group = re.sub(r'values\(([^)]*)\)', lambda values: 'values(%s)' % number.sub(
+                    lambda value: '%g' % (float(value.group(0)) + arguments.add), values.group(1)), group)
+                groups += 1
+            changed.append(body[position:timing.start()] + group)
+            position = timing_end
+        changed.append(body[position:])
+        pieces.append(text[done:match.start()] + ''.join(changed))
+        done = end
+        pins += groups > before
+    if not groups:
+        raise FaultError('no %s arc on pins %s in %s' % (arguments.timing_type, arguments.pins, arguments.lib))
+    pieces.append(text[done:])
+    write(arguments.out, ''.join(pieces))
+    return '%s arcs of %d pins matching %s moved by %+.1f ps in %s (%d timing groups)' % (
+        arguments.timing_type, pins, arguments.pins, arguments.add, os.path.basename(arguments.lib), groups)
+
+
 def copy_power_runs(source, out):
     os.makedirs(out, exist_ok=True)
     for test in ('workload', 'quarter_load', 'idle'):
@@ -330,6 +382,14 @@ def main():
     command.add_argument('--set', required=True, help='setup, hold, insertion or skew, =VALUE in ps')
     command.add_argument('--out', required=True)
     command.set_defaults(action=flat_log)
+
+    command = commands.add_parser('liberty-arc', help="one kind of arc of some pins moved in a copy of a timing model")
+    command.add_argument('--lib', required=True)
+    command.add_argument('--pins', required=True, help='pattern of pin names')
+    command.add_argument('--timing-type', required=True, help='such as hold_rising, setup_rising or rising_edge')
+    command.add_argument('--add', type=float, required=True, help='ps, added to every value of those arcs')
+    command.add_argument('--out', required=True)
+    command.set_defaults(action=liberty_arc)
 
     command = commands.add_parser('power-idle', help="the idle run's standard-cell power set to a share of full load")
     command.add_argument('--dir', required=True)

@@ -1,0 +1,107 @@
+source scripts/flat_design.tcl
+
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set kind $::env(PORT_KIND)
+set model [expr {[info exists ::env(PORT_MODEL)] ? $::env(PORT_MODEL) : ""}]
+
+# The model is timed as the one cell of a wrapper with the top's own ports, which are copied from the declarations
+# of the top's netlist.
+proc write_wrapper {netlist top path} {
+  if {![file exists $netlist]} {
+    puts "PORTS FAIL: $netlist is missing"
+    exit 1
+  }
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  set start [string first "module $top (" $text]
+  set header_end [string first ";" $text $start]
+  set body_end [regexp -inline -indices -start $header_end {\n\s*(wire|assign|endmodule)\M} $text]
+  if {$start < 0 || $header_end < 0 || ![llength $body_end]} {
+    puts "PORTS FAIL: no module $top in $netlist"
+    exit 1
+  }
+  set ports [string range $text [expr {$start + [string length "module $top ("]}] [expr {$header_end - 2}]]
+  set declarations [string range $text [expr {$header_end + 1}] [lindex $body_end 0 0]]
+  set names [lmap name [split $ports ,] { string trim $name }]
+  set file [open $path w]
+  puts $file "module ${top}_model ([join $names {, }]);"
+  puts $file [string trim $declarations]
+  puts $file "  $top u_model ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+  puts $file "endmodule"
+  close $file
+}
+
+if {$model eq ""} {
+  set partitions [load_flat_design $top $corner $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF)]
+  puts "parasitics: $::env(FLAT_PARASITICS); [llength $partitions] partition copies"
+  puts "ports: $kind $corner"
+} else {
+  if {![file exists $model]} {
+    puts "PORTS FAIL: $model is missing"
+    exit 1
+  }
+  read_liberty $model
+  set wrapper $::env(PORT_WRAPPER)
+  write_wrapper [lindex $::env(FLAT_NETLISTS) 0] $top $wrapper
+  read_verilog $wrapper
+  link_design ${top}_model
+  puts "ports: $kind $corner"
+}
+
+read_sdc constraints/$top.views.sdc
+set_propagated_clock [all_clocks]
+
+# Each group's ports get a zero delay on its own clock, and the clocks are kept apart, so that a port's slack is
+# the model's figure read against the period: setup T - late slack, hold the negated early slack, clock to output
+# T - late slack late and the early slack early. Ports of no group stay untimed.
+set groups {}
+foreach entry $::env(PORT_GROUPS) {
+  lassign [split $entry =] group rest
+  lassign [split $rest :] clock patterns
+  set inputs [get_ports -quiet -filter "direction == input" [split $patterns ,]]
+  set outputs [get_ports -quiet -filter "direction == output" [split $patterns ,]]
+  if {![llength $inputs] && ![llength $outputs]} {
+    puts "PORTS FAIL: group $group has no port"
+    exit 1
+  }
+  if {[llength $inputs]} {
+    set_input_delay 0 -clock [get_clocks $clock] $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay 0 -clock [get_clocks $clock] $outputs
+  }
+  lappend groups $group $clock $inputs $outputs
+}
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    if {$launch ne $capture} {
+      set_false_path -from $launch -to $capture
+    }
+  }
+}
+
+proc figure {value} {
+  if {abs($value) > 1e20} {
+    return none
+  }
+  return [format %.2f $value]
+}
+
+foreach {group clock inputs outputs} $groups {
+  set period [get_property [get_clocks $clock] period]
+  foreach port $inputs {
+    set late [get_property $port slack_max]
+    set early [get_property $port slack_min]
+    puts [format "port %s %s %s input setup %s hold %s" $group $clock [get_full_name $port] \
+      [figure [expr {abs($late) > 1e20 ? $late : $period - $late}]] [figure [expr {-$early}]]]
+  }
+  foreach port $outputs {
+    set late [get_property $port slack_max]
+    set early [get_property $port slack_min]
+    puts [format "port %s %s %s output late %s early %s" $group $clock [get_full_name $port] \
+      [figure [expr {abs($late) > 1e20 ? $late : $period - $late}]] [figure $early]]
+  }
+}
+puts "ports: done"
