@@ -79,7 +79,9 @@ insertion inside the block, and the engine and the slices can match the
 top's port timing against it.  The SDC gives no driving cell, load,
 derate, uncertainty or exception, so integration brings its own.  A
 driving cell there would be counted into every arc (about 25 ps on the
-clock).
+clock).  It sets no case analysis either, so the arcs cover the paths of
+every mode, shift and BIST included.  The request address bits 5:0 of
+each slice port are constant and have no arcs.
 
 The top's model gives these clock figures for a rising edge at the
 ``clk`` port with no transition time:
