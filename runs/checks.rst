@@ -80,11 +80,25 @@ Faults seen to fail
      - ir check removed from the partition's ``report.json``
      - ``FAIL: build/checks_faults/ir_remove/report.json has no ir check``
      - ``ir_total.py``
+   * - check-timing-model
+     - hold arcs of every ``slc*`` input lowered by 40 ps in the top's fast model
+     - ``FAIL: flat at FF: hold of slc0_req_ready is 195.3 ps in the model and 243.9 ps in flat timing, 48.7 ps apart, bar 30.0 ps``
+     - ``make check-timing-model``, ``MODEL_VIEWS`` on the copy, flat logs of the good run
+   * - check-timing-model
+     - clock-to-output of every ``tile_*`` output raised by 150 ps in the top's fast model
+     - ``FAIL: flat at FF: clock to output, late of tile_data[0] is 537.6 ps in the model and 395.4 ps in flat timing, 142.2 ps apart, bar 30.0 ps``
+     - as above
 
 The slack faults were judged on the partition's own sessions (``func`` at
 SS, TT and FF), because the top has no flat timing logs yet.  The
 ``check-ir`` fault was made from the partition's sign-off report alone,
 since the script reads that report first.
+
+The two ``check-timing-model`` faults were made at commit c37133a, on the
+layouts of runs top-b and s8 with their sign-off outputs and check logs.
+In that run every good input was there, every fault of this page was
+made and failed its check, and the target ended with ``check faults:
+PASS``.
 
 Not run yet
 -----------
