@@ -103,7 +103,8 @@ PASS``.
 Not run yet
 -----------
 
-These faults printed ``input missing``, so ``make check-faults`` still fails.
+In the earlier run on the top's placed layout these faults printed ``input
+missing``, and ``make check-faults`` failed.
 
 ======================= ============================================ =====================================================
 check                   fault                                        input that is missing
