@@ -13,6 +13,8 @@ include views.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --release --record for a release run
+SIGNOFF_FLAGS ?=
 
 # sign-off of the RTL and bench, as CI runs it
 .PHONY: check-rtl

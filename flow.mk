@@ -129,7 +129,7 @@ $(PART)/views/wfp_part.lef $(PART)/views/wfp_part.v: $(PART)/views/wfp_part_slow
 
 # the whole sign-off of the partition
 signoff-part: $(PART)/6_final.gds
-	$(SIGNOFF) run signoff/wfp_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wfp_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the partition's abstract for the top's floorplan, from its latest placement
 abstract-part: $(PART)/wfp_part.lef

@@ -10,7 +10,7 @@ TOP_PART_LEF := $(TOP_VIEWS)/wfp_part.lef
 TOP_PART_LIB := $(TOP_VIEWS)/wfp_part_slow.lib
 TOP_PART_LIBS := $(TOP_PART_LIB) $(TOP_VIEWS)/wfp_part_fast.lib
 
-.PHONY: place-top clock-top route-top eco-top finish-top views-top signoff-top timing-top picture-top check-floorplan-top \
+.PHONY: place-top clock-top route-top eco-top finish-top views-top congestion-top signoff-top timing-top picture-top check-floorplan-top \
   top-key-always
 
 # A stage runs again only when the content of one of its inputs changes. Its key file holds the inputs' hashes and
@@ -102,7 +102,7 @@ finish-top: $(TOP_DIR)/6_final.gds
 # the whole sign-off of the top, once the partition's own run has passed
 signoff-top: $(TOP_DIR)/6_final.gds
 	@test -f build/signoff/wfp_part/report.json || { echo "the partition has no sign-off report"; exit 1; }
-	$(SIGNOFF) run signoff/wfp_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/wfp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # placed timing at the slow corner, by mode
 TOP_MODES := func bist
@@ -137,3 +137,11 @@ $(TOP_VIEW_DIR)/wfp_top_%.lib: $(TOP_VIEW_DIR)/wfp_top_%.key
 $(TOP_VIEW_DIR)/wfp_top.lef $(TOP_VIEW_DIR)/wfp_top_slow.spef: $(TOP_VIEW_DIR)/wfp_top_slow.lib
 $(TOP_VIEW_DIR)/wfp_top_%.spef: $(TOP_VIEW_DIR)/wfp_top_%.lib ;
 views-top: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/wfp_top_$(corner).lib)
+
+# the global route's congestion over the die, first route and after the repairs
+CONGESTION_LEFS := $(TOP_PART_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CONGESTION_MAPS := $(TOP_DIR)/5_route_congestion.png $(TOP_DIR)/5_route_congestion_repaired.png
+$(CONGESTION_MAPS): $(TOP_DIR)/%.png: $(TOP_DIR)/5_route.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --report $(TOP_DIR)/$*.rpt --def $(TOP_DIR)/5_route.def --lef $(CONGESTION_LEFS) \
+	  --out $@
+congestion-top: $(CONGESTION_MAPS)
