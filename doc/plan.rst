@@ -677,13 +677,20 @@ Sized as above, t1 left 17,730 (0.9% of the die over capacity).
 No wire can cross a partition along a row, because M2, M4 and M6 are
 obstructed there and M8 carries only the grid.  Beats for the south row and
 row words from the north row cross the other row's partition on M7, and
-every horizontal wire runs in a strip or the horizontal channel.
+every horizontal wire runs in a strip or the horizontal channel.  These
+1,050 crossing nets get no repeater from the placement's repairs, since a
+repeater cannot stand over a partition and legalization would move it into
+a channel (130 um of M7 is about 1.6 kOhm and 19 fF, within a flop's
+drive).  The tree's hold repair is the first to buffer them, beside the
+partition pin at the channel.  Global routing keeps 25% of M2 to M5 free
+for the detailed router and 10% of M6 and M7, which hold no cell pins.
 
 ====== ====== =========================================================== ============
 edge   pins   ports                                                       mean pitch
 ====== ====== =========================================================== ============
-north  1,300  ``slc0_*`` to ``slc3_*``, each slice in its own quarter     0.205 um
-              of the array's width, west to east
+north  1,300  ``slc0_*`` to ``slc3_*``, each slice spread evenly over    0.205 um
+              its own quarter of the array's width, west to east,
+              request first and then response, bits in order
 south  1,135  ``tile_data[511:0]`` under the west column and              0.256 um
               ``[1023:512]`` under the east column, the tile controls
               within 20 um of ``clk``, ``cmd_*`` under the west strip
