@@ -20,6 +20,10 @@ PNR = env PNR_HOOKS=$(PNR_HOOKS) laypnr -no_splash -no_init -threads $(FLOW_THRE
 # HELD and RESETS are NAME=VALUE words; left out, the four are clk, scan_en=0, rst_n=0 and scan_out
 EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" "$(9)" "$(10)"
 
+# a mutant proved to change no output once reset, the mutated RTL synthesized and compared with the RTL:
+# $(call MUTANT_PROOF,TOP,OUT,RTL_FILES,MUTATED_RTL_FILES[,CLOCKS,RESETS]); left out, the last two are clk and rst_n=0
+MUTANT_PROOF = tools/mutant_proof.sh $(1) $(2) "$(3)" "$(4)" "$(5)" "$(6)"
+
 # testbench build, as sign-off runs it (the caller adds --top-module, --Mdir, -o and the files)
 SIM_BENCH = verilator --binary --timing -Wno-fatal -j $(FLOW_THREADS)
 
