@@ -1,5 +1,13 @@
 `timescale 1ns / 1ps
 
+// what the bench tells the watchers bound into the design
+package wfp_tb_watch;
+  bit armed;
+  bit test_mode;
+  bit port_quiet;
+  bit bist_counted;
+endpackage
+
 module wfp_tb;
 
   localparam logic [47:0] WINDOW_BASE = 48'hB5E3_6C90_0000;
@@ -83,6 +91,7 @@ module wfp_tb;
   logic          test_mode = 1'b0;
   logic [7:0]    scan_in = '0;
   logic [7:0]    scan_out;
+
 
   logic          req_valid [4];
   logic          req_ready [4];
@@ -331,6 +340,10 @@ module wfp_tb;
   int reports = 0;
   bit checks_armed = 1'b0;
   bit reset_acted = 1'b0;
+
+  always @(test_mode) begin
+    wfp_tb_watch::test_mode = test_mode;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -1114,6 +1127,7 @@ module wfp_tb;
     presetn = 1'b1;
     repeat (6) @(posedge clk);
     checks_armed = 1'b1;
+    wfp_tb_watch::armed = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge pclk);
@@ -1150,10 +1164,12 @@ module wfp_tb;
 
   task automatic check_quiet_registers();
     logic [31:0] value;
+    wfp_tb_watch::port_quiet = 1'b1;
     apb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0F03, "STATUS when idle");
     apb_expect(REG_TILES, tiles_delivered, 32'hFFFF_FFFF, "TILES");
     apb_expect(REG_COMMANDS, commands_accepted, 32'hFFFF_FFFF, "COMMANDS");
     apb_expect(REG_ERROR, {28'h0, error_expected}, 32'h0000_000F, "ERROR");
+    wfp_tb_watch::port_quiet = 1'b0;
   endtask
 
   task automatic clear_errors(logic [3:0] bits);
@@ -1222,3 +1238,5 @@ module wfp_tb;
   end
 
 endmodule
+
+`include "wfp_tb_watch.svh"

@@ -205,7 +205,9 @@
     apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     apb_expect(REG_CTRL, 32'h1, 32'h101, "CTRL after reset");
     $display("FIGURE idle_start_ns %0d", now_ns());
+    wfp_tb_watch::port_quiet = 1'b1;
     repeat (2500) @(posedge clk);
+    wfp_tb_watch::port_quiet = 1'b0;
     $display("FIGURE idle_end_ns %0d", now_ns());
     if (weight_requests + pointer_requests != 0 || tiles_in_run != 0) begin
       fail("requests or tiles while idle");
@@ -732,8 +734,10 @@
     set_latency(4, 30);
     reset_all();
     cmd_ready_closed.delete();
+    wfp_tb_watch::bist_counted = 1'b1;
     apb_write(REG_CTRL, 32'h101);
     wait_bist_done(status);
+    wfp_tb_watch::bist_counted = 1'b0;
     check_bist_window();
     if (status[3:1] != 3'b010) begin
       fail($sformatf("STATUS %h after BIST with a fault: expected done and not pass", status));
