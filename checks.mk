@@ -10,9 +10,9 @@ CHECK_PART_NETLIST ?= $(firstword $(wildcard build/wfp_part/6_final.v) build/wfp
 CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/wfp_top/6_final.v) build/wfp_top/3_place.v)
 
 .PHONY: checks check-scan check-scan-part check-scan-top check-reset check-reset-top check-reset-part \
-  check-figures check-flat-timing check-clock-tree check-clock-tree-part check-ir check-power
+  check-figures check-flat-timing check-clock-tree check-clock-tree-part check-ir check-power check-proofs
 
-checks: check-scan check-reset check-figures check-flat-timing check-clock-tree check-ir check-power
+checks: check-scan check-reset check-figures check-flat-timing check-clock-tree check-ir check-power check-proofs
 
 # a missing input fails the check by name, rather than as a make rule that is not found
 define need_files
@@ -247,6 +247,27 @@ check-power: scripts/power_activity.sh scripts/saif_window.py scripts/power_repo
 check-ir: scripts/ir_total.py
 	python3 scripts/ir_total.py --part $(SIGNOFF_PART_OUT)/report.json --top $(SIGNOFF_TOP_OUT)/report.json
 
+# sign-off's mutants that no test can catch, each proved to change no output
+
+PROOF_DIR := $(CHECKS_DIR)/proofs
+
+# Bit 1 of the last byte that the second pointer of a d3 pair reaches, stuck at 1. Halves and spans compare that
+# byte only against multiples of 32, so bits 1 and 0 never count. PROOF_DECODE_BIT gives another bit for check-faults.
+PROOF_DECODE_BIT ?= 1
+PROOF_DECODE := $(PROOF_DIR)/decode_last/wfp_walk_decode.v
+
+$(PROOF_DECODE): rtl/wfp_walk_decode.v
+	@mkdir -p $(@D)
+	sed "s/\(wire \[7:0\]  last   = .* - 8'd1\);/\1 | ({7'd0, r == 1} << $(PROOF_DECODE_BIT));/" $< > $@
+	@! cmp -s $< $@ || { echo "CHECK FAIL: the mutated line is not in $<"; exit 1; }
+
+check-proofs: $(PROOF_DECODE)
+	@$(call MUTANT_PROOF,wfp_walk_decode,$(PROOF_DIR)/decode_last,rtl/wfp_walk_decode.v rtl/wfp_clock_gate.v,\
+	  $(PROOF_DECODE) rtl/wfp_clock_gate.v) \
+	  || { tail -n 3 $(PROOF_DIR)/decode_last/check.log; echo "CHECK FAIL: the decode mutant is not proved equal to the RTL"; exit 1; }
+	@grep -m 1 Verdict $(PROOF_DIR)/decode_last/check.log
+	@echo "mutant proofs: PASS"
+
 # each check above seen to fail on a bad copy of a good input
 
 FAULTS_DIR := build/checks_faults
@@ -394,6 +415,11 @@ check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
 	  python3 scripts/ir_total.py --part $(FAULTS_DIR)/ir_drop/report.json --top $(FAULT_TOP_REPORT)
 	@$(call expect,fail,check-ir,ir_remove) \
 	  python3 scripts/ir_total.py --part $(FAULTS_DIR)/ir_remove/report.json --top $(FAULT_TOP_REPORT)
+
+	@echo "proofs"
+	@echo "decode: last[5] of pointer 1 stuck at 1, which the 32-byte half compares see" > $(FAULTS_DIR)/proof_bit5.fault
+	@$(call expect,pass,check-proofs,proof_good) $(SUBMAKE) PROOF_DIR=$(FAULTS_DIR)/proof_good check-proofs
+	@$(call expect,fail,check-proofs,proof_bit5) $(SUBMAKE) PROOF_DIR=$(FAULTS_DIR)/proof_bit5 PROOF_DECODE_BIT=5 check-proofs
 
 	@test ! -s $(FAULTS_DIR)/missed.txt || { sed 's/^/CHECK FAIL: /' $(FAULTS_DIR)/missed.txt; exit 1; }
 	@echo "check faults: PASS"
