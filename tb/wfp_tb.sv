@@ -1,12 +1,6 @@
 `timescale 1ns / 1ps
 
-// what the bench tells the watchers bound into the design
-package wfp_tb_watch;
-  bit armed;
-  bit test_mode;
-  bit port_quiet;
-  bit bist_counted;
-endpackage
+`include "tb/wfp_tb_watch.svh"
 
 module wfp_tb;
 
@@ -91,7 +85,6 @@ module wfp_tb;
   logic          test_mode = 1'b0;
   logic [7:0]    scan_in = '0;
   logic [7:0]    scan_out;
-
 
   logic          req_valid [4];
   logic          req_ready [4];
@@ -340,10 +333,6 @@ module wfp_tb;
   int reports = 0;
   bit checks_armed = 1'b0;
   bit reset_acted = 1'b0;
-
-  always @(test_mode) begin
-    wfp_tb_watch::test_mode = test_mode;
-  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -1127,7 +1116,6 @@ module wfp_tb;
     presetn = 1'b1;
     repeat (6) @(posedge clk);
     checks_armed = 1'b1;
-    wfp_tb_watch::armed = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(posedge pclk);
@@ -1238,5 +1226,3 @@ module wfp_tb;
   end
 
 endmodule
-
-`include "wfp_tb_watch.svh"

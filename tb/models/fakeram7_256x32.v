@@ -1,3 +1,5 @@
+`include "tb/wfp_tb_watch.svh"
+
 module fakeram7_256x32 (
   input  wire         clk,
   input  wire         ce_in,
@@ -75,6 +77,27 @@ module fakeram7_256x32 (
         rd_out <= mem[addr_in];
       end
     end
+  end
+
+  // March C- makes 10 reads and 10 writes of every word, five of each in either background. While the bench counts,
+  // the macro sees BIST's accesses alone, so any other total means a lost or a stray access.
+  int bist_reads = 0;
+  int bist_writes = 0;
+
+  always @(posedge clk) begin
+    if (wfp_tb_watch::bist_counted) begin
+      bist_reads += int'(ce_in && !we_in);
+      bist_writes += int'(ce_in && we_in);
+    end
+  end
+
+  always @(negedge wfp_tb_watch::bist_counted) begin
+    if (bist_reads != 10 * 256 || bist_writes != 10 * 256) begin
+      $error("%m: %0d reads and %0d writes during BIST, where March C- makes %0d of each", bist_reads, bist_writes,
+             10 * 256);
+    end
+    bist_reads = 0;
+    bist_writes = 0;
   end
 
 endmodule

@@ -1,3 +1,5 @@
+`include "tb/wfp_tb_watch.svh"
+
 module fakeram7_64x256 (
   input  wire         clk,
   input  wire         ce_in,
@@ -74,6 +76,34 @@ module fakeram7_64x256 (
       end else begin
         rd_out <= mem[addr_in];
       end
+    end
+  end
+
+  // March C- makes 10 reads and 10 writes of every word, five of each in either background. While the bench counts,
+  // the macro sees BIST's accesses alone, so any other total means a lost or a stray access.
+  int bist_reads = 0;
+  int bist_writes = 0;
+
+  always @(posedge clk) begin
+    if (wfp_tb_watch::bist_counted) begin
+      bist_reads += int'(ce_in && !we_in);
+      bist_writes += int'(ce_in && we_in);
+    end
+  end
+
+  always @(negedge wfp_tb_watch::bist_counted) begin
+    if (bist_reads != 10 * 64 || bist_writes != 10 * 64) begin
+      $error("%m: %0d reads and %0d writes during BIST, where March C- makes %0d of each", bist_reads, bist_writes,
+             10 * 64);
+    end
+    bist_reads = 0;
+    bist_writes = 0;
+  end
+
+  // every macro of this kind is clocked through its partition's root gate, which an idle port keeps closed
+  always @(posedge clk) begin
+    if (wfp_tb_watch::port_quiet) begin
+      $error("%m clocked while the port is idle");
     end
   end
 

@@ -1,3 +1,5 @@
+`include "tb/wfp_tb_watch.svh"
+
 module fakeregfile_128x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -81,6 +83,34 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // March C- makes 10 reads and 10 writes of every word, five of each in either background. While the bench counts,
+  // the macro sees BIST's accesses alone, so any other total means a lost or a stray access.
+  int bist_reads = 0;
+  int bist_writes = 0;
+
+  always @(posedge wclk) begin
+    if (wfp_tb_watch::bist_counted) begin
+      bist_reads += int'(ren_in);
+      bist_writes += int'(wen_in);
+    end
+  end
+
+  always @(negedge wfp_tb_watch::bist_counted) begin
+    if (bist_reads != 10 * 128 || bist_writes != 10 * 128) begin
+      $error("%m: %0d reads and %0d writes during BIST, where March C- makes %0d of each", bist_reads, bist_writes,
+             10 * 128);
+    end
+    bist_reads = 0;
+    bist_writes = 0;
+  end
+
+  // every macro of this kind is clocked through its partition's root gate, which an idle port keeps closed
+  always @(posedge wclk) begin
+    if (wfp_tb_watch::port_quiet) begin
+      $error("%m clocked while the port is idle");
     end
   end
 
