@@ -873,7 +873,12 @@ The engines were checked against the project's macro models with a
 stuck-at cell at the first, last and a middle address and at the lowest,
 highest and a middle bit, for both values on all three macro types.  Each
 run reported exactly the faulty macro and address.  The bench covers BIST
-with ``test=bist`` and two ``test=bist_fault`` runs.
+with ``test=bist`` and two ``test=bist_fault`` runs.  In one of the top's
+fault runs the lowest failing macro is in partition 3, and in the
+matching run of the partition's bench it is in partition 0, so that each
+bench reads the address that its own draw can change.
+In every fault run each macro must see exactly the reads and writes of
+March C-.
 
 Constraints by mode
 -------------------
@@ -1012,11 +1017,6 @@ The RTL is ready to freeze.  Both levels signed off on it, in every mode,
 with the register comparison equal and 27 of 30 of the top's mutants
 caught.  The last RTL change, the fetch unit's zero-based offsets (commit
 bf25ce5), came from the register comparison.  The runs since then have
-asked for layout work alone.  The mutants that survive at the top are:
-
-- 8, which cannot change an output;
-- 16, which adds clock edges only;
-- 26, which needs a BIST fault run whose first failing macro is in
-  partition 3.
-
-They ask for tests, not RTL.
+asked for layout work alone.  Of the top's mutants that survived then,
+16 and 26 are now caught by the bench, and 8 is proved to change no output
+(``runs/mutants.rst``).  None of them asked for an RTL change.

@@ -64,4 +64,6 @@ Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
 from placement to routing, and top-a), ``top_b.rst`` (the fix stage and
-its tries, and top-b), ``checks.rst`` (the own checks seen to fail).
+its tries, and top-b), ``checks.rst`` (the own checks seen to fail),
+``mutants.rst`` (the tests and the proof for the mutants that survived
+top-b and s9).

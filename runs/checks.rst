@@ -198,3 +198,15 @@ passed its check and every fault failed its own.  The top's good flat logs
 now pass too (flat setup +8.5 ps, skew 83.8 ps).  The top's flat setup and
 skew faults therefore show a passing check turned to a failing one, which
 top-s3 could not show.
+
+Mutant proof
+------------
+
+``check-proofs`` proves the decode mutant that sign-off left undecided
+(``runs/mutants.rst``).  ``check-faults`` runs it twice, on the mutant
+itself and with ``PROOF_DECODE_BIT=5``, which moves the stuck bit to one
+that the 32-byte compare reads.  Both targets were run by hand with those
+settings: the first ends in ``mutant proofs: PASS``, the second in
+``CHECK FAIL: the decode mutant is not proved equal to the RTL``, on
+eqcheck's ``NOT-EQUIVALENT (exit 1)``.  ``make check-faults`` was not run
+whole after this check was added.
