@@ -1,5 +1,7 @@
 `timescale 1ns / 1ps
 
+`include "tb/wfp_tb_watch.svh"
+
 module wfp_tb;
 
   localparam logic [47:0] WINDOW_BASE = 48'hB5E3_6C90_0000;
@@ -1150,10 +1152,12 @@ module wfp_tb;
 
   task automatic check_quiet_registers();
     logic [31:0] value;
+    wfp_tb_watch::port_quiet = 1'b1;
     apb_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0F03, "STATUS when idle");
     apb_expect(REG_TILES, tiles_delivered, 32'hFFFF_FFFF, "TILES");
     apb_expect(REG_COMMANDS, commands_accepted, 32'hFFFF_FFFF, "COMMANDS");
     apb_expect(REG_ERROR, {28'h0, error_expected}, 32'h0000_000F, "ERROR");
+    wfp_tb_watch::port_quiet = 1'b0;
   endtask
 
   task automatic clear_errors(logic [3:0] bits);

@@ -1,3 +1,5 @@
+`include "tb/wfp_tb_watch.svh"
+
 module fakeram7_256x32 (
   input  wire         clk,
   input  wire         ce_in,
@@ -21,36 +23,7 @@ module fakeram7_256x32 (
   int    fault_aggressor [FAULTS];
   bit    fault_disturb [FAULTS];
 
-  // an instance path in a form that the RTL and a flat netlist share: a flat netlist names the instance with an
-  // escaped identifier, such as u_part3.\u_u_erb.g_macro[1].u_sram.u_mem , with its hierarchy in the name and
-  // instance prefixes repeated, and a run's plusargs may come with brackets written as underscores. Backslashes and
-  // spaces are dropped, brackets read as underscores, and each name between dots loses its leading u_ prefixes.
-  function automatic string instance_key(string path);
-    string key;
-    bit    name_start;
-    int    c;
-    key = "";
-    name_start = 1'b1;
-    c = 0;
-    while (c < path.len()) begin
-      if (name_start && c + 1 < path.len() && path[c] == "u" && path[c + 1] == "_") begin
-        c += 2;
-      end else begin
-        if (path[c] == "[" || path[c] == "]") begin
-          key = {key, "_"};
-          name_start = 1'b0;
-        end else if (path[c] == ".") begin
-          key = {key, "."};
-          name_start = 1'b1;
-        end else if (path[c] != "\\" && path[c] != " ") begin
-          key = {key, path.substr(c, c)};
-          name_start = 1'b0;
-        end
-        c += 1;
-      end
-    end
-    return key;
-  endfunction
+  `include "tb/models/instance_key.svh"
 
   initial begin
     for (int k = 0; k < FAULTS; k++) begin
@@ -104,6 +77,27 @@ module fakeram7_256x32 (
         rd_out <= mem[addr_in];
       end
     end
+  end
+
+  // March C- makes 10 reads and 10 writes of every word, five of each in either background. While the bench counts,
+  // the macro sees BIST's accesses alone, so any other total means a lost or a stray access.
+  int bist_reads = 0;
+  int bist_writes = 0;
+
+  always @(posedge clk) begin
+    if (wfp_tb_watch::bist_counted) begin
+      bist_reads += int'(ce_in && !we_in);
+      bist_writes += int'(ce_in && we_in);
+    end
+  end
+
+  always @(negedge wfp_tb_watch::bist_counted) begin
+    if (bist_reads != 10 * 256 || bist_writes != 10 * 256) begin
+      $error("%m: %0d reads and %0d writes during BIST, where March C- makes %0d of each", bist_reads, bist_writes,
+             10 * 256);
+    end
+    bist_reads = 0;
+    bist_writes = 0;
   end
 
 endmodule

@@ -1,3 +1,5 @@
+`include "tb/wfp_tb_watch.svh"
+
 module fakeregfile_128x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -24,36 +26,7 @@ module fakeregfile_128x64 (
   int    fault_aggressor [FAULTS];
   bit    fault_disturb [FAULTS];
 
-  // an instance path in a form that the RTL and a flat netlist share: a flat netlist names the instance with an
-  // escaped identifier, such as u_part3.\u_u_erb.g_macro[1].u_sram.u_mem , with its hierarchy in the name and
-  // instance prefixes repeated, and a run's plusargs may come with brackets written as underscores. Backslashes and
-  // spaces are dropped, brackets read as underscores, and each name between dots loses its leading u_ prefixes.
-  function automatic string instance_key(string path);
-    string key;
-    bit    name_start;
-    int    c;
-    key = "";
-    name_start = 1'b1;
-    c = 0;
-    while (c < path.len()) begin
-      if (name_start && c + 1 < path.len() && path[c] == "u" && path[c + 1] == "_") begin
-        c += 2;
-      end else begin
-        if (path[c] == "[" || path[c] == "]") begin
-          key = {key, "_"};
-          name_start = 1'b0;
-        end else if (path[c] == ".") begin
-          key = {key, "."};
-          name_start = 1'b1;
-        end else if (path[c] != "\\" && path[c] != " ") begin
-          key = {key, path.substr(c, c)};
-          name_start = 1'b0;
-        end
-        c += 1;
-      end
-    end
-    return key;
-  endfunction
+  `include "tb/models/instance_key.svh"
 
   initial begin
     for (int k = 0; k < FAULTS; k++) begin
@@ -110,6 +83,34 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // March C- makes 10 reads and 10 writes of every word, five of each in either background. While the bench counts,
+  // the macro sees BIST's accesses alone, so any other total means a lost or a stray access.
+  int bist_reads = 0;
+  int bist_writes = 0;
+
+  always @(posedge wclk) begin
+    if (wfp_tb_watch::bist_counted) begin
+      bist_reads += int'(ren_in);
+      bist_writes += int'(wen_in);
+    end
+  end
+
+  always @(negedge wfp_tb_watch::bist_counted) begin
+    if (bist_reads != 10 * 128 || bist_writes != 10 * 128) begin
+      $error("%m: %0d reads and %0d writes during BIST, where March C- makes %0d of each", bist_reads, bist_writes,
+             10 * 128);
+    end
+    bist_reads = 0;
+    bist_writes = 0;
+  end
+
+  // every macro of this kind is clocked through its partition's root gate, which an idle port keeps closed
+  always @(posedge wclk) begin
+    if (wfp_tb_watch::port_quiet) begin
+      $error("%m clocked while the port is idle");
     end
   end
 
