@@ -223,5 +223,5 @@ itself and with ``PROOF_DECODE_BIT=5``, which moves the stuck bit to one
 that the 32-byte compare reads.  Both targets were run by hand with those
 settings: the first ends in ``mutant proofs: PASS``, the second in
 ``CHECK FAIL: the decode mutant is not proved equal to the RTL``, on
-eqcheck's ``NOT-EQUIVALENT (exit 1)``.  ``make check-faults`` was not run
+the equivalence checker's ``NOT-EQUIVALENT (exit 1)``.  ``make check-faults`` was not run
 whole after this check was added.

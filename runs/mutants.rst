@@ -77,7 +77,7 @@ half and span flags compare it only against 32, 64, 96 and 128.  Bits 1
 and 0 never change such a comparison, so the mutant cannot reach an output.
 ``make check-proofs`` writes the mutated ``wfp_walk_decode.v`` with sed and
 proves it equal to the RTL with ``MUTANT_PROOF``.  The mutated copy is
-synthesized with its registers kept, and eqcheck compares it with the
+synthesized with its registers kept, and the equivalence checker compares it with the
 reference of the unchanged RTL in mode ``replace``, after three cycles of
 reset.  The proof covers every input of ``wfp_walk_decode``, so it holds in
 the top too.  It passed in 2.4 s::
