@@ -688,9 +688,9 @@ for the detailed router and 10% of M6 and M7, which hold no cell pins.
 ====== ====== =========================================================== ============
 edge   pins   ports                                                       mean pitch
 ====== ====== =========================================================== ============
-north  1,300  ``slc0_*`` to ``slc3_*``, each slice spread evenly over    0.205 um
-              its own quarter of the array's width, west to east,
-              request first and then response, bits in order
+north  1,300  ``slc0_*`` to ``slc3_*``, each slice spread evenly          0.205 um
+              over its own quarter of the array's width, west to
+              east, request first and then response, bits in order
 south  1,135  ``tile_data[511:0]`` under the west column and              0.256 um
               ``[1023:512]`` under the east column, the tile controls
               within 20 um of ``clk``, ``cmd_*`` under the west strip
@@ -733,6 +733,46 @@ on top-s3 and s8, insertion is 467.1 ps at SS, within budget, but skew is
 120.4 ps at SS, from the earliest merge word registers to the clock-gated
 slice entries and the walker.  The pclk tree is delayed at its root to meet
 the clk registers' mean, because both clocks come from one source in shift.
+
+Repairs and margins
+~~~~~~~~~~~~~~~~~~~
+
+Each repair of the top aims past sign-off's bar by a margin that covers a
+measured difference between the flow's timing and sign-off's.  The
+differences were read on run top-b's final layout, the same netlist timed
+by the flow on its own extraction and by sign-off on its own.
+
+============================= ================ ================ ==================
+figure, top-b final layout    flow             sign-off         difference
+============================= ================ ================ ==================
+setup, ``cmd_valid`` path, SS +9.5 ps          +8.5 ps          1.0 ps optimistic
+worst hold, FF                +10.5 ps         +9.2 ps          1.3 ps optimistic
+worst slew pin, SS            279.6 ps         288.4 ps         8.8 ps (3%)
+                                                                optimistic
+clock buffers, FF             2 to 5 ps slower each             either sign on a
+                                                                path
+============================= ================ ================ ==================
+
+================ ============================================ ============================================
+stage            repair and aim                               what the margin covers
+================ ============================================ ============================================
+clock            setup by upsizing; hold to +10 ps            the clock buffers' difference, up to 5 ps on
+                                                              each of a launch and a capture branch that
+                                                              share no buffer below the crossing
+route (global    slew drivers to 280 ps; setup by sizes;      the global routes read long nets' slew low:
+routes)          hold to +10 ps                               after this repair the ECO's extraction still
+                                                              found 89 pins over 300 ps in run top-c
+ECO (extracted)  slew drivers to 300 ps; setup by sizes to    slew twice the 8.8 ps measured; setup and
+                 +10 ps; hold to +10 ps                       hold the 1 ps extraction difference and the
+                                                              clock buffers' difference, as above
+================ ============================================ ============================================
+
+The port budgets count from the tree's mean arrival, so the ECO reads its
+constraints after extraction.  Read before it, in run top-a, they named a
+register 28 ps earlier than sign-off's, and one input path read 20 ps
+better than at sign-off.  The partition repairs hold to +15 ps, since flat
+timing at the top reads hold inside it 4 to 6 ps worse than the partition
+alone, and routing moves it a few more.
 
 Power grid
 ~~~~~~~~~~
