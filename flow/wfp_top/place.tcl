@@ -29,7 +29,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$shared} {
-    set port_net [odb::dbNet_create $block port_output_$port_buffers]
+    set port_net [odb::dbNet_create $block port_output_net_$port_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_output_$port_buffers]
     $bterm disconnect
     $bterm connect $port_net
