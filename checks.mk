@@ -397,3 +397,44 @@ check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
 
 	@test ! -s $(FAULTS_DIR)/missed.txt || { sed 's/^/CHECK FAIL: /' $(FAULTS_DIR)/missed.txt; exit 1; }
 	@echo "check faults: PASS"
+
+# the flow's timer against OpenSTA on the top's hold path to scan_out[2], at FF in shift, in a session of the top
+# alone: the same netlist, parasitics, libraries and constraints in each
+
+PROBE_DIR := $(CHECKS_DIR)/probe
+OPENSTA ?= sta -no_splash -exit
+OPENROAD ?= openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+PROBE_CORNER := FF
+PROBE_PORT := scan_out[2]
+PROBE_CELL_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  OA_$(vt)_FF_nldm_211120.lib.gz SIMPLE_$(vt)_FF_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+PROBE_SEQ_LIBS := $(foreach vt,RVT LVT,$(PROBE_DIR)/lib/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+PROBE_MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+PROBE_LIBS := $(PROBE_CELL_LIBS) $(PROBE_SEQ_LIBS) build/wfp_part/views/wfp_part_fast.lib $(PROBE_MACRO_LIBS)
+PROBE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(CHECK_PARTITION_LEF)
+PROBE_INPUTS := $(SIGNOFF_TOP_OUT)/layout/final.v $(SIGNOFF_TOP_OUT)/parasitics/$(PROBE_CORNER).spef \
+  $(SIGNOFF_TOP_OUT)/timing/shift/$(PROBE_CORNER)/effective.sdc build/wfp_part/views/wfp_part_fast.lib $(CHECK_PARTITION_LEF)
+
+# OpenSTA 3.1.0 passes no rising clock through the ICG's GCLK while its enabled fall arc carries a condition, so
+# every timer reads the sequential libraries with that condition taken off
+$(PROBE_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ { fall = 1 } fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { fall = 0; next } \
+	  /^ *timing \(\)/ { fall = 0 } { print }' $< > $@
+
+# $(call probe_session,TIMER,COMMAND,LEFS)
+define probe_session
+	PROBE_TIMER=$(1) PROBE_CORNER=$(PROBE_CORNER) PROBE_MODE=shift PROBE_PORT='$(PROBE_PORT)' PROBE_LIBS="$(PROBE_LIBS)" \
+	  PROBE_LEFS="$(3)" PROBE_NETLIST=$(SIGNOFF_TOP_OUT)/layout/final.v PROBE_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(PROBE_CORNER).spef \
+	  PROBE_REFERENCES=$(SIGNOFF_TOP_OUT)/timing PROBE_SDC_OUT=$(PROBE_DIR)/$(1).sdc \
+	  $(CHECK_TIMEOUT) $(2) scripts/hold_probe.tcl > $(PROBE_DIR)/$(1).log 2>&1 || { tail -n 5 $(PROBE_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: probe-hold-ff
+probe-hold-ff: $(PROBE_SEQ_LIBS) scripts/hold_probe.tcl scripts/hold_probe.py
+	$(call need_files,$(PROBE_INPUTS))
+	$(call probe_session,layout,$(PNR))
+	$(call probe_session,opensta,$(OPENSTA))
+	$(call probe_session,openroad,$(OPENROAD),$(PROBE_LEFS))
+	python3 scripts/hold_probe.py --port '$(PROBE_PORT)' --logs $(foreach timer,layout opensta openroad,$(timer)=$(PROBE_DIR)/$(timer).log)
