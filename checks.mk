@@ -207,40 +207,58 @@ check-clock-tree-part: $(sort $(filter $(FLAT_DIR)/%,$(FLAT_PART_INPUTS))) scrip
 	$(call flat_sessions,wfp_part,func,SS TT FF,1,$(FLAT_PART_V),$(FLAT_PART_SPEF),,part_clock.,partition $(FLAT_PART_KIND))
 	python3 scripts/flat_results.py clocks --corners SS TT FF --logs $(foreach corner,SS TT FF,$(FLAT_DIR)/part_clock.func.$(corner).log)
 
-# power: idle and quarter load against full load, each from its own bench run on the final netlists
+# power: full load, idle and quarter load, each from its own bench run on the final netlists of both levels
 
 POWER_DIR := $(CHECKS_DIR)/power
 # the bench build with a SAIF dump of every net, the netlist's underscored names included
 SIM_ACTIVITY ?= $(SIM_BENCH) --trace-saif --trace-underscore
 POWER_PART_V ?= $(SIGNOFF_PART_OUT)/layout/final.v
 POWER_TOP_V ?= $(SIGNOFF_TOP_OUT)/layout/final.v
-POWER_PART_SPEF ?= $(SIGNOFF_PART_OUT)/parasitics/TT.spef
-POWER_TOP_SPEF ?= $(SIGNOFF_TOP_OUT)/parasitics/TT.spef
+# sign-off reads power at its typical corner, as [power] of the top's configuration names none; the ratios
+# script fails a run made at any other
+POWER_CORNER ?= TT
+POWER_PART_SPEF ?= $(SIGNOFF_PART_OUT)/parasitics/$(POWER_CORNER).spef
+POWER_TOP_SPEF ?= $(SIGNOFF_TOP_OUT)/parasitics/$(POWER_CORNER).spef
 POWER_INPUTS := $(POWER_TOP_V) $(POWER_PART_V) $(POWER_TOP_SPEF) $(POWER_PART_SPEF)
-POWER_TESTS := workload:workload quarter_load:quarter idle:idle
+POWER_SEED := 1
+POWER_TESTS := workload quarter_load idle
+POWER_TABLE := runs/power.rst
+POWER_RUN ?=
+power_prefix = $(if $(filter quarter_load,$(1)),quarter,$(1))
 
 $(POWER_DIR)/bench/power_harness: scripts/power_harness.sv tb/wfp_tb.sv tb/wfp_tb_tests.svh $(POWER_TOP_V) $(POWER_PART_V) \
     $(CHECK_CELL_MODELS) $(CHECK_MODELS)
 	$(call need_files,$(POWER_TOP_V) $(POWER_PART_V))
 	@mkdir -p $(@D)
-	$(SIM_ACTIVITY) --top-module power_harness -Itb --Mdir $(@D) -o power_harness scripts/power_harness.sv tb/wfp_tb.sv \
-	  $(POWER_TOP_V) $(POWER_PART_V) $(CHECK_CELL_MODELS) $(CHECK_MODELS) > $(@D)/build.log 2>&1 \
-	  || { tail -n 20 $(@D)/build.log; exit 1; }
+	start=$$(date +%s); $(SIM_ACTIVITY) --top-module power_harness -Itb --Mdir $(@D) -o power_harness scripts/power_harness.sv \
+	  tb/wfp_tb.sv $(POWER_TOP_V) $(POWER_PART_V) $(CHECK_CELL_MODELS) $(CHECK_MODELS) > $(@D)/build.log 2>&1 \
+	  || { tail -n 20 $(@D)/build.log; exit 1; }; echo $$(( $$(date +%s) - start )) > $(@D)/build.seconds
 
-# each run's window is that of the figures it prints, and power is read at the typical corner as in sign-off
-check-power: scripts/power_activity.sh scripts/saif_window.py scripts/power_report.tcl scripts/power_ratios.py
+# each run's window is that of the figures it prints; the activity, window counts and wall time of one measurement
+$(POWER_DIR)/%.saif: $(POWER_DIR)/bench/power_harness scripts/power_activity.sh scripts/saif_window.py tests/cases/run_%.hex
+	@rm -f $(POWER_DIR)/$*.seconds
+	start=$$(date +%s); $(CHECK_TIMEOUT) scripts/power_activity.sh $< $* $(call power_prefix,$*) $(POWER_SEED) $(POWER_DIR) \
+	  || { echo "CHECK FAIL: no activity for test=$*"; exit 1; }; echo "activity $$(( $$(date +%s) - start ))" > $(POWER_DIR)/$*.activity
+
+$(POWER_DIR)/%.json: $(POWER_DIR)/%.saif $(POWER_INPUTS) scripts/power_report.tcl scripts/flat_design.tcl
 	$(call need_files,$(POWER_INPUTS))
-	@$(MAKE) -f checks.mk --no-print-directory $(POWER_DIR)/bench/power_harness
-	@for entry in $(POWER_TESTS); do \
-	  test=$${entry%%:*}; \
-	  $(CHECK_TIMEOUT) scripts/power_activity.sh $(POWER_DIR)/bench/power_harness $$test $${entry##*:} $(POWER_DIR) \
-	    || { echo "CHECK FAIL: no activity for test=$$test"; exit 1; }; \
-	  POWER_CORNER=TT POWER_NETLISTS="$(POWER_TOP_V) $(POWER_PART_V)" POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
-	    POWER_PART_SPEF=$(POWER_PART_SPEF) POWER_SAIF=$(POWER_DIR)/$$test.saif POWER_SCOPE=power_harness/bench/dut \
-	    POWER_JSON=$(POWER_DIR)/$$test.json $(CHECK_TIMEOUT) $(PNR) scripts/power_report.tcl > $(POWER_DIR)/$$test.log 2>&1 \
-	    || { tail -n 20 $(POWER_DIR)/$$test.log; echo "CHECK FAIL: no power for test=$$test"; exit 1; }; \
-	done
-	python3 scripts/power_ratios.py --dir $(POWER_DIR) --limits signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml
+	start=$$(date +%s); POWER_CORNER=$(POWER_CORNER) POWER_NETLISTS="$(POWER_TOP_V) $(POWER_PART_V)" POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
+	  POWER_PART_SPEF=$(POWER_PART_SPEF) POWER_SAIF=$< POWER_SCOPE=power_harness/bench/dut POWER_JSON=$@.new \
+	  POWER_INSTANCES=$(POWER_DIR)/$*.instances.json $(CHECK_TIMEOUT) $(PNR) scripts/power_report.tcl > $(POWER_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*.log; echo "CHECK FAIL: no power for test=$*"; exit 1; }; \
+	  { cat $(POWER_DIR)/$*.activity; echo "power $$(( $$(date +%s) - start ))"; } > $(POWER_DIR)/$*.seconds
+	@mv $@.new $@
+
+.PRECIOUS: $(POWER_DIR)/%.saif $(POWER_DIR)/%.json
+
+POWER_LIMITS := signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml
+# $(call power_ratios,DIR): the judgement alone, without the table
+power_ratios = python3 scripts/power_ratios.py --dir $(1) --limits $(POWER_LIMITS) --config signoff/wfp_top.toml --seed $(POWER_SEED)
+
+check-power: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test).json) scripts/power_ratios.py
+	$(call power_ratios,$(POWER_DIR)) --table $(POWER_TABLE) --commit $$(git describe --always --dirty) \
+	  --run "$(POWER_RUN)" --reports $(wildcard $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_PART_OUT)/report.json) \
+	  $$(test -f $(POWER_DIR)/bench/build.seconds && echo --build-seconds $$(cat $(POWER_DIR)/bench/build.seconds))
 
 # the two levels' static drop per rail, added, at 1.25 times full load
 
@@ -251,7 +269,7 @@ check-ir: scripts/ir_total.py
 
 FAULTS_DIR := build/checks_faults
 FAULTS_INPUTS := $(FAULTS_DIR)/inputs
-FAULT_POWER_RUNS := $(foreach test,workload quarter_load idle,$(POWER_DIR)/$(test).log $(POWER_DIR)/$(test).json)
+FAULT_POWER_RUNS := $(foreach test,$(POWER_TESTS),$(foreach suffix,.log .json .instances.json .window .seconds,$(POWER_DIR)/$(test)$(suffix)))
 FAULT_TOP_SLACK_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/$(mode).$(corner).log))
 FAULT_TOP_CLOCK_LOGS := $(foreach corner,SS TT FF,$(FLAT_DIR)/clock.func.$(corner).log)
 FAULT_SOURCES := $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_FLOORPLAN) \
@@ -273,6 +291,35 @@ FAULT = python3 scripts/make_faults.py
 # $(call expect,fail|pass,CHECK,NAME,[INPUTS]): the rest of the line is the check's own command
 expect = scripts/run_fault.sh $(1) $(2) $(3) $(FAULTS_DIR) $(4) --
 SUBMAKE = $(MAKE) --no-print-directory
+
+# the power faults, also run alone by check-faults-power on copies of the latest power runs
+define power_faults
+	@rm -rf $(FAULTS_DIR)/power_*/
+	@$(FAULT) power-copy --dir $(call fault_input,$(POWER_DIR)) --out $(FAULTS_DIR)/power_good > $(FAULTS_DIR)/power_good.fault || true
+	@$(FAULT) power-share --dir $(call fault_input,$(POWER_DIR)) --limits $(POWER_LIMITS) --test idle --share 0.20 \
+	  --out $(FAULTS_DIR)/power_idle > $(FAULTS_DIR)/power_idle.fault || true
+	@$(FAULT) power-share --dir $(call fault_input,$(POWER_DIR)) --limits $(POWER_LIMITS) --test quarter_load --share 0.45 \
+	  --out $(FAULTS_DIR)/power_quarter > $(FAULTS_DIR)/power_quarter.fault || true
+	@$(FAULT) power-field --dir $(call fault_input,$(POWER_DIR)) --test workload --group macro \
+	  --out $(FAULTS_DIR)/power_field > $(FAULTS_DIR)/power_field.fault || true
+	@$(FAULT) power-missing --dir $(call fault_input,$(POWER_DIR)) --file quarter_load.instances.json \
+	  --out $(FAULTS_DIR)/power_missing > $(FAULTS_DIR)/power_missing.fault || true
+	@$(FAULT) power-macros --dir $(call fault_input,$(POWER_DIR)) --test workload --master fakeram7_64x256 \
+	  --out $(FAULTS_DIR)/power_macros > $(FAULTS_DIR)/power_macros.fault || true
+	@$(call expect,pass,check-power,power_good,$(call fault_input,$(FAULT_POWER_RUNS))) $(call power_ratios,$(FAULTS_DIR)/power_good)
+	@for name in power_idle power_quarter power_field power_missing power_macros; do \
+	  $(call expect,fail,check-power,$$name) $(call power_ratios,$(FAULTS_DIR)/$$name); done
+endef
+
+.PHONY: check-faults-power
+check-faults-power: scripts/make_faults.py scripts/run_fault.sh
+	@rm -rf $(FAULTS_DIR)/missed.txt $(FAULTS_DIR)/power_*.fault $(call fault_input,$(POWER_DIR))
+	@for file in $(FAULT_POWER_RUNS); do \
+	  if [ -f $$file ]; then mkdir -p $(FAULTS_INPUTS)/$$(dirname $$file); cp -p $$file $(FAULTS_INPUTS)/$$file; fi; \
+	done
+	$(power_faults)
+	@test ! -s $(FAULTS_DIR)/missed.txt || { sed 's/^/CHECK FAIL: /' $(FAULTS_DIR)/missed.txt; exit 1; }
+	@echo "check faults, power: PASS"
 
 .PHONY: check-faults
 check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
@@ -374,15 +421,7 @@ check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
 	  $(call flat_session,func,SS,$(FAULTS_DIR)/references,$(FAULTS_DIR)/flat_top_references)
 
 	@echo "power"
-	@rm -rf $(FAULTS_DIR)/power_idle $(FAULTS_DIR)/power_field
-	@$(FAULT) power-idle --dir $(call fault_input,$(POWER_DIR)) --limits signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml \
-	  --share 0.20 --out $(FAULTS_DIR)/power_idle > $(FAULTS_DIR)/power_idle.fault || true
-	@$(FAULT) power-field --dir $(call fault_input,$(POWER_DIR)) --test workload --group macro \
-	  --out $(FAULTS_DIR)/power_field > $(FAULTS_DIR)/power_field.fault || true
-	@$(call expect,fail,check-power,power_idle) python3 scripts/power_ratios.py --dir $(FAULTS_DIR)/power_idle \
-	  --limits signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml
-	@$(call expect,fail,check-power,power_field) python3 scripts/power_ratios.py --dir $(FAULTS_DIR)/power_field \
-	  --limits signoff/wfp_part.limits.toml signoff/wfp_top.limits.toml
+	$(power_faults)
 
 	@echo "ir"
 	@$(FAULT) ir-drop --report $(FAULT_PART_REPORT) --percent 2.5 --out $(FAULTS_DIR)/ir_drop/report.json \

@@ -185,39 +185,47 @@ def flat_log(arguments):
 
 def copy_power_runs(source, out):
     os.makedirs(out, exist_ok=True)
-    for test in ('workload', 'quarter_load', 'idle'):
-        for suffix in ('.log', '.json'):
+    for test, _, _ in power_ratios.MEASUREMENTS:
+        for suffix in power_ratios.SUFFIXES:
             path = os.path.join(source, test + suffix)
             if not os.path.isfile(path):
                 raise FaultError('input missing: %s' % path)
             shutil.copy(path, out)
 
 
-def standard_cell_watts(groups):
-    return sum(power_ratios.group_total(groups, name) * sign for name, sign in (('total', 1), ('macro', -1), ('pad', -1)))
+def power_copy(arguments):
+    copy_power_runs(arguments.dir, arguments.out)
+    return 'good copy of the power runs'
 
 
-def power_idle(arguments):
+def power_share(arguments):
+    """Raises one measurement's standard-cell power to a share of full load, in its groups and on one of its cells."""
     copy_power_runs(arguments.dir, arguments.out)
     per_macro = power_ratios.macro_milliwatts(arguments.limits)
-    runs = {}
-    for test in ('workload', 'idle'):
-        runs[test] = power_ratios.read_run(os.path.join(arguments.out, test + '.log'),
-                                           os.path.join(arguments.out, test + '.json'))
-    counts = runs['workload'][2]
-    full = 1e3 * standard_cell_watts(runs['workload'][0]) + sum(per_macro[name] * count for name, count in counts.items())
-    groups = runs['idle'][0]
-    before = standard_cell_watts(groups)
-    after = arguments.share * full / 1e3
-    for key, value in groups.items():
-        if key.lower() == 'total':
-            if isinstance(value, dict):
-                value['total'] = float(value['total']) + after - before
-            else:
-                groups[key] = float(value) + after - before
-    write(os.path.join(arguments.out, 'idle.json'), json.dumps(groups, indent=2) + '\n')
-    return 'idle standard cells raised from %.1f%% to %.0f%% of full load (%.3f mW)' % (
-        100e3 * before / full, 100 * arguments.share, 1e3 * after)
+    full_run = power_ratios.read_run(arguments.out, 'workload')
+    full = full_run['cells'] + sum(per_macro[master] * count for master, (count, _, _) in full_run['enabled'].items())
+    run = power_ratios.read_run(arguments.out, arguments.test)
+    added = arguments.share * full - run['cells']
+    if added <= 0:
+        raise FaultError('%s is already at %.1f%% of full load' % (arguments.test, 100 * run['cells'] / full))
+
+    path = os.path.join(arguments.out, arguments.test + '.json')
+    groups = json.loads(read(path))
+    for key in groups:
+        if key.lower() in ('total', 'combinational'):
+            groups[key]['total'] = float(groups[key]['total']) + added / 1e3
+    write(path, json.dumps(groups, indent=2) + '\n')
+
+    path = os.path.join(arguments.out, arguments.test + '.instances.json')
+    instances = json.loads(read(path))
+    macros = set(name for name, _ in power_ratios.MACRO_CELL.findall(read(os.path.join(arguments.out, arguments.test + '.log'))))
+    cell = next((instance for instance in instances if '/' not in instance['name'] and instance['name'] not in macros), None)
+    if cell is None:
+        raise FaultError('no cell of the top in %s' % path)
+    cell['total'] = float(cell['total']) + added / 1e3
+    write(path, json.dumps(instances, indent=1) + '\n')
+    return '%s standard cells raised from %.1f%% to %.0f%% of full load, %.3f mW added on %s' % (
+        arguments.test, 100 * run['cells'] / full, 100 * arguments.share, added, cell['name'])
 
 
 def power_field(arguments):
@@ -230,6 +238,24 @@ def power_field(arguments):
     del groups[keys[0]]
     write(path, json.dumps(groups, indent=2) + '\n')
     return 'group %s removed from %s.json' % (keys[0], arguments.test)
+
+
+def power_missing(arguments):
+    copy_power_runs(arguments.dir, arguments.out)
+    os.remove(os.path.join(arguments.out, arguments.file))
+    return '%s removed from the power runs' % arguments.file
+
+
+def power_macros(arguments):
+    copy_power_runs(arguments.dir, arguments.out)
+    path = os.path.join(arguments.out, arguments.test + '.window')
+    lines = read(path).splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith('MACRO %s ' % arguments.master)]
+    if len(kept) == len(lines):
+        raise FaultError('no %s counts in %s' % (arguments.master, path))
+    write(path, ''.join(kept))
+    return 'enable counts of the %d %s macros removed from %s.window' % (
+        len(lines) - len(kept), arguments.master, arguments.test)
 
 
 def ir_drop(arguments):
@@ -331,12 +357,18 @@ def main():
     command.add_argument('--out', required=True)
     command.set_defaults(action=flat_log)
 
-    command = commands.add_parser('power-idle', help="the idle run's standard-cell power set to a share of full load")
+    command = commands.add_parser('power-copy', help='the power runs copied unchanged')
+    command.add_argument('--dir', required=True)
+    command.add_argument('--out', required=True, help='folder')
+    command.set_defaults(action=power_copy)
+
+    command = commands.add_parser('power-share', help="one measurement's standard-cell power set to a share of full load")
     command.add_argument('--dir', required=True)
     command.add_argument('--limits', nargs='+', required=True)
+    command.add_argument('--test', default='idle')
     command.add_argument('--share', type=float, default=0.20)
     command.add_argument('--out', required=True, help='folder')
-    command.set_defaults(action=power_idle)
+    command.set_defaults(action=power_share)
 
     command = commands.add_parser('power-field', help='one group removed from a power report')
     command.add_argument('--dir', required=True)
@@ -344,6 +376,19 @@ def main():
     command.add_argument('--group', default='macro')
     command.add_argument('--out', required=True, help='folder')
     command.set_defaults(action=power_field)
+
+    command = commands.add_parser('power-missing', help='one file of the power runs removed')
+    command.add_argument('--dir', required=True)
+    command.add_argument('--file', required=True)
+    command.add_argument('--out', required=True, help='folder')
+    command.set_defaults(action=power_missing)
+
+    command = commands.add_parser('power-macros', help="one master's enable counts removed from a window file")
+    command.add_argument('--dir', required=True)
+    command.add_argument('--test', default='workload')
+    command.add_argument('--master', required=True)
+    command.add_argument('--out', required=True, help='folder')
+    command.set_defaults(action=power_macros)
 
     command = commands.add_parser('ir-drop', help="one rail's static drop set in a sign-off report")
     command.add_argument('--report', required=True)
