@@ -24,10 +24,11 @@ fi
 echo "test=$test seed $seed window $start to $end ns"
 
 # the same run dumped up to each end of the window; the window is their difference, and the second run counts
-# the traffic and the macro enables inside it
-$harness $run +dump_file=$out/$test.start.saif +finish_ns=$start > $out/$test.start.log 2>&1 || exit 1
-$harness $run +dump_file=$out/$test.end.saif +finish_ns=$end +window_start_ns=$start +window_end_ns=$end \
-  > $out/$test.end.log 2>&1 || exit 1
+# the traffic and the macro enables inside it. Both runs are given the window, because the dump also holds the
+# counters, which must agree up to its start.
+window="+window_start_ns=$start +window_end_ns=$end"
+$harness $run $window +dump_file=$out/$test.start.saif +finish_ns=$start > $out/$test.start.log 2>&1 || exit 1
+$harness $run $window +dump_file=$out/$test.end.saif +finish_ns=$end > $out/$test.end.log 2>&1 || exit 1
 grep -e '^WINDOW' -e '^MACRO' $out/$test.end.log > $out/$test.window
 python3 scripts/saif_window.py --start $out/$test.start.saif --end $out/$test.end.saif --out $out/$test.saif || exit 1
 rm -f $out/$test.start.saif $out/$test.end.saif
