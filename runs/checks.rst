@@ -198,3 +198,27 @@ passed its check and every fault failed its own.  The top's good flat logs
 now pass too (flat setup +8.5 ps, skew 83.8 ps).  The top's flat setup and
 skew faults therefore show a passing check turned to a failing one, which
 top-s3 could not show.
+
+Power faults on top-b
+---------------------
+
+``check-power`` now judges three measurements with their window counts,
+each level's cells and the macros that each workload enables, so it has
+five faults.  ``make check-faults-power`` runs them alone on copies of the
+runs that ``make check-power`` made on top-b and s9 (commit b6883c4).  The
+good copy passes and each fault fails::
+
+   power_good     good input => power ratios: PASS
+   power_idle     idle standard cells raised from 7.0% to 20% of full load
+                  => FAIL: idle at 20.0% of full load, limit 15%
+   power_quarter  quarter_load standard cells raised from 24.7% to 45% of full load
+                  => FAIL: quarter load at 45.0% of full load, limit 40%
+   power_field    group Macro removed from workload.json
+                  => FAIL: no group macro in the power report
+   power_missing  quarter_load.instances.json removed from the power runs
+                  => FAIL: .../power_missing/quarter_load.instances.json is missing
+   power_macros   enable counts of the 8 fakeram7_64x256 macros removed from workload.window
+                  => FAIL: .../power_macros/workload.window counts 0 of the 8 fakeram7_64x256 macros
+
+The same faults stand in ``make check-faults``, which was not run whole
+again.

@@ -21,7 +21,8 @@ pin on that register's clock path, early and late.
 Result
 ------
 
-The probe was run on top-b's data at commit b76ca63.
+The probe was run on top-b's data at commit b6883c4, and took 2 minutes
+54 seconds for its three sessions.
 
 ========== ============= ================ ============= ============
 timer      capture clock hold slack at    early arrival late arrival
@@ -68,4 +69,5 @@ OpenSTA run of the flat script read those libraries, so its +10.8 ps did
 not cover these ports.  The probe reads the sequential libraries with the
 condition ``(ENA) + (!ENA * SE)`` taken off the enabled fall arc of
 ``GCLK``, in every session; the flow's timer gives the same arcs with or
-without it.
+without it.  Giving ``make probe-hold-ff`` the kit's own files as
+``PROBE_SEQ_LIBS`` shows the OpenSTA session without a path.

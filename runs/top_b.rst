@@ -191,5 +191,8 @@ Still open
 - The flat hold figure in shift at FF depends on the timer, as above.  On
   top-b, the buffer on ``scan_out[2]`` takes that path out of the worst
   ones, and flat hold passes at +9.2 ps.
-- The power ratios are still those of the top-s3 and s8 netlists.
-  ``make check-power`` was not run again on top-b's netlist.
+- The power ratios were those of the top-s3 and s8 netlists.  They have
+  since been measured on top-b's and s9's, in the generated *Power
+  measurements* record.
+- The hold probe of *Hold probe at FF* finds the timers' arcs equal and
+  the capture clock taken early by OpenSTA and late by the flow.
