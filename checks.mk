@@ -473,6 +473,7 @@ endef
 .PHONY: probe-hold-ff
 probe-hold-ff: $(PROBE_SEQ_LIBS) scripts/hold_probe.tcl scripts/hold_probe.py
 	$(call need_files,$(PROBE_INPUTS))
+	@mkdir -p $(PROBE_DIR)
 	$(call probe_session,layout,$(PNR))
 	$(call probe_session,opensta,$(OPENSTA))
 	$(call probe_session,openroad,$(OPENROAD),$(PROBE_LEFS))
