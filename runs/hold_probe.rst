@@ -61,13 +61,15 @@ flat hold figures at ports with a reference register carry it.
 Libraries
 ---------
 
-With the kit's sequential libraries as they are, OpenSTA 3.1.0 carries no
-rising clock through the ICG's ``GCLK``: the arrival past every clock gate
-is infinite, and each output whose reference register sits behind a gate
-is unconstrained (``No paths found`` at ``scan_out[2]``).  The earlier
-OpenSTA run of the flat script read those libraries, so its +10.8 ps did
-not cover these ports.  The probe reads the sequential libraries with the
-condition ``(ENA) + (!ENA * SE)`` taken off the enabled fall arc of
-``GCLK``, in every session; the flow's timer gives the same arcs with or
-without it.  Giving ``make probe-hold-ff`` the kit's own files as
-``PROBE_SEQ_LIBS`` shows the OpenSTA session without a path.
+With the kit's sequential libraries as they are, neither OpenSTA 3.1.0 nor
+OpenROAD's timer carries a rising clock through the ICG's ``GCLK``: the
+arrival past every clock gate is infinite, and each output whose reference
+register sits behind a gate is unconstrained (``No paths found`` at
+``scan_out[2]``).  The flow's timer reads the same arcs with or without the
+gate's condition.  The earlier OpenSTA run of the flat script read the
+kit's libraries, so its +10.8 ps did not cover these ports.  The probe
+reads the sequential libraries with the condition ``(ENA) + (!ENA * SE)``
+taken off the enabled fall arc of ``GCLK``, in every session.  Run with
+the kit's own files as ``PROBE_SEQ_LIBS`` (and its own ``PROBE_DIR``),
+``make probe-hold-ff`` shows both open timers without a path, at the same
+commit.
