@@ -71,5 +71,5 @@ kit's libraries, so its +10.8 ps did not cover these ports.  The probe
 reads the sequential libraries with the condition ``(ENA) + (!ENA * SE)``
 taken off the enabled fall arc of ``GCLK``, in every session.  Run with
 the kit's own files as ``PROBE_SEQ_LIBS`` (and its own ``PROBE_DIR``),
-``make probe-hold-ff`` shows both open timers without a path, at the same
-commit.
+``make probe-hold-ff`` shows both open timers without a path (commit
+3318b3b).
