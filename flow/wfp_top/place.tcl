@@ -28,13 +28,17 @@ foreach bterm [$block getBTerms] {
       set logic 1
     }
   }
+  # the port keeps its net, and the driver and the logic move to a new one: a net that kept a port's name
+  # without its port was written out as that port, with two drivers
   if {$shared} {
-    set port_net [odb::dbNet_create $block port_output_net_$port_buffers]
+    set inner_net [odb::dbNet_create $block port_output_net_$port_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_output_$port_buffers]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     set_dont_touch [get_cells port_output_$port_buffers]
     incr port_buffers
     continue
