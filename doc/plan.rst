@@ -783,17 +783,17 @@ layer where                        width (um) pitch (um) joins
 M5    strips and channels          0.120      2.16       M1 rails, M6
 M6    strips and channels          0.288      4.32       M5, M7
 M7    whole die                    0.544      10.8       M6, partition M6 pins, M8
-M8    whole die                    1.6        6.4        M7, M9
-M9    whole die, top supply pins   1.6        6.4        M8, bumps
+M8    whole die                    2.0        6.4        M7, M9
+M9    whole die, top supply pins   2.0        6.4        M8, bumps
 ===== ============================ ========== ========== ===========================
 
-The pitch is that of one VDD and VSS pair, so M8 and M9 are half covered by
-metal.  The grid is fed from bumps on a 50 um pitch with VDD and VSS in a
+The pitch is that of one VDD and VSS pair, so M8 and M9 are 62% covered by
+metal.  They carry no signals, so they take their widest straps, which
+brought the VSS drop of run top-s3 (2.10%) under the bar.  The grid is fed from bumps on a 50 um pitch with VDD and VSS in a
 checkerboard, and the drop analysis feeds each rail at every bump's pad
 footprint on M9.  The cuts between M6 and M7 are pitched 0.078 um and those
 between M8 and M9 0.114 um, because the default via arrays break the kit's
-cut spacing.  The strap sizes are a starting point to be set from the first
-drop run.
+cut spacing.  
 
 Power
 -----
