@@ -28,17 +28,16 @@ foreach bterm [$block getBTerms] {
       set logic 1
     }
   }
-  # the port keeps its net, and the driver and the logic move to a new one: a net that kept a port's name
-  # without its port was written out as that port, with two drivers
+  # The port moves to a new net driven by the buffer, and the net it leaves is renamed: left with the port's name
+  # it was written out as the port itself, with two drivers.
   if {$shared} {
-    set inner_net [odb::dbNet_create $block port_output_net_$port_buffers]
+    set port_net [odb::dbNet_create $block port_output_net_$port_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_output_$port_buffers]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner_net
-    }
-    [$buffer findITerm A] connect $inner_net
-    [$buffer findITerm Y] connect $net
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $net rename port_output_logic_$port_buffers
     set_dont_touch [get_cells port_output_$port_buffers]
     incr port_buffers
     continue
