@@ -32,6 +32,7 @@ global_route -start_incremental
 set before [cell_states]
 
 # slew, setup by sizes, hold
+repeat_crossing_nets eco $eco_max_slew $eco_slew_buffer eco_crossing
 repair_slew_drivers eco $eco_max_slew $eco_slew_buffer eco_slew
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_size_down -skip_vt_swap
@@ -45,7 +46,9 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
   report_eco_slack "routed, pass [expr {$pass - 1}],"
   global_route -start_incremental
   set before [cell_states]
-  if {![repair_slew_drivers eco $eco_max_slew $eco_slew_buffer eco_slew$pass]} {
+  set repaired [repeat_crossing_nets eco $eco_max_slew $eco_slew_buffer eco_crossing$pass]
+  incr repaired [repair_slew_drivers eco $eco_max_slew $eco_slew_buffer eco_slew$pass]
+  if {!$repaired} {
     global_route -end_incremental
     break
   }

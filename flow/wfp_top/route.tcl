@@ -27,6 +27,7 @@ foreach corner {slow fast} {
 # repair on the global routes: slew drivers, then setup by sizes and hold. With buffering, setup and design repair
 # placed their buffers at the top of the vertical channel, where the partition crossings leave it, and raised the
 # global routing overflow from 7,080 to 68,000 tracks, which the detailed router could not clear.
+repeat_crossing_nets route $route_max_slew $eco_slew_buffer route_crossing
 repair_slew_drivers route $route_max_slew $eco_slew_buffer route_slew
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down
 repair_timing -hold -hold_margin $hold_margin

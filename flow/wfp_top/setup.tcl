@@ -388,3 +388,64 @@ proc hold_crossing_nets {nets hold} {
   puts "crossing: [llength $nets] nets [expr {$hold ? {held from} : {let go for}}] buffering"
 }
 
+
+# A crossing net whose driver the placer pulled away from the pin runs along the strip first and then over the
+# other row: in run top-c the crossbar's beats for partition 3 ran 174 um along the north strip and 140 um down
+# M7, and read 0.91 ns of slew at the pin, which no drive can mend. Each south-row partition input over the bar
+# that such a net feeds alone gets a repeater in the north strip, straight above its pin, so that each half is
+# short.
+proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set partitions [macros_of_master $::partition_master]
+  set middle 0.0
+  foreach part $partitions {
+    set box [$part getBBox]
+    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $partitions]}]
+  }
+
+  # a block's input pins are not among the timer's slew checks, so their slews are read one by one
+  set over {}
+  foreach part $partitions {
+    if {[[$part getBBox] yMax] > $middle} {
+      continue
+    }
+    foreach iterm [$part getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] != 2 ||
+          [$net getBTermCount]} {
+        continue
+      }
+      set pin [get_pins [$part getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $bar} {
+        lappend over $iterm
+      }
+    }
+  }
+
+  set repeated 0
+  foreach iterm $over {
+    lassign [$iterm getAvgXY] found x y
+    set above ""
+    foreach other $partitions {
+      set box [$other getBBox]
+      if {[$box yMin] > $middle && $x >= [$box xMin] && $x <= [$box xMax]} {
+        set above [expr {double([$box yMax]) / $dbu + $::block_halo + 0.27}]
+      }
+    }
+    if {$above eq ""} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$iterm getNet] getName]] \
+           -location [list [expr {double($x) / $dbu}] $above] -buffer_name ${buffer_name}_buffer \
+           -net_name ${buffer_name}_net} message]} {
+      puts "$stage: $name left as it is: $message"
+      continue
+    }
+    puts "$stage: $name given a repeater at [format %.2f [expr {double($x) / $dbu}]] $above"
+    incr repeated
+  }
+  puts "$stage: [llength $over] partition inputs on crossing nets over $bar ps, $repeated given a repeater above"
+  return $repeated
+}
