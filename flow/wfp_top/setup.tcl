@@ -392,8 +392,8 @@ proc hold_crossing_nets {nets hold} {
 # A crossing net whose driver the placer pulled away from the pin runs along the strip first and then over the
 # other row: in run top-c the crossbar's beats for partition 3 ran 174 um along the north strip and 140 um down
 # M7, and read 0.91 ns of slew at the pin, which no drive can mend. Each south-row partition input over the bar
-# that such a net feeds alone gets a repeater in the north strip, straight above its pin, so that each half is
-# short.
+# that such a net feeds alone gets a repeater in the north strip, straight above its pin, and a second one half way
+# along the strip where that run is long.
 proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -439,12 +439,29 @@ proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$iterm getNet] getName]] \
            -location [list [expr {double($x) / $dbu}] $above] -buffer_name ${buffer_name}_buffer \
-           -net_name ${buffer_name}_net} message]} {
-      puts "$stage: $name left as it is: $message"
+           -net_name ${buffer_name}_net} repeater]} {
+      puts "$stage: $name left as it is: $repeater"
       continue
     }
     puts "$stage: $name given a repeater at [format %.2f [expr {double($x) / $dbu}]] $above"
     incr repeated
+
+    # a run along the strip of more than 80 um gets a second repeater half way
+    set feed [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == input"]]
+    set driver [get_pins -quiet -of_objects $feed -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$driver_inst eq "NULL" || [[$driver_inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$driver_inst findITerm [lindex [split [get_full_name $driver] /] end]] getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) > 80 * $dbu} {
+      insert_buffer -buffer_cell $buffer_cell -net $feed -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] $above] \
+        -buffer_name ${buffer_name}_buffer -net_name ${buffer_name}_net
+      puts "$stage: $name given a second repeater half way along [format %.1f [expr {abs($driver_x - $x) / double($dbu)}]] um"
+    }
   }
   puts "$stage: [llength $over] partition inputs on crossing nets over $bar ps, $repeated given a repeater above"
   return $repeated
