@@ -22,6 +22,8 @@ top-s3 580c583    wfp_top, whole sign-off      32      +10.7      0          -18
 s9     9ca3a5c    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-a  409954c    wfp_top, whole sign-off      32      -9.0       -33.2      -0.5     4,272 (GR)    0        die 110,681
 top-b  55e0857    wfp_top, whole sign-off      32      +8.5       0          +9.2     4,272 (GR)    0        die 110,681
+s10    4336537    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-c  adb859e    wfp_top, sign-off stopped    32      met        0          met      45 (GR)       0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -60,10 +62,22 @@ changed nets.  Its sign-off passed every check, SIGNOFF PASS (excerpt
 ``excerpts/top_b_wfp_top.txt``), and its figures are in ``signoff.csv``.
 The route stage was not run again, so its overflow is top-a's.
 
+Run s10 is the partition built again from an empty build folder, with
+the flow's shared closing procedure.  Its layout and views are byte-equal
+to s8's, and its sign-off passed in every mode (excerpt
+``excerpts/s10_wfp_part.txt``); its figures are in ``signoff.csv``.
+
+Run top-c is the top built from an empty build folder with the global
+route treated at its causes and one ECO stage in make.  Its route stage
+left 45 tracks of overflow and no router marker.  Its sign-off was stopped
+once slew had failed on 46 of partition 3's inputs; the 17 checks before
+it passed, slack in every mode and corner among them (``top_c.rst``).
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
 from placement to routing, and top-a), ``top_b.rst`` (the fix stage and
 its tries, and top-b), ``checks.rst`` (the own checks seen to fail),
 ``mutants.rst`` (the tests and the proof for the mutants that survived
-top-b and s9).
+top-b and s9), ``top_c.rst`` (the global route at its causes, the ECO
+stage, the clean build and top-c).

@@ -99,3 +99,66 @@ are scanned once, and ``close_routed_stage`` closes every routed stage of
 both levels.  The route stage now repairs slew drivers on the global
 routes, at 280 ps, before routing, and the output ports whose driver also
 feeds logic get their buffer at placement.
+
+Clean build
+-----------
+
+Both levels were built from an empty build folder with the threads pinned
+(the flow at 4, sign-off at ``-j 8``).  The partition's layout, views and
+sign-off (run s10) came from commit 4336537.  Its layout and views are
+byte-equal to those of run s8, and its sign-off passed in every mode.  The
+top's first two builds were judged and stopped early, each on a fault of
+the new output-port buffers found by sign-off's structure checks:
+
+- At commit 5f4ccd9 the buffer and its output net were both named
+  ``port_output_N``.  The netlist then held a wire and an instance of one
+  name, and sign-off's power and IR checks stopped when synthesis read it.
+- At commit 7775a02 the net that the port left still bore the port's name.
+  Written out again from the DEF, it became the port, so each buffer's input
+  and output were one net: 35 loops and 35 ports with two drivers.  Moving
+  the driver and logic to a new net instead gave another placement whose
+  tree spread the strips' arrivals over 120 ps (routed setup -208 ps, hold
+  -96 ps at FF), so that build was stopped at its route stage.  The net is
+  now renamed, and the placement is the first build's.
+
+The third build, commit adb859e, is run top-c.  Its stages up to the
+stitch came from the first build, whose inputs they share.
+
+============================ ==================== ======================
+step                         wall time            notes
+============================ ==================== ======================
+partition, synthesis to      148 s                4 threads
+views
+partition sign-off (s10)     1,350 s              ``-j 8``
+top floorplan to stitch      147 s                first build
+top placement                168 s
+top clock tree               82 s
+top route                    222 s
+top ECO                      234 s                three passes, no marker
+top final and GDS            83 s
+top views, three corners     50 s
+============================ ==================== ======================
+
+Sign-off of top-c
+-----------------
+
+The whole sign-off of top-c was stopped after 18 checks, once electrical
+had failed: lock, rebuilt, size, placement, structure, design, grid,
+equiv, rtl, bench, macros, crossings, coverage, parasitics, slack, corners
+and lvs passed.  Slack passed in every mode and corner.  Slew failed on 46
+of partition 3's inputs, all in every mode::
+
+   fail slew/func/SS: 46 pins over; worst u_part3/beat_data[46] 0.9096 ns (at most 0.3198),
+        u_part3/beat_data[42] 0.7763 ns (at most 0.3197)
+
+They are 42 bits of the first slice of partition 3's beat (bits 0 to 63
+lie at the east end of the mirrored partition), three bits of its slot,
+its valid and its half.  The crossbar's registers for them sat above
+partition 0, near the first slice's ports, 174 um west of their pins.  So
+each net ran along the north strip and then 140 um down M7: 331 um and
+73 fF on ``u_part3/beat_data[46]``, which reads 856 ps in the flow's
+timer too.  The flow never repaired them, because the timer's slew check
+passes over a block's input pins; the route stage only upsized the
+driver, to ``BUFx24``.  Such an input now gets a repeater in the north
+strip, straight above its pin, before routing and again after extraction
+(commit 6266008), which makes each half of the net short.
