@@ -1042,14 +1042,13 @@ west 18,692, and 2,365 repeaters stood in the channels.  The whole design is
 Layout status
 -------------
 
-Both levels are signed off.  The partition passed its whole sign-off in
-every mode in run s9, on the layout of run s8.  The top passed its whole
-sign-off in every mode in run top-b, commit 55e0857.  The project's own
-checks on both levels' final layouts are recorded in the README and in
-``runs/``.
+The partition is signed off from a clean build in run s10, on a layout
+byte-equal to run s8's.  The top's last passing sign-off is run top-b.  The
+top rebuilt from a clean build (run top-c) failed slew on 46 of partition
+3's inputs, which the flow now repeats (``runs/top_c.rst``).
 
 ============================ ============================== ==============================
-figure                       s9, partition (s8 layout)      top-b, top
+figure                       s10, partition                 top-b, top
 ============================ ============================== ==============================
 die                          129.168 x 127.44 um, 16,461    322.272 x 343.44 um, 110,681
                              um2                            um2
@@ -1062,12 +1061,12 @@ equivalence to RTL           proved, placed netlist         proved, routed netli
 ============================ ============================== ==============================
 
 The die outlines above come from the 54% starting utilization of the
-partition and the strip and channel sizing of the top.  They can join the
-limits when the RTL is frozen.
+partition and the strip and channel sizing of the top, and are the limits'
+die area goals since the RTL was frozen.
 
-The RTL is ready to freeze.  Both levels signed off on it, in every mode,
-with the register comparison equal and 27 of 30 of the top's mutants
-caught.  The last RTL change, the fetch unit's zero-based offsets (commit
+The RTL is frozen at the state that top-b signed off.  Both levels signed
+off on it, in every mode, with the register comparison equal and 27 of 30
+of the top's mutants caught.  The last RTL change, the fetch unit's zero-based offsets (commit
 bf25ce5), came from the register comparison.  The runs since then have
 asked for layout work alone.  Of the top's mutants that survived then,
 16 and 26 are now caught by the bench, and 8 is proved to change no output
