@@ -162,3 +162,30 @@ passes over a block's input pins; the route stage only upsized the
 driver, to ``BUFx24``.  Such an input now gets a repeater in the north
 strip, straight above its pin, before routing and again after extraction
 (commit 6266008), which makes each half of the net short.
+
+Run top-d
+---------
+
+Run top-d is top-c's flow with the crossing repeaters (commits 6266008 and
+the second repeater after it), built again from the floorplan in the same
+build folder.  The route stage gave 70 of partition 3's inputs a repeater
+above the pin, 67 of them a second one half way along the strip, and the
+ECO 12 more after extraction.
+
+=============================== ============== ==============
+figure, flow's own timing       top-c          top-d
+=============================== ============== ==============
+global route after the repairs  45 t, 39 e     41 t, 36 e
+routed setup, SS                +13.9 ps       +15.7 ps
+after the ECO, setup SS         +17.9 ps       +18.6 ps
+after the ECO, hold FF          +10.7 ps       +10.4 ps
+router markers after the ECO    0              0
+top flow, placement to GDS      749 s          600 s
+=============================== ============== ==============
+
+Its whole sign-off (commit cb2a2b5, ``-j 8``, with ``--record``) had passed
+18 checks at the time of this record, electrical and slack in every mode
+and corner among them; the rest was still running.  The project's own
+checks on its netlists: scan shift through all eight chains passed, the
+routed netlist was proved equal to the RTL, and reset, the floorplan
+figures and the mutant proof passed.
