@@ -24,6 +24,7 @@ top-a  409954c    wfp_top, whole sign-off      32      -9.0       -33.2      -0.
 top-b  55e0857    wfp_top, whole sign-off      32      +8.5       0          +9.2     4,272 (GR)    0        die 110,681
 s10    4336537    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-c  adb859e    wfp_top, sign-off stopped    32      met        0          met      45 (GR)       0        die 110,681
+top-d  cb2a2b5    wfp_top, whole sign-off      32      +25.7      0          +4.2     41 (GR)       0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -72,6 +73,13 @@ route treated at its causes and one ECO stage in make.  Its route stage
 left 45 tracks of overflow and no router marker.  Its sign-off was stopped
 once slew had failed on 46 of partition 3's inputs; the 17 checks before
 it passed, slack in every mode and corner among them (``top_c.rst``).
+
+Run top-d is top-c's flow with repeaters on the crossing nets that feed
+partition 3.  Its sign-off passed every check, SIGNOFF PASS in 5,506 s at
+``-j 8`` (excerpt ``excerpts/top_d_wfp_top.txt``), and its figures are in
+``signoff.csv``.  Two of the project's own checks miss on its netlists and
+stand in ``signoff/pending``: flat hold in shift at FF and flat clock skew
+at SS.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),

@@ -183,9 +183,33 @@ router markers after the ECO    0              0
 top flow, placement to GDS      749 s          600 s
 =============================== ============== ==============
 
-Its whole sign-off (commit cb2a2b5, ``-j 8``, with ``--record``) had passed
-18 checks at the time of this record, electrical and slack in every mode
-and corner among them; the rest was still running.  The project's own
-checks on its netlists: scan shift through all eight chains passed, the
-routed netlist was proved equal to the RTL, and reset, the floorplan
-figures and the mutant proof passed.
+Its whole sign-off (commit cb2a2b5, ``-j 8``, with ``--record``) passed
+every check, SIGNOFF PASS with 30 checks in 5,506 s.  Mutants took 3,416 s
+of it on a loaded machine.
+
+=============================== ============== ==============
+figure, sign-off                top-b          top-d
+=============================== ============== ==============
+setup, SS                       +8.5 ps        +25.7 ps
+hold, FF                        +9.2 ps        +4.2 ps
+worst slew                      288.4 ps       292.1 ps
+static drop, VSS and VDD        1.75%, 1.56%   1.75%, 1.56%
+port-register skew              36.3 ps        36.9 ps
+wire length                     1,007,880 um   954,790 um
+mutants, all and control        27, 14         29, 16
+=============================== ============== ==============
+
+The project's own checks on its netlists (with s10's):
+
+- scan shift through all eight chains, reset, the floorplan figures, the
+  mutant proof, the timing model against flat timing, the added IR drop
+  (VSS 2.46%, VDD 2.23% at 1.25 x) and the three power measurements
+  passed, and the routed netlist was proved equal to the RTL;
+- flat timing missed hold in shift at FF on ``scan_out[3]``, -16.9 ps,
+  where sign-off reads +25.3 ps on the same output.  The flat session runs
+  in the layout tool's timer, which takes the reference register's late
+  arrival for an output's hold (``hold_probe.rst``);
+- the flat clock tree check missed skew at SS by 2.4 ps: 102.4 ps from a
+  merge register to ``u_regs``, against 100 ps (74.3 ps at FF).
+
+Both misses stand in ``signoff/pending``.
