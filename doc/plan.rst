@@ -1041,21 +1041,20 @@ west 18,692, and 2,365 repeaters stood in the channels.  The whole design is
 Layout status
 -------------
 
-The partition is signed off from a clean build in run s10, on a layout
-byte-equal to run s8's.  The top's last passing sign-off is run top-b.  The
-top rebuilt from a clean build (run top-c) failed slew on 46 of partition
-3's inputs, which the flow now repeats (``runs/top_c.rst``).
+Both levels are signed off from a clean build: the partition in run s10,
+on a layout byte-equal to run s8's, and the top in run top-d
+(``runs/top_c.rst``).
 
 ============================ ============================== ==============================
-figure                       s10, partition                 top-b, top
+figure                       s10, partition                 top-d, top
 ============================ ============================== ==============================
 die                          129.168 x 127.44 um, 16,461    322.272 x 343.44 um, 110,681
                              um2                            um2
-setup WNS, SS                +54.0 ps                       +8.5 ps
-hold, worst corner           +11.5 ps                       +9.2 ps at FF
+setup WNS, SS                +54.0 ps                       +25.7 ps
+hold, worst corner           +11.5 ps                       +4.2 ps at FF
 router markers               0                              0
 static drop, worst rail      0.23%                          1.75% (VSS)
-power at full load           42.8 mW                        199.7 mW
+power at full load           42.8 mW                        198.3 mW
 equivalence to RTL           proved, placed netlist         proved, routed netlist
 ============================ ============================== ==============================
 
