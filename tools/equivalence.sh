@@ -1,5 +1,6 @@
 #!/bin/bash
 set -euo pipefail
+source "$(dirname "$0")/equivalence_job.sh"
 top=$1
 netlist=$2
 synth_dir=$3
@@ -71,43 +72,7 @@ golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
   golden_x=dont_care
 fi
-liberty=$(printf "'%s', " "${libs[@]}")
-# job file maps and lists
-yaml_map() {
-  local out=''
-  for word in "$@"; do out+="${word%%=*}: ${word#*=}, "; done
-  echo "{${out%, }}"
-}
-yaml_list() {
-  local out=''
-  for word in "$@"; do out+="'$word', "; done
-  echo "[${out%, }]"
-}
-# eqcheck needs its pulse guard off with several clocks
-clock_count=$(wc -w <<< "$clocks")
-control_rule=''
-if (( clock_count > 1 )); then
-  control_rule=$'\ncontrol_rule: off'
-fi
-cat > "$work/job.yaml" <<YAML
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: [${liberty%, }]
-mode: replace
-golden_x: $golden_x
-coarse_cells: true
-clock: $(yaml_list $clocks)
-constants: $(yaml_map $held)
-reset: $(yaml_map $resets)${control_rule}
-reset_cycles: 3
-hints: ['in/stages']
-report_json: 'report.json'
-budget_wall_s: 1800
-threads: ${FLOW_THREADS:-4}
-YAML
+equivalence_job "$top" "$golden_x" "$clocks" "$held" "$resets" "${libs[@]}" > "$work/job.yaml"
 
 cd "$work"
 eqcheck --config job.yaml > check.log 2>&1

@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: mutant_proof.sh TOP OUT "RTL_FILES" "MUTATED_RTL_FILES" [CLOCKS [RESETS]]
 set -euo pipefail
+source "$(dirname "$0")/equivalence_job.sh"
 top=$1
 out=$2
 rtl_files=$3
@@ -9,11 +10,11 @@ clocks=${5:-clk}
 resets=${6:-rst_n=0}
 
 lib_dir=$PLATFORM_DIR/lib/NLDM
-lib_args=()
+libs=()
 for vt in LVT RVT; do
   for group in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
                OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-    lib_args+=(--lib "$lib_dir/asap7sc7p5t_$group")
+    libs+=("$lib_dir/asap7sc7p5t_$group")
   done
 done
 
@@ -23,6 +24,11 @@ work=$(realpath "$out")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+
 # the mutated RTL as gates, every register kept as written so that the two designs pair register by register
 gatesyn --top "$top" "${lib_args[@]}" --same-polarity --registers keep --threads "${FLOW_THREADS:-4}" \
   --stages "$work/in/stages" -o "$work/in/net.v" $mutated_files > "$work/synth.log" 2>&1
@@ -30,30 +36,7 @@ gatesyn ref --top "$top" "${lib_args[@]}" --findings "$work/in/ref.findings" -o 
   > "$work/ref.log" 2>&1
 
 # every power-up of the mutated design, once reset, acts as one of the RTL; no input is held
-clock_list=''
-for clock in $clocks; do clock_list+="'$clock', "; done
-reset_map=''
-for reset in $resets; do reset_map+="${reset%%=*}: ${reset#*=}, "; done
-liberty=''
-for (( i = 1; i < ${#lib_args[@]}; i += 2 )); do liberty+="'${lib_args[i]}', "; done
-cat > "$work/job.yaml" <<YAML
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: [${liberty%, }]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: [${clock_list%, }]
-reset: {${reset_map%, }}
-reset_cycles: 3
-hints: ['in/stages']
-report_json: 'report.json'
-budget_wall_s: 1800
-threads: ${FLOW_THREADS:-4}
-YAML
+equivalence_job "$top" free "$clocks" '' "$resets" "${libs[@]}" > "$work/job.yaml"
 
 cd "$work"
 eqcheck --config job.yaml > check.log 2>&1
