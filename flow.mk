@@ -155,7 +155,7 @@ $(PART)/timing/%.rpt: $(PART)/stamps/timing_%.sha
 # the placed netlist, scan inserted, against the RTL
 equivalence-part: $(PART)/equivalence/passed
 
-$(PART)/stamps/equivalence.sha: FORCE $(PART)/3_place.v tools/equivalence.sh $(RTL_FILES)
+$(PART)/stamps/equivalence.sha: FORCE $(PART)/3_place.v tools/equivalence.sh tools/equivalence_job.sh $(RTL_FILES)
 	$(content_stamp)
 
 $(PART)/equivalence/passed: $(PART)/stamps/equivalence.sha
@@ -173,7 +173,7 @@ EQUIVALENCE_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_pla
 EQUIVALENCE_TOP_DIR ?= build/equivalence_top
 equivalence-top: $(EQUIVALENCE_TOP_DIR)/passed
 
-$(EQUIVALENCE_TOP_DIR)/stamps/equivalence.sha: FORCE $(EQUIVALENCE_TOP_NETLIST) tools/equivalence.sh $(RTL_FILES)
+$(EQUIVALENCE_TOP_DIR)/stamps/equivalence.sha: FORCE $(EQUIVALENCE_TOP_NETLIST) tools/equivalence.sh tools/equivalence_job.sh $(RTL_FILES)
 	$(content_stamp)
 
 $(EQUIVALENCE_TOP_DIR)/passed: $(EQUIVALENCE_TOP_DIR)/stamps/equivalence.sha
