@@ -168,6 +168,134 @@ for {set round 0} {$round < 6} {incr round} {
 }
 set_dont_touch [get_nets [$middle_net getName]]
 
+# The tree builder clocked some gates from a cluster far along their strip: in run top-d two of the merge's gates took
+# their clock from a buffer 94 um west of them, and their registers ended 40 ps after those of the gates beside them,
+# the latest of the die. A gate whose clock and registers both trail those of a nearby gate by the balance is moved
+# to that gate's clock net.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc gate_of_register {inst} {
+  for {set level 0} {$level < 30} {incr level} {
+    set driver ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {CLK A}} {
+        set driver [clock_driver [$iterm getNet]]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+set gate_registers [dict create]
+foreach pin [top_register_clock_pins clk] {
+  set gate [gate_of_register [$block findInst [get_full_name [get_cells -of_objects $pin]]]]
+  set latency [rise_latency $pin slow]
+  if {$gate ne "" && $latency ne ""} {
+    dict lappend gate_registers [$gate getName] $latency
+  }
+}
+set gates [lmap name [dict keys $gate_registers] { $block findInst $name }]
+set gate_clock [dict create]
+set gate_mean [dict create]
+foreach gate $gates {
+  set name [$gate getName]
+  dict set gate_clock $name [rise_latency [get_pins $name/CLK] slow]
+  set latencies [dict get $gate_registers $name]
+  dict set gate_mean $name [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+foreach gate $gates {
+  set name [$gate getName]
+  lassign [$gate getLocation] x y
+  set nearest ""
+  set nearest_distance [expr {$gate_move_distance * $dbu}]
+  foreach other $gates {
+    set other_name [$other getName]
+    if {$other eq $gate || [dict get $gate_clock $other_name] > [dict get $gate_clock $name] - $gate_balance ||
+        [dict get $gate_mean $other_name] > [dict get $gate_mean $name] - $gate_balance} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set new_net [[$nearest findITerm CLK] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  puts [format "clock: gate %s, registers at %.1f ps, moved to %s beside %s, registers at %.1f ps" $name \
+    [dict get $gate_mean $name] [$new_net getName] [$nearest getName] [dict get $gate_mean [$nearest getName]]]
+  if {[llength [$old_net getITerms]] == 1} {
+    set old_driver [clock_driver $old_net]
+    puts "clock: [$old_driver getName] drives nothing now and is removed"
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+  }
+}
+estimate_parasitics -placement
+
+# Leaves whose registers lead the latest by more than the window are delayed, one buffer ahead of the leaf's driver
+# each round, so that the spread of the top's own registers stays within the window at the slow corner.
+for {set round 0} {$round < 3} {incr round} {
+  set leaves [dict create]
+  set latest 0
+  foreach pin [top_register_clock_pins clk] {
+    set latency [rise_latency $pin slow]
+    if {$latency eq ""} {
+      continue
+    }
+    set name [[[$block findITerm [get_full_name $pin]] getNet] getName]
+    if {![dict exists $leaves $name] || $latency < [dict get $leaves $name]} {
+      dict set leaves $name $latency
+    }
+    set latest [expr {max($latest, $latency)}]
+  }
+  set floor [expr {$latest - $leaf_window}]
+  set early 0
+  dict for {name earliest} $leaves {
+    if {$earliest >= $floor} {
+      continue
+    }
+    set driver [clock_driver [$block findNet $name]]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$driver getLocation] x y
+    if {[catch {insert_buffer -buffer_cell $leaf_delay_buffer -load_pins [get_pins [$driver getName]/$input] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_leaf \
+        -net_name clknet_leaf_delay} buffer]} {
+      puts "clock: leaf $name not delayed: $buffer"
+      continue
+    }
+    set_dont_touch $buffer
+    incr early
+  }
+  puts [format "clock: latest register at %.1f ps, %d leaves under %.1f ps delayed" $latest $early $floor]
+  if {!$early} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # the tree builder gives each partition pin its view's latest insertion, so the partitions' flops end up early
 # against the top's registers by half their own spread. Each pin is delayed instead, one buffer at a time beside it,
 # until the middle of its view's insertion meets the top's mean arrival at the slow corner.
@@ -213,7 +341,10 @@ for {set round 0} {$round < 4} {incr round} {
 
 # In shift the tester drives clk and pclk from one source and each chain passes from clk flops to pclk flops, so
 # the small pclk tree is delayed at its root, one buffer at a time, until its registers meet the top's clk registers
-# at the slow corner. Left alone, they led them by 370 ps and every crossing missed hold in shift.
+# at the slow corner. Left alone, they led them by 370 ps and every crossing missed hold in shift. The delay cells
+# share the tree's threshold voltage so that the two trees track over the corners: with RVT cells balanced at SS,
+# the pclk registers led at FF by 80 ps in run top-d, and scan_out[3], which a pclk register drives, read -16.9 ps
+# of hold there in flat timing.
 set clk_mean [mean_rise_latency [top_register_clock_pins clk] slow]
 set apb_pins [top_register_clock_pins pclk]
 set apb_port_box [[$block findBTerm pclk] getBBox]

@@ -77,7 +77,11 @@ set partition_balance 15
 set branch_balance 12
 set branch_delay_buffer BUFx8_ASAP7_75t_L
 set partition_delay_buffer BUFx8_ASAP7_75t_L
-set apb_delay_buffer BUFx4_ASAP7_75t_R
+set gate_move_distance 20
+set gate_balance 20
+set leaf_window 50
+set leaf_delay_buffer BUFx4_ASAP7_75t_L
+set apb_delay_buffer BUFx4_ASAP7_75t_L
 set apb_delay_step 25
 set hold_margin 10
 
