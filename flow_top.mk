@@ -79,7 +79,7 @@ clock-top: $(TOP_DIR)/4_clock.odb
 
 # global route, repair on its wires, detailed route and fill
 $(eval $(call top_key,$(TOP_DIR)/5_route.key,$(TOP_DIR)/4_clock.def $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_COMMON) \
-  flow/wfp_top/route.tcl))
+  flow/lib/routed.tcl flow/wfp_top/route.tcl))
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/5_route.key
 	$(call top_stage,flow/wfp_top/route.tcl,$(TOP_DIR)/4_clock.odb,$(TOP_DIR)/5_route,SDC=$(TOP_SDC))
 route-top: $(TOP_DIR)/5_route.odb

@@ -39,9 +39,18 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         continue
       }
-      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] \
-                        -filter "direction == output"] {
+      # an output port over the bar is mended at the cell that drives its net
+      set load [get_pins -quiet $pin_name]
+      if {![llength $load]} {
+        set load [get_ports -quiet $pin_name]
+      }
+      set found 0
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] -filter "direction == output"] {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] $driver 1
+        set found 1
+      }
+      if {!$found} {
+        puts "$stage: $pin_name is over $bar ps with no driving cell found"
       }
     }
     set resized 0
@@ -50,9 +59,10 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
         continue
       }
       set master [get_name [get_lib_cells -of_objects [get_cells $instance]]]
+      set fixed [expr {[[$block findInst $instance] isDoNotTouch] || [[[$block findInst $instance] getMaster] isBlock]}]
       set choice ""
       set choice_drive 1000
-      if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive fast suffix]} {
+      if {$fixed || ![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive fast suffix]} {
         set kind ""
       }
       foreach candidate [expr {$kind eq "" ? {} : $library_cells}] {
@@ -71,14 +81,47 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
         incr resized
         continue
       }
-      # each driving pin over the bar gets a buffer beside it: left to itself, the buffer went beside the loads,
-      # where it cures nothing
+      # Each driving pin over the bar gets a buffer beside it: left to itself, the buffer went beside the loads,
+      # where it cures nothing. A driver that cannot be made stronger (a block's pin, a port's buffer, which is
+      # kept as it is, or a cell at its largest size) gains nothing from a buffer beside it, so there the buffer
+      # goes half way to the loads' centre and splits the wire.
       foreach output [dict keys [dict get $drivers $instance]] {
         set iterm [[$block findInst $instance] findITerm [lindex [split [get_full_name $output] /] end]]
         lassign [$iterm getAvgXY] found x y
+        if {$found && ($fixed || $kind ne "")} {
+          set load_x 0.0
+          set load_y 0.0
+          set loads 0
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal] && [lindex [$other getAvgXY] 0]} {
+              lassign [$other getAvgXY] load_found other_x other_y
+              set load_x [expr {$load_x + $other_x}]
+              set load_y [expr {$load_y + $other_y}]
+              incr loads
+            }
+          }
+          foreach port [[$iterm getNet] getBTerms] {
+            set box [$port getBBox]
+            set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr loads
+          }
+          if {$loads} {
+            set x [expr {($x + $load_x / $loads) / 2.0}]
+            set y [expr {($y + $load_y / $loads) / 2.0}]
+          }
+        }
         set place [expr {$found ? [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]] : {}}]
-        if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $output] {*}$place \
-               -buffer_name ${buffer_name}_buffer -net_name ${buffer_name}_net} message]} {
+        set kept [[$block findInst $instance] isDoNotTouch]
+        if {$kept} {
+          unset_dont_touch [get_cells $instance]
+        }
+        set failed [catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $output] {*}$place \
+          -buffer_name ${buffer_name}_buffer -net_name ${buffer_name}_net} message]
+        if {$kept} {
+          set_dont_touch [get_cells $instance]
+        }
+        if {$failed} {
           puts "$stage: [get_full_name $output] left as it is: $message"
           continue
         }

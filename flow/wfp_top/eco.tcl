@@ -40,7 +40,8 @@ repair_timing -hold -hold_margin $hold_margin
 report_eco_slack repaired
 place_and_route_changed eco $before $stage_out 0 $eco_route_iterations
 
-# Nets routed again can come out longer, so slew is checked again on the new wires, twice at most.
+# Nets routed again can come out longer, and a buffer is resized one step a round, so slew is checked again on
+# the new wires until none is over the bar, four times at most.
 for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
   extract_parasitics -for_timing -ext_model_file [platform_file rcx_patterns.rules]
   report_eco_slack "routed, pass [expr {$pass - 1}],"

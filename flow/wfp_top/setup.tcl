@@ -94,7 +94,7 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 set route_max_slew 280
 set eco_max_slew 300
 set eco_slew_buffer BUFx4_ASAP7_75t_R
-set eco_slew_passes 2
+set eco_slew_passes 4
 set eco_setup_margin 10
 set eco_route_iterations 30
 set fill_cells {}
@@ -335,6 +335,16 @@ proc top_register_clock_pins {clock} {
   return [lmap pin $pins { expr {[string match u_part* [get_full_name $pin]] ? [continue] : $pin} }]
 }
 
+# the line between the two partition rows, in database units
+proc row_middle {partitions} {
+  set middle 0.0
+  foreach part $partitions {
+    set box [$part getBBox]
+    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $partitions]}]
+  }
+  return $middle
+}
+
 # Nets that cross a partition row: a pin on a partition's edge that faces the horizontal channel, joined to a cell
 # or port in the strip beyond the other row (the south row's beats from the north strip, the north row's row words
 # to the south strip). Over a partition only M7 is open, and it runs north and south, so such a net crosses the row
@@ -344,11 +354,7 @@ proc top_register_clock_pins {clock} {
 proc crossing_nets {assignment} {
   set block [ord::get_db_block]
   set partitions [macros_of_master $::partition_master]
-  set middle 0.0
-  foreach part $partitions {
-    set box [$part getBBox]
-    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $partitions]}]
-  }
+  set middle [row_middle $partitions]
   set nets [dict create]
   foreach part $partitions {
     set box [$part getBBox]
@@ -402,11 +408,7 @@ proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set partitions [macros_of_master $::partition_master]
-  set middle 0.0
-  foreach part $partitions {
-    set box [$part getBBox]
-    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $partitions]}]
-  }
+  set middle [row_middle $partitions]
 
   # a block's input pins are not among the timer's slew checks, so their slews are read one by one
   set over {}
@@ -462,9 +464,14 @@ proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
     }
     lassign [[$driver_inst findITerm [lindex [split [get_full_name $driver] /] end]] getAvgXY] found driver_x driver_y
     if {abs($driver_x - $x) > 80 * $dbu} {
-      insert_buffer -buffer_cell $buffer_cell -net $feed -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] $above] \
-        -buffer_name ${buffer_name}_buffer -net_name ${buffer_name}_net
-      puts "$stage: $name given a second repeater half way along [format %.1f [expr {abs($driver_x - $x) / double($dbu)}]] um"
+      set run [format %.1f [expr {abs($driver_x - $x) / double($dbu)}]]
+      if {[catch {insert_buffer -buffer_cell $buffer_cell -net $feed \
+             -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] $above] -buffer_name ${buffer_name}_buffer \
+             -net_name ${buffer_name}_net} message]} {
+        puts "$stage: $name has no second repeater on its $run um run: $message"
+        continue
+      }
+      puts "$stage: $name given a second repeater half way along $run um"
     }
   }
   puts "$stage: [llength $over] partition inputs on crossing nets over $bar ps, $repeated given a repeater above"
