@@ -5,8 +5,9 @@ Chip integration receives both levels of the port as hard blocks: the top
 ``wfp_top``, which holds four copies of the partition and the pointer
 macros, and the partition ``wfp_part`` on its own.  Each level's views are
 written from its final layout by ``make views`` into ``build/views/LEVEL``.
-The figures below come from the layouts of runs top-b and s8 (the top as
-signed off in top-b, the partition as routed in s8 and signed off in s9).
+The views committed in ``views/`` and the clock figures below come from the
+layout of commit 685d069.  The partition's views are byte-equal to those of
+runs s8, s10 and s11.
 
 Files
 -----
@@ -89,12 +90,18 @@ The top's model gives these clock figures for a rising edge at the
 =========== ================== ================== ===============
 model       insertion, early   insertion, late    minimum period
 =========== ================== ================== ===============
-``slow``    456.0 ps           538.2 ps           802.5 ps
-``typical`` 349.7 ps           413.7 ps           564.2 ps
-``fast``    287.1 ps           341.7 ps           476.7 ps
+``slow``    432.9 ps           523.4 ps           790.9 ps
+``typical`` 330.5 ps           397.3 ps           550.0 ps
+``fast``    271.5 ps           333.3 ps           454.4 ps
 =========== ================== ================== ===============
 
-The scan group's setup below is that of ``scan_en``, 1,172 ps at SS.
+The insertions are the first entries (zero transition) of the ``cell_rise``
+tables in the ``clk`` pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.  The minimum period is the pin's
+``minimum_period`` constraint.
+
+In the slow model the scan group's largest setup is that of ``scan_en``,
+1,152 ps at zero transition.
 ``scan_en`` and ``test_mode`` are static outside shift and are timed
 against the 10 ns shift clock, as the mode SDCs say.  The mode SDCs source
 the sign-off command's SDC helper for ``at_mean_arrival``, which the
@@ -139,11 +146,13 @@ group          figure                  SS model SS flat  SS largest  FF model FF
 ``scan_*``     clock to output, early  629.4    631.6    -9.6        368.8    373.3    -10.4
 ============== ======================= ======== ======== =========== ======== ======== ===========
 
-The table comes from ``make check-timing-model`` at commit c37133a.  All
-figures are in ps.  Model and flat columns give the worst port of the
-group: the largest setup, hold and late clock-to-output, and the smallest
-early one.  Flat timing is on sign-off's extraction, and the difference is
-model minus flat at the one port where they part most.  ``apb_*`` ports
+The table comes from ``make check-timing-model`` at commit c37133a, on
+the layouts of runs top-b and s8 before the clock tree was rebalanced, and
+the check is to be run again on the final layout.  All figures are in ps.
+Model and flat columns give the worst port of the group: the largest
+setup, hold and late clock-to-output, and the smallest early one.  Flat
+timing is on sign-off's extraction, and the difference is model minus flat
+at the one port where they part most.  ``apb_*`` ports
 are timed on ``pclk``, the others on ``clk``.  On the views' own parasitics
 the two agree within 2.1 ps at every port but ``apb_psel``, whose setup
 the model gives 9.2 ps larger at SS.
@@ -162,8 +171,9 @@ one with the clock-to-output of every ``tile_*`` output raised by 150 ps.
 Run times
 ---------
 
-Each step was run on the copied layouts of runs top-b and s8, with four
-threads.
+The steps were timed with four threads on copies of the layouts of runs
+top-b and s8, before the clock tree was rebalanced, and
+``make check-timing-model`` is to be run again on the final layout.
 
 ================================================ ============================ ========
 step                                             target                       time
