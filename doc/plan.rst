@@ -688,10 +688,10 @@ for the detailed router and 10% of M6 and M7, which hold no cell pins.
 ====== ====== =========================================================== ============
 edge   pins   ports                                                       mean pitch
 ====== ====== =========================================================== ============
-north  1,300  ``slc0_*`` to ``slc3_*``, each slice spread evenly          0.205 um
+north  1,300  ``slc0_*`` to ``slc3_*``, each slice spread evenly          0.208 um
               over its own quarter of the array's width, west to
               east, request first and then response, bits in order
-south  1,135  ``tile_data[511:0]`` under the west column and              0.256 um
+south  1,135  ``tile_data[511:0]`` under the west column and              0.251 um
               ``[1023:512]`` under the east column, the tile controls
               within 20 um of ``clk``, ``cmd_*`` under the west strip
 west   109    ``apb_*``, ``pclk``, ``presetn``, ``rst_n``, scan and test  3.1 um
@@ -856,7 +856,8 @@ pins and the top's cells.  The top needs most of the budget because each
 rail's bumps are 70.7 um apart on the checkerboard and carry about 14 mA
 each at 1.25 times full load, which a stock grid would turn into 3.2% to
 6.7% of drop.  This is why M8 and M9 carry only wide, dense grid straps.
-No drop run has been made at either level.
+Sign-off measured a static drop at full load of 0.23% in the partition
+(run s10), and of 1.75% on VSS and 1.56% on VDD at the top (run top-d).
 
 Test
 ----

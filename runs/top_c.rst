@@ -26,7 +26,7 @@ channel, and where the channel crosses the horizontal one.
   1.6 kOhm and 19 fF.  The placement now holds these nets from buffering,
   and the tree's hold repair is the first to touch them.
 - **Slice ports crowded to the middle.**  The pin placer sees no cells at
-  the floorplan, so it put each slice's 331 ports into about 25 um of its
+  the floorplan, so it put each slice's 325 ports into about 25 um of its
   67.5 um quarter, on the side nearer the die's middle (``slc1`` and
   ``slc2`` ended 5 um apart).  The four slices' response logic and the
   crossbar followed them into the middle of the north strip.  The ports
