@@ -728,11 +728,24 @@ Within a partition the spread was 14 ps in p1.  The four branches are
 balanced against the insertion delay in the partitions' timing models, and
 the top's own flops, which lie up to about 350 um from the crossing in the
 west strip, are balanced to the partitions' mean, so the skew budget is 14
-ps inside a partition and at most 80 ps between branches.  Measured flat
-on top-s3 and s8, insertion is 467.1 ps at SS, within budget, but skew is
-120.4 ps at SS, from the earliest merge word registers to the clock-gated
-slice entries and the walker.  The pclk tree is delayed at its root to meet
-the clk registers' mean, because both clocks come from one source in shift.
+ps inside a partition and at most 80 ps between branches.
+
+The tree builder does not hold gated branches to that budget.  In run
+top-d it clocked two of the merge's gates from a buffer 94 um away, and
+the top's own registers spread over 76 ps at SS, which gave 102.4 ps of
+flat skew.  Two steps after the tree bound that spread:
+
+- A clock gate whose clock and registers both trail those of a gate within
+  20 um by 20 ps is moved to that gate's clock net.
+- A leaf whose earliest register leads the top's latest register by more
+  than 50 ps gets a delay buffer ahead of its driver, for up to three
+  rounds.
+
+The ``pclk`` tree is delayed at its root to meet the ``clk`` registers'
+mean, because both clocks come from one source in shift.  Its delay cells
+are LVT, as the ``clk`` tree's are, so that the two trees stay together at
+every corner.  With RVT cells balanced at SS, the ``pclk`` registers led
+by about 80 ps at FF (``runs/top_e.rst``).
 
 Repairs and margins
 ~~~~~~~~~~~~~~~~~~~
@@ -766,6 +779,11 @@ ECO (extracted)  slew drivers to 300 ps; setup by sizes to    slew twice the 8.8
                  +10 ps; hold to +10 ps                       hold the 1 ps extraction difference and the
                                                               clock buffers' difference, as above
 ================ ============================================ ============================================
+
+A driver that the repairs may not resize, a partition's output pin or a
+port's buffer, gets its slew buffer half way to the centre of its loads,
+because a buffer beside it would weaken the net.  The ECO checks slew again
+after each reroute, four times at most.
 
 The port budgets count from the tree's mean arrival, so the ECO reads its
 constraints after extraction.  Read before it, in run top-a, they named a
@@ -1042,20 +1060,21 @@ west 18,692, and 2,365 repeaters stood in the channels.  The whole design is
 Layout status
 -------------
 
-Both levels are signed off from a clean build: the partition in run s10,
-on a layout byte-equal to run s8's, and the top in run top-d
-(``runs/top_c.rst``).
+Release 1.0 is commit 685d069, signed off from an empty build folder with
+the release bars: the partition in run s12, on a layout byte-equal to
+run s8's, and the top in run top-f (``runs/top_e.rst``).
 
 ============================ ============================== ==============================
-figure                       s10, partition                 top-d, top
+figure                       s12, partition                 top-f, top
 ============================ ============================== ==============================
 die                          129.168 x 127.44 um, 16,461    322.272 x 343.44 um, 110,681
                              um2                            um2
-setup WNS, SS                +54.0 ps                       +25.7 ps
-hold, worst corner           +11.5 ps                       +4.2 ps at FF
+setup WNS, SS                +54.0 ps                       +24.8 ps
+hold, worst corner           +11.5 ps                       +3.2 ps at FF
 router markers               0                              0
 static drop, worst rail      0.23%                          1.75% (VSS)
 power at full load           42.8 mW                        198.3 mW
+flat clock skew, SS          92.2 ps over both levels
 equivalence to RTL           proved, placed netlist         proved, routed netlist
 ============================ ============================== ==============================
 
