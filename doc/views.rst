@@ -6,8 +6,8 @@ Chip integration receives both levels of the port as hard blocks: the top
 macros, and the partition ``wfp_part`` on its own.  Each level's views are
 written from its final layout by ``make views`` into ``build/views/LEVEL``.
 The views committed in ``views/`` and the clock figures below come from the
-layout of commit 685d069.  The partition's views are byte-equal to those of
-runs s8, s10 and s11.
+layouts of runs top-f and s12, the release runs at commit 685d069.  The
+partition's views are byte-equal to those of runs s8, s10 and s11.
 
 Files
 -----
@@ -124,45 +124,44 @@ parasitics, and within 30 ps or 5% of the figure on sign-off's extraction.
 group          figure                  SS model SS flat  SS largest  FF model FF flat  FF largest
                                                          difference                    difference
 ============== ======================= ======== ======== =========== ======== ======== ===========
-``slc*``       setup                   -131.2   -140.1   21.7        -95.1    -101.0   18.0
-``slc*``       hold                    372.7    390.4    -22.9       251.3    258.1    -18.5
-``slc*``       clock to output, late   848.4    852.5    15.8        500.9    506.5    -15.2
-``slc*``       clock to output, early  651.8    655.1    -16.1       379.5    384.8    -16.2
-``cmd_*``,     setup                   -46.2    -52.8    22.9        -63.6    -67.2    13.8
+``slc*``       setup                   -111.1   -120.0   24.7        -95.0    -102.0   19.6
+``slc*``       hold                    392.6    401.9    -21.8       250.9    259.8    -18.8
+``slc*``       clock to output, late   841.7    839.3    -11.5       511.5    515.8    -13.9
+``slc*``       clock to output, early  619.1    622.4    -13.0       362.1    367.9    -13.9
+``cmd_*``,     setup                   -43.0    -49.1    18.3        -53.2    -58.7    11.6
 ``tile_*``
-``cmd_*``,     hold                    401.7    401.0    -19.8       244.0    252.5    -13.8
+``cmd_*``,     hold                    405.6    410.3    -16.5       249.9    255.4    -12.1
 ``tile_*``
-``cmd_*``,     clock to output, late   891.6    898.5    -9.9        526.7    535.4    -9.3
+``cmd_*``,     clock to output, late   843.3    845.3    7.9         520.5    526.0    -5.5
 ``tile_*``
-``cmd_*``,     clock to output, early  602.8    612.8    -11.2       364.5    373.7    -10.6
+``cmd_*``,     clock to output, early  594.3    590.4    7.3         346.4    345.9    -2.6
 ``tile_*``
-``apb_*``      setup                   -100.9   -114.1   13.2        -73.5    -81.3    7.9
-``apb_*``      hold                    336.0    337.3    -2.0        203.2    204.7    -1.6
-``apb_*``      clock to output, late   712.9    709.8    3.7         386.1    385.4    0.9
-``apb_*``      clock to output, early  573.0    572.7    1.9         312.3    312.4    -0.9
-``scan_*``     setup                   1171.7   1119.5   52.2        540.4    516.9    23.5
-``scan_*``     hold                    364.3    378.2    -19.5       235.5    245.6    -16.1
-``scan_*``     clock to output, late   727.7    730.5    -9.1        429.0    435.1    -9.7
-``scan_*``     clock to output, early  629.4    631.6    -9.6        368.8    373.3    -10.4
+``apb_*``      setup                   -115.4   -120.0   4.6         -107.7   -110.6   3.0
+``apb_*``      hold                    333.9    335.3    -2.4        219.3    221.0    -2.1
+``apb_*``      clock to output, late   733.0    728.9    4.1         411.7    411.3    0.7
+``apb_*``      clock to output, early  578.5    577.7    3.0         333.1    333.6    -1.1
+``scan_*``     setup                   1151.7   1120.3   31.4        518.9    506.5    12.4
+``scan_*``     hold                    288.7    300.2    -12.0       205.9    215.0    -9.1
+``scan_*``     clock to output, late   663.7    664.8    -7.1        387.0    389.5    -7.7
+``scan_*``     clock to output, early  585.2    592.6    -7.4        353.8    356.6    -8.2
 ============== ======================= ======== ======== =========== ======== ======== ===========
 
-The table comes from ``make check-timing-model`` at commit c37133a, on
-the layouts of runs top-b and s8 before the clock tree was rebalanced, and
-the check is to be run again on the final layout.  All figures are in ps.
-Model and flat columns give the worst port of the group: the largest
+The table comes from ``make check-timing-model`` in the release run at
+commit 685d069, on the netlists of runs top-f and s12.  All figures are in
+ps.  Model and flat columns give the worst port of the group: the largest
 setup, hold and late clock-to-output, and the smallest early one.  Flat
 timing is on sign-off's extraction, and the difference is model minus flat
-at the one port where they part most.  ``apb_*`` ports
-are timed on ``pclk``, the others on ``clk``.  On the views' own parasitics
-the two agree within 2.1 ps at every port but ``apb_psel``, whose setup
-the model gives 9.2 ps larger at SS.
+at the one port where they part most.  ``apb_*`` ports are timed on
+``pclk``, the others on ``clk``.  On the views' own parasitics the model and
+flat timing agree within 2.0 ps at the worst port of every group.
 
-Against sign-off's extraction the model reads hold up to 22.9 ps lower and
-early clock-to-output up to 16.2 ps lower than flat timing.  Hold at a
+Against sign-off's extraction the model reads hold up to 21.8 ps lower and
+early clock-to-output up to 13.9 ps lower than flat timing.  Hold at a
 boundary register on the engine's or a slice's side is therefore up to
-about 23 ps better in the model than in flat timing of the chip, and
+about 22 ps better in the model than in flat timing of the chip, and
 integration should keep that much hold margin at the top's ports.  The
-check does not time the ``typical`` models.
+scan group's setup differs most, by 31.4 ps at SS, which is 2.8% of the
+figure.  The check does not time the ``typical`` models.
 
 ``make check-faults`` runs the check on two bad fast models, which it
 fails: one with the hold arcs of every ``slc*`` input lowered by 40 ps,
@@ -172,8 +171,7 @@ Run times
 ---------
 
 The steps were timed with four threads on copies of the layouts of runs
-top-b and s8, before the clock tree was rebalanced, and
-``make check-timing-model`` is to be run again on the final layout.
+top-b and s8.
 
 ================================================ ============================ ========
 step                                             target                       time
