@@ -25,6 +25,10 @@ top-b  55e0857    wfp_top, whole sign-off      32      +8.5       0          +9.
 s10    4336537    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-c  adb859e    wfp_top, sign-off stopped    32      met        0          met      45 (GR)       0        die 110,681
 top-d  cb2a2b5    wfp_top, whole sign-off      32      +25.7      0          +4.2     41 (GR)       0        die 110,681
+s11    eed3c54    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-e  eed3c54    wfp_top, whole sign-off      32      +25.7      0          +4.2     41 (GR)       0        die 110,681
+s12    685d069    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-f  685d069    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -81,6 +85,14 @@ partition 3.  Its sign-off passed every check, SIGNOFF PASS in 5,506 s at
 stand in ``signoff/pending``: flat hold in shift at FF and flat clock skew
 at SS.
 
+Runs s11 and top-e are the release run at commit eed3c54, from an empty
+build folder with the release bars.  Both passed, on layouts byte-equal to
+s10's and top-d's, and the project's checks missed as on top-d.  Runs s12
+and top-f are the release run at commit 685d069, with the clock tree's
+spread bounded, the ``pclk`` delay chain in LVT and the slew repair
+mended (``top_e.rst``).  Both passed with the release bars, and every one
+of the project's checks passed on their netlists.
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
@@ -88,4 +100,5 @@ from placement to routing, and top-a), ``top_b.rst`` (the fix stage and
 its tries, and top-b), ``checks.rst`` (the own checks seen to fail),
 ``mutants.rst`` (the tests and the proof for the mutants that survived
 top-b and s9), ``top_c.rst`` (the global route at its causes, the ECO
-stage, the clean build and top-c).
+stage, the clean build and top-c), ``top_e.rst`` (the release runs, the
+clock tree's spread and the trials that bounded it).
