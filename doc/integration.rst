@@ -8,11 +8,13 @@ of the hardened partition ``wfp_part`` and 26 SRAM macros.  ``clk`` runs at
 1.125 GHz.  Its ports, registers and formats are specified in "Valencia-WFP
 interface", and its views in "Valencia-WFP views for integration".
 
-The layout described here is the one signed off.  The top was signed off in
-run top-d (commit cb2a2b5) and the partition in run s10 (commit 4336537), both
-with SIGNOFF PASS in every mode.  Each figure names the run that made it, or
-the project check that measured it on the netlists of these two runs.  The
-runs are listed in ``runs/README.rst``.
+The layout described here is that of release 1.0, commit 685d069.  Both
+levels were built from an empty build folder and passed sign-off with the
+release bars in every mode, the top in run top-f and the partition in run
+s12.  The partition's layout is byte-equal to that of runs s8 and s10, so
+its figures from those runs still hold.  Each figure names the run that
+made it, or the project check that measured it on the netlists of runs
+top-f and s12.  The runs are listed in ``runs/README.rst``.
 
 Block
 -----
@@ -20,15 +22,15 @@ Block
 .. image:: images/wfp_top_route.png
    :width: 420
 
-The top as routed in run top-d.
+The top as routed in run top-f.
 
 ========================== ==========================================================
 item                       as built
 ========================== ==========================================================
-``wfp_top`` die            322.272 x 343.44 um, 110,681 um2, core 107,824 um2 (top-d)
-``wfp_part`` die           129.168 x 127.44 um, 16,461 um2, core 15,371 um2 (s10)
+``wfp_top`` die            322.272 x 343.44 um, 110,681 um2, core 107,824 um2 (top-f)
+``wfp_part`` die           129.168 x 127.44 um, 16,461 um2, core 15,371 um2 (s12)
 partitions                 2 x 2 array in the north-east, vertical channel 11.688 um,
-                           horizontal channel 10.8 um (top-d)
+                           horizontal channel 10.8 um (top-f)
 north strip, 47.52 um high slice response buffers and crossbar
 south strip, 25.92 um high merge, and the command and tile ports
 west strip, 47.52 um wide  walker, command queue, APB slave and registers, BIST
@@ -36,8 +38,8 @@ west strip, 47.52 um wide  walker, command queue, APB slave and registers, BIST
 SRAM macros                four ``fakeregfile_128x64`` and two ``fakeram7_64x256`` in
                            each partition, two ``fakeram7_256x32`` at the top
 cells, top level           42,505 after synthesis, cell area 10,721.6 um2, partitions
-                           not counted (top-d)
-cells, partition           25,718 after synthesis, cell area 5,259.25 um2 (s10)
+                           not counted (top-f)
+cells, partition           25,718 after synthesis, cell area 5,259.25 um2 (s12)
 ========================== ==========================================================
 
 ================================= =============== =========== ==========
@@ -51,9 +53,8 @@ instance                          origin (um)     orientation place
 ``u_ptr_buffer.u_ptr_odd.u_mem``  38.88, 162.0    R0          west strip
 ================================= =============== =========== ==========
 
-The origins are those of the final DEF built with the layout scripts of run
-top-d.  The east column is mirrored so that all four partition clock pins
-face the vertical channel.
+The origins are those of the final DEF of run top-f.  The east column is
+mirrored so that all four partition clock pins face the vertical channel.
 
 Timing
 ------
@@ -74,19 +75,19 @@ FF (``fast``)    0.77 V, 0 C   ``_fast``
 ============================================ ===================== ====== ===========================
 figure                                       result                limit  source
 ============================================ ===================== ====== ===========================
-setup WNS at SS, ``wfp_top``                 +25.7 ps              0      sign-off, top-d
-hold WNS, ``wfp_top``, any corner or mode    +4.2 ps at FF         0      sign-off, top-d
-setup WNS at SS, ``wfp_part``                +54.0 ps              0      sign-off, s10
-hold WNS, ``wfp_part``, any corner           +11.5 ps              0      sign-off, s10
-worst slew, ``wfp_top``                      292.1 ps              320 ps sign-off, top-d
-setup at SS, flat across both levels         +25.6 ps              0      ``make check-flat-timing``,
-                                                                          top-d and s10
-hold, flat across both levels                -16.9 ps in ``shift`` 0      ``make check-flat-timing``,
-                                             at FF, missed                top-d and s10
+setup WNS at SS, ``wfp_top``                 +24.8 ps              0      sign-off, top-f
+hold WNS, ``wfp_top``, any corner or mode    +3.2 ps at FF         0      sign-off, top-f
+setup WNS at SS, ``wfp_part``                +54.0 ps              0      sign-off, s12
+hold WNS, ``wfp_part``, any corner           +11.5 ps              0      sign-off, s12
+worst slew, ``wfp_top``                      302.3 ps              320 ps sign-off, top-f
+setup at SS, flat across both levels         +24.8 ps              0      ``make check-flat-timing``,
+                                                                          top-f and s12
+hold, flat across both levels                +3.3 ps at FF         0      ``make check-flat-timing``,
+                                                                          top-f and s12
 ============================================ ===================== ====== ===========================
 
-The flat hold miss is on ``scan_out[3]``, where sign-off reads +25.3 ps on
-the same output.  It is described under "Limitations and open items".
+Flat timing reads the scan outputs' hold about 40 ps lower than sign-off
+does, as described under "Limitations and open items".  Both pass.
 
 Pins
 ----
@@ -113,9 +114,8 @@ west  109   M4    y 2.220 to 0.096, 3.139 ``apb_*``, ``pclk``, ``presetn``, ``rs
                   341.196                 ``scan_*``, ``test_mode``
 ===== ===== ===== ========== ============ ============================================
 
-The positions are read from the abstract of run top-d
-(``views/wfp_top.lef``), and the final DEF built with the same layout
-scripts places all 2,544 signal pins at the same centres.  The tile halves
+The positions are read from the abstract of run top-f
+(``views/wfp_top.lef``), which equals that of run top-d.  The tile halves
 lie under the partition columns that fill them.  Partitions 0 and 2 fill
 bits 511:0 and partitions 1 and 3 bits 1023:512.
 
@@ -149,7 +149,7 @@ slice quarter, x (um)    request, x (um)    response, x (um)
 3     252.180 to 319.680 252.300 to 264.108 264.348 to 319.596
 ===== ================== ================== ===================
 
-The slice positions are those of the top-d abstract.
+The slice positions are those of the top-f abstract.
 
 Clock entry
 -----------
@@ -169,22 +169,25 @@ port with no transition time.
 =========== ================ =============== ===============
 model       insertion, early insertion, late minimum period
 =========== ================ =============== ===============
-``slow``    411.6 ps         508.7 ps        788.6 ps
-``typical`` 316.8 ps         395.9 ps        546.8 ps
-``fast``    263.2 ps         331.8 ps        453.4 ps
+``slow``    432.9 ps         523.4 ps        790.9 ps
+``typical`` 330.5 ps         397.3 ps        550.0 ps
+``fast``    271.5 ps         333.3 ps        454.4 ps
 =========== ================ =============== ===============
 
 The models are the committed ``views/wfp_top_*.lib``, written from the
-final layout of run top-d.
+final layout of run top-f.  The insertions are the first entries (zero
+transition) of the ``clk`` pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and the period is its ``minimum_period``.
 
 =========================================== ===================== ======= ==========================
 figure                                      result                limit   source
 =========================================== ===================== ======= ==========================
-latest ``clk`` arrival at any flop or macro 532.8 ps at SS        595 ps  ``make check-clock-tree``,
-                                                                          top-d and s10
-``clk`` skew over all flops and macros      102.4 ps at SS,       100 ps  ``make check-clock-tree``,
-                                            missed, 74.3 ps at FF         top-d and s10
-skew between the top's port registers       36.9 ps               44.4 ps sign-off, top-d
+latest ``clk`` arrival at any flop or macro 542.2 ps at SS        595 ps  ``make check-clock-tree``,
+                                                                          top-f and s12
+``clk`` skew over all flops and macros      92.2 ps at SS, 75.9   100 ps  ``make check-clock-tree``,
+                                            ps at TT, 69.7 ps at          top-f and s12
+                                            FF
+skew between the top's port registers       36.4 ps               44.4 ps sign-off, top-f
 =========================================== ===================== ======= ==========================
 
 Each port budget counts from the mean clock arrival at the top's own port
@@ -259,10 +262,10 @@ listed in ``signoff/wfp_top.toml`` (117 for VDD, 126 for VSS).
 ====================================== ======================= ============= ==================
 figure                                 result                  limit         source
 ====================================== ======================= ============= ==================
-static drop at full load, ``wfp_top``  VDD 1.56%, VSS 1.75%    2.0% per rail sign-off, top-d
-static drop at full load, ``wfp_part`` 0.23% on the worse rail 0.4% per rail sign-off, s10
-both levels added, at 1.25 x full load VDD 2.23%, VSS 2.46%    3% per rail   ``make check-ir``,
-                                                                             top-d and s10
+static drop at full load, ``wfp_top``  VDD 1.56%, VSS 1.75%    2.0% per rail sign-off, top-f
+static drop at full load, ``wfp_part`` 0.23% on the worse rail 0.4% per rail sign-off, s12
+both levels added, at 1.25 x full load VDD 2.24%, VSS 2.46%    3% per rail   ``make check-ir``,
+                                                                             top-f and s12
 ====================================== ======================= ============= ==================
 
 The drops are static and in percent of the supply.  ``make check-ir`` adds
@@ -275,7 +278,7 @@ Power
 -----
 
 ``make check-power`` measured the block's power on the final netlists of runs
-top-d and s10, at TT with sign-off's extracted parasitics and ``clk`` at
+top-f and s12, at TT with sign-off's extracted parasitics and ``clk`` at
 1.125 GHz.  Each measurement is one bench run with seed 1, and its window is
 the one that the run prints.  Macros are counted at the power that "Valencia-WFP
 implementation plan", section "Power", gives them (2.0 mW for each 128x64,
@@ -296,21 +299,21 @@ quarter load ``test=quarter_load`` 88 to 1,569     one tile every 64 cycles, 24 
 ============ ============== ========= ========= ===================== =====
 measurement  standard cells macros    total     share of full load    limit
 ============ ============== ========= ========= ===================== =====
-full load    64.6 mW        58.4 mW   123.0 mW  reference
+full load    64.5 mW        58.4 mW   122.9 mW  reference
 idle         8.7 mW         0         8.7 mW    7.1%                  15%
 quarter load 30.3 mW        58.4 mW   88.7 mW   24.6%                 40%
 ============ ============== ========= ========= ===================== =====
 
 The share is a measurement's standard-cell power over the full-load total of
-123.0 mW, standard cells and macros, as the specification defines it.  The
+122.9 mW, standard cells and macros, as the specification defines it.  The
 check ended with ``power ratios: PASS``.  Against the full-load
-standard-cell power of 64.6 mW alone, idle is 13.4% and quarter load 46.8%.
+standard-cell power of 64.5 mW alone, idle is 13.5% and quarter load 46.9%.
 Quarter load enables all macros, so with its macros counted it reaches
 72.1% of full load.  ``runs/power.rst`` gives the power of the top's own
 cells and of each partition.
 
-Sign-off's own power analysis of run top-d gives 198.3 mW at full load.  It
-counts each partition with the 42.8 mW of run s10 and takes activity from a
+Sign-off's own power analysis of run top-f gives 198.3 mW at full load.  It
+counts each partition with the 42.8 mW of run s12 and takes activity from a
 run without cell delays, so it is not comparable with the table above.  The
 static drop above was computed at that power.
 
@@ -372,15 +375,13 @@ while a tile is held at the tile port, refused while running, then run when
 idle) and in two ``test=bist_fault`` runs with faults in four macros each
 (``tb/wfp_tb_tests.svh``).  Sign-off's gate-level simulation runs all bench
 runs, these three among them, on the synthesized and on the final netlist,
-from three random start states and from all ones.  In run top-d that check
+from three random start states and from all ones.  In run top-f that check
 passed all 24 of its items.  At the top level the partitions are simulated
-from their RTL, so run top-d covers the BIST controller and the pointer
+from their RTL, so run top-f covers the BIST controller and the pointer
 engines at gate level.  The partitions' engines were simulated at gate level
-in the same check of run s10, which also passed 24 of 24, with the final
-partition netlist in all four places.  That run used the bench of commit
-4336537, whose two fault runs place their faults differently from the
-current bench.  No recorded run simulates BIST on the final netlists of both
-levels together.
+in the same check of run s12, on the same bench, which also passed 24 of
+24 with the final partition netlist in all four places.  No run simulates
+BIST on the final netlists of both levels together.
 
 Scan
 ----
@@ -403,8 +404,8 @@ chains  path
 ======= ========================================================
 
 The scan ports lie on the west edge, at the positions given under "Pins".
-``make check-scan`` shifted through all eight chains of run top-d, each of
-5,524 or 5,525 flops, and through the four chains of run s10's partition,
+``make check-scan`` shifted through all eight chains of run top-f, each of
+5,524 or 5,525 flops, and through the four chains of run s12's partition,
 each of 1,812 flops.  The kit's scan flop has only an inverted output, so a chain
 of an odd number of flops returns the complement of the bit shifted in.  A
 load takes 5,525 cycles, 55.25 us at 100 MHz.
@@ -451,8 +452,8 @@ Deliverables
 
 ``make views`` builds both levels' views from their final layouts into
 ``build/views/wfp_top`` and ``build/views/wfp_part``, as "Valencia-WFP views
-for integration" describes.  The release notes give the SHA-256 of each
-delivered file.
+for integration" describes.  The release notes of release 1.0 give the
+SHA-256 of each delivered file from the release build at commit 685d069.
 
 ========================== ============================================= =======================================
 file                       contents                                      built by
@@ -475,45 +476,36 @@ file                       contents                                      built b
 
 The GDS, netlists and SPEF stay in ``build/views`` and are not committed.
 The LEF and Liberty of both levels are also committed in ``views/``, the top's
-written from the final layout of run top-d and the partition's from the
-layout that run s10 signed off.  Sign-off's ``rebuilt`` check compares the
+written from the final layout of run top-f and the partition's from the
+layout that run s12 signed off.  Sign-off's ``rebuilt`` check compares the
 committed files with the ones built from its layout, and it passed in runs
-top-d and s10.
+top-f and s12.
 
 Limitations and open items
 --------------------------
 
-Two of the project's own checks miss on the netlists of runs top-d and s10,
-and both stand in ``signoff/pending``.
-
-- Flat hold in ``shift`` at FF reads -16.9 ps on ``scan_out[3]``, where
-  sign-off reads +25.3 ps on the same output (``make check-flat-timing``).
-  The flat check's timer takes the reference register's late arrival for
-  an output's hold check.  Sign-off's timer takes its early arrival.
-- Flat ``clk`` skew at SS is 102.4 ps, from a merge register to ``u_regs``,
-  against a limit of 100 ps (``make check-clock-tree``).  It is 74.3 ps at
-  FF.
-
-Other open items:
+Every check of sign-off and of the project passed on the netlists of runs
+top-f and s12.  These limitations remain:
 
 - The timers differ on output hold at ports whose budget counts from a
-  reference register.  On top-b's data the hold probe (``runs/hold_probe.rst``)
-  read the capture clock of ``scan_out[2]`` at FF 45.9 ps apart between the
-  flow's timer and both OpenSTA and OpenROAD, which is the early-late spread
-  of that 16-cell clock path.  The difference stays open, and each flat hold
-  figure at such a port carries it.  A flat run of the chip should note
-  which arrival its timer takes for the capture clock of these ports.
-- The top's global route leaves 41 tracks of overflow on 36 gcell edges
-  after its repairs, before detailed routing (top-d).  The overflow lies at
+  reference register.  The flat check's timer takes that register's late
+  arrival, sign-off's timer its early one.  On top-b's data the hold probe
+  (``runs/hold_probe.rst``) read the capture clock of ``scan_out[2]`` at FF
+  45.9 ps apart, which is the early-late spread of that 16-cell clock path.
+  Flat hold at ``scan_out[3]`` in ``shift`` at FF is +3.3 ps where sign-off
+  reads +57.0 ps.  A flat run of the chip should note which arrival its
+  timer takes for the capture clock of these ports.
+- The top's global route leaves 58 tracks of overflow on 56 gcell edges
+  after its repairs, before detailed routing (top-f).  The overflow lies at
   the junction of the west and north strips and in the crossbar west of the
-  vertical channel's mouth.  The detailed router left no marker, and
-  sign-off's routing and DRC checks passed.
+  vertical channel's mouth.  Every such edge has free tracks, the detailed
+  router left no marker, and sign-off's routing and DRC checks passed.
 - The top's timing model differs from flat timing.  ``make
-  check-timing-model`` passed on runs top-d and s10 within its bar of 30 ps
-  or 5% on sign-off's extraction, and hold at a boundary register can be
-  better in the model than in flat timing of the chip.  Keep at least 30 ps
-  of hold margin at the top's ports for that difference.  The typical models
-  are not compared.
+  check-timing-model`` passed on runs top-f and s12 within its bar of 30 ps
+  or 5% on sign-off's extraction, and hold at a boundary register can be up
+  to 21.8 ps better in the model than in flat timing of the chip.  Keep at
+  least 25 ps of hold margin at the top's ports for that difference.  The
+  typical models are not compared.
 - The models' SDC gives no driving cell, load, derate, uncertainty or
   exception, and sets no case analysis, so integration brings its own and
   the arcs cover every mode.  The request address bits 5:0 of each slice
@@ -527,12 +519,7 @@ Other open items:
 - The kit has no LVS deck.  Sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no device, and at the top traced the partitions to
   their pins without checking inside them.
-- Sign-off's DRC deck ran on 231 of the top's 1,155 windows (top-d) and on
-  36 of the partition's 169 (s10).  Markers in rules that stock blocks also
-  break are not judged, 330,270 in 16 rules at the top and 27,687 in 11
+- Sign-off's DRC deck ran on 231 of the top's 1,155 windows (top-f) and on
+  36 of the partition's 169 (s12).  Markers in rules that stock blocks also
+  break are not judged, 327,620 in 16 rules at the top and 27,687 in 11
   rules in the partition.
-- The two levels were signed off at different commits.  The commits between
-  4336537 and cb2a2b5 change the top's layout scripts, the bench's tests and
-  the documents, and the partition was not judged again on the later bench.
-- No release has been made yet.  Release 1.0 needs a sign-off run with
-  ``--release`` on a commit that a recorded run has signed off.
