@@ -1,0 +1,142 @@
+Valencia-WFP release 1.0
+========================
+
+Release 1.0 is the design at commit 685d069, built from an empty build
+folder with ``make signoff SIGNOFF_FLAGS=--release``.  Both levels passed
+sign-off with the release bars, the partition in run s12 and the top in
+run top-f, and the project's own checks passed on their netlists.
+
+Results
+-------
+
+========== ================================ =========== ===================================
+level      sign-off with ``--release``      wall time   key figures
+========== ================================ =========== ===================================
+wfp_part   SIGNOFF PASS, 30 checks (s12)    473 s       setup +54.0 ps, hold +11.5 ps,
+                                                        drop 0.23%, 42.8 mW
+wfp_top    SIGNOFF PASS, 31 checks (top-f)  3,091 s     setup +24.8 ps, hold +3.2 ps at FF,
+                                                        worst slew 302.3 ps, port-register
+                                                        skew 36.4 ps, drop VSS 1.75% and
+                                                        VDD 1.56%, 198.3 mW, 0 router and
+                                                        DRC markers
+========== ================================ =========== ===================================
+
+The project's own checks ran in the same ``make signoff``:
+
+================================ ============================================================
+check                            result on the netlists of top-f and s12
+================================ ============================================================
+``make check-scan``              PASS, 8 chains of 5,524 or 5,525 flops at the top, 4 of
+                                 1,812 in the partition
+``make check-reset``             PASS
+``make check-figures``           PASS, SLVT 0%, starting utilization 54.06%, channels
+                                 11.688 and 10.8 um
+``make check-flat-timing``       PASS, setup +24.8 ps at SS, hold +3.3 ps at FF
+``make check-clock-tree``        PASS, insertion 542.2 ps and skew 92.2 ps at SS, skew
+                                 75.9 ps at TT and 69.7 ps at FF
+``make check-timing-model``      PASS, largest difference 31.4 ps (2.8%)
+``make check-ir``                PASS, VSS 2.46% and VDD 2.24% at 1.25 x full load
+``make check-power``             PASS, idle 7.1% and quarter load 24.6% of full load
+``make check-proofs``            PASS
+================================ ============================================================
+
+``make equivalence-part`` and ``make equivalence-top`` proved the
+partition's placed netlist and the top's routed netlist equal to the RTL
+on the same build.  The README's targets table gives every target against
+its figure.
+
+Views
+-----
+
+The views are those described in "Valencia-WFP views for integration".
+``make views`` builds them into ``build/views``, and the LEF and Liberty
+files are also committed in ``views/``, equal to the built ones.  The
+SHA-256 values below are those of the release build.  The GDS files carry
+the time of their writing, so a later build gives other values for them
+alone.
+
+================================== ================================================================
+file in build/views                SHA-256
+================================== ================================================================
+``wfp_part/wfp_part.bist.sdc``     8cbc1d7a68a6caa7fdb17019654876f38e951dab1245941f00f393521e95e987
+``wfp_part/wfp_part.func.sdc``     6a5bc18c9b75957044f926dafaadbb5b7256e86f18bd1ba053f47906360861eb
+``wfp_part/wfp_part.gds``          4b34d5c432d11beabaa48246e5af68347049a8796a93ff9a53634c22c0ea13c7
+``wfp_part/wfp_part.lef``          bd8e6460e9bcee1fe6724109359699129ccc95ed485392db7c7d9749c774d638
+``wfp_part/wfp_part.shift.sdc``    44fe2de43a57edc62cbbede5861c00f9ffda5a69975823ed334873a02afb5959
+``wfp_part/wfp_part.v``            a30b7bfd6de1535fed8b9e4d56a208a4ea023b69b8cf22912c5f86d290811bbe
+``wfp_part/wfp_part.views.sdc``    ab7571e186eca6b1073b4419e2f1bff0e067c16fc5f56ad30df0247feb90950b
+``wfp_part/wfp_part_fast.lib``     117f5dca648c26fbe3e265b977290b68015824a28ab837e0bd70b556559c1169
+``wfp_part/wfp_part_fast.spef``    3e961c7716a671c536b67c26e1dce3a4294b3aa153788fc70d2dfc429da292a4
+``wfp_part/wfp_part_slow.lib``     14b7114366937950733921ff5584b2f04d46c60b4b179ada0284664b7eff4651
+``wfp_part/wfp_part_slow.spef``    43852a231dff73d7b869d840ad0b1a81eb5270bab0553a74257646a55e4d80ac
+``wfp_part/wfp_part_typical.lib``  fce4e2f769052aa66ac00eb1f963d11d6680ae5e9ff685dd05782710e9b0a059
+``wfp_part/wfp_part_typical.spef`` 461584a3f30825f75bf32b82c3432cd8f03eb2e3f7d4495608b5bc13f9c057fd
+``wfp_top/wfp_top.bist.sdc``       1283d4f3e4598231387c4990a53e373f6a19ed040e2160a8c6d21e9d037b48b6
+``wfp_top/wfp_top.func.sdc``       bdd3fd726456de373ab884c50f71d6d3aa1bddfdad8f688a47df08d7bd57081c
+``wfp_top/wfp_top.gds``            7d3053c3188490f845c490f25395310fe7c3b6c160f132ce4eebdcf78690b81d
+``wfp_top/wfp_top.lef``            4315250ef3edebb761e9c54e52f014926783b5b39db28fdf48a1a8aa1285cf3c
+``wfp_top/wfp_top.shift.sdc``      52ec479d3c6b2e6103639c2037bc1b12577216a3db32eaab14214cac66f936a6
+``wfp_top/wfp_top.v``              a9900ead6810473e17fab8105b099684a02e793c843ca8daa5003ab68aa323a4
+``wfp_top/wfp_top.views.sdc``      b13407eab4e96baccb3748cf2adb7d25b1325ecb699502c5c1f0bbd9472e2c3e
+``wfp_top/wfp_top_fast.lib``       bfd09caa155608f28c232864986d4ee4d0414f6f76df4b468bf646862c97daf7
+``wfp_top/wfp_top_fast.spef``      97a9a6ef3d74544444f4f41c3d71a9a077c630e8a58cfa9e6d80494781dad1e4
+``wfp_top/wfp_top_slow.lib``       738d0abf4ad5eb41eebbcded1dbf924b481ea4779941c84f711e5ecaf501e6a9
+``wfp_top/wfp_top_slow.spef``      e5b0d283be1ed2cdac2837254858b81f74ee782c1160e469f8c424b2c35e10f0
+``wfp_top/wfp_top_typical.lib``    667fa5d4c9f01302a4acaa4b331153ea6fee32122ef4c72201e9b82c248396cf
+``wfp_top/wfp_top_typical.spef``   94c31ae7565dc6942eed5a1ddf7db6b796562f3ca7b748859b7abc8e13cad672
+================================== ================================================================
+
+Power
+-----
+
+``make check-power`` measured the three workloads on the final netlists of
+runs top-f and s12, with sign-off's extracted parasitics, at TT and
+1.125 GHz, one bench run each with seed 1 (``runs/power.rst``).  Macros are
+counted at the specification's figures for each macro enabled in the
+window.
+
+============ ===================== ============ ============== ======= ========= =================
+measurement  bench test            window (ns)  standard cells macros  total     share of full load
+============ ===================== ============ ============== ======= ========= =================
+full load    ``test=workload``     88 to 794    64.5 mW        58.4 mW 122.9 mW  reference
+idle         ``test=idle``         203 to 2,423 8.7 mW         0       8.7 mW    7.1%, limit 15%
+quarter load ``test=quarter_load`` 88 to 1,569  30.3 mW        58.4 mW 88.7 mW   24.6%, limit 40%
+============ ===================== ============ ============== ======= ========= =================
+
+Full load runs back-to-back tiles of 75% density with all four slice ports
+busy, idle keeps the port enabled with no command, and quarter load sends
+one tile every 64 cycles.  The share is standard-cell power over the
+full-load total, as the specification defines it.  Against the full-load
+standard-cell power alone, idle is 13.5% and quarter load 46.9%.
+
+Known weaknesses
+----------------
+
+- The top's global route leaves 58 tracks of overflow on 56 gcell edges
+  before detailed routing, at the junction of the west and north strips
+  and west of the vertical channel's mouth.  Every such edge still has
+  free tracks, and the detailed router leaves no marker, but the route
+  stage does not end clean.
+- ``runs/signoff.csv`` holds the figures of run top-d.  The release runs
+  were judged against them by sign-off's record check, which passed, since
+  sign-off refuses ``--record`` together with ``--release``.
+- The flat timer and sign-off's timer take the capture clock of an output
+  delay with a reference register from opposite ends of the on-chip
+  variation.  Flat hold at the scan outputs reads about 40 ps lower than
+  sign-off's, and both pass now.
+- The flow's own constraints time the crossings between ``clk`` and
+  ``pclk`` by a minimum delay without clock latency, so the flow does not
+  see the skew between the two trees in ``shift``.  The trees are built to
+  track over the corners, and flat timing covers the crossings.
+- The top's flow reacts strongly to small changes.  Between trials c3 and
+  c7, changes to the slew repair alone moved the ECO's setup slack from
+  +18.8 ps to -1.9 ps and back to +21.2 ps.
+- The top's timing model reads hold at the ports up to 21.8 ps better than
+  flat timing on sign-off's extraction, within the check's bar.  Integration
+  should keep 25 ps of hold margin at the top's ports for it.
+- The gate-enable assertion of the bench watches the partitions' root gates
+  through their macros only, since the simulator refuses ``bind``.
+- The top's clock stage finds the crossing nets again to release them for
+  hold repair, rather than reading those that placement held.
+- Sign-off's gate-level check simulates the partitions from their RTL at
+  the top, so no single run covers BIST on both final netlists together.
