@@ -843,7 +843,7 @@ measurement                                  target            result
 idle, enabled, no commands (``test=idle``)   15% of full load  7.1%, 8.7 mW
 quarter load, one tile every 64 cycles       40% of full load  24.6%, 30.3 mW
 (``test=quarter_load``)
-full load (``test=workload``)                reference         123.0 mW, 64.6 mW of it in
+full load (``test=workload``)                reference         122.9 mW, 64.5 mW of it in
                                                                standard cells
 ============================================ ================= ===================
 
@@ -854,11 +854,11 @@ of macros in all.  The bench runs print their start and end times as
 figures for the power windows.
 
 The results are from ``make check-power`` on the routed netlists of runs
-top-d and s10, at TT with sign-off's extracted parasitics.  Against
-full-load standard-cell power alone, idle is 13.4% and quarter load 46.8%.  The generated *Power measurements* record in
-``runs/`` gives each workload's window and traffic, the power of the top's
-own cells and of each partition, and the macros that each workload
-enables.  Quarter load enables every macro, so with its macros counted at
+top-f and s12, at TT with sign-off's extracted parasitics.  Against
+full-load standard-cell power alone, idle is 13.5% and quarter load 46.9%.
+The generated *Power measurements* record in ``runs/`` gives each
+workload's window and traffic, the power of the top's own cells and of each
+partition, and the macros that each workload enables.  Quarter load enables every macro, so with its macros counted at
 these figures it would reach 72.1% of full load.
 
 IR drop
