@@ -3,6 +3,7 @@ include tools/tools.mk
 CHECKS_DIR := build/checks
 CHECK_RTL := $(sort $(wildcard rtl/*.v))
 CHECK_MODELS := $(sort $(wildcard tb/models/*.v))
+CHECK_MODEL_INCLUDES := tb/wfp_tb_watch.svh $(sort $(wildcard tb/models/*.svh))
 CHECK_TIMEOUT := timeout 1800
 
 # the latest netlist of each level: routed once the flow has written it, else placed
@@ -49,15 +50,17 @@ $(SCAN_DIR)/wfp_top.args: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) scripts/sca
 	  | tee $(@D)/wfp_top.chains
 	@mv $@.new $@
 
-$(SCAN_DIR)/wfp_part/scan_shift: scripts/scan_shift_tb.sv $(CHECK_PART_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_MODELS)
+$(SCAN_DIR)/wfp_part/scan_shift: scripts/scan_shift_tb.sv $(CHECK_PART_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_MODELS) \
+    $(CHECK_MODEL_INCLUDES)
 	@mkdir -p $(@D)
-	$(SIM_BENCH) --top-module scan_shift_tb --Mdir $(@D) -o scan_shift $^ > $(@D)/build.log 2>&1 \
-	  || { tail -n 20 $(@D)/build.log; exit 1; }
+	$(SIM_BENCH) --top-module scan_shift_tb --Mdir $(@D) -o scan_shift $(filter-out $(CHECK_MODEL_INCLUDES),$^) \
+	  > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
-$(SCAN_DIR)/wfp_top/scan_shift: scripts/scan_shift_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_MODELS)
+$(SCAN_DIR)/wfp_top/scan_shift: scripts/scan_shift_tb.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_MODELS) \
+    $(CHECK_MODEL_INCLUDES)
 	@mkdir -p $(@D)
-	$(SIM_BENCH) --top-module scan_shift_tb --Mdir $(@D) -o scan_shift +define+WFP_TOP $^ > $(@D)/build.log 2>&1 \
-	  || { tail -n 20 $(@D)/build.log; exit 1; }
+	$(SIM_BENCH) --top-module scan_shift_tb --Mdir $(@D) -o scan_shift +define+WFP_TOP $(filter-out $(CHECK_MODEL_INCLUDES),$^) \
+	  > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 # $(call scan_shift,LEVEL)
 define scan_shift
@@ -259,7 +262,7 @@ POWER_RUN ?=
 power_prefix = $(if $(filter quarter_load,$(1)),quarter,$(1))
 
 $(POWER_DIR)/bench/power_harness: scripts/power_harness.sv tb/wfp_tb.sv tb/wfp_tb_tests.svh $(POWER_TOP_V) $(POWER_PART_V) \
-    $(CHECK_CELL_MODELS) $(CHECK_MODELS)
+    $(CHECK_CELL_MODELS) $(CHECK_MODELS) $(CHECK_MODEL_INCLUDES)
 	$(call need_files,$(POWER_TOP_V) $(POWER_PART_V))
 	@mkdir -p $(@D)
 	start=$$(date +%s); $(SIM_ACTIVITY) --top-module power_harness -Itb --Mdir $(@D) -o power_harness scripts/power_harness.sv \

@@ -27,7 +27,7 @@ BENCH_RUNS := \
 
 .PHONY: bench cases
 
-$(BENCH_BIN): $(BENCH_FILES) tb/wfp_tb_tests.svh tb/wfp_tb_watch.svh tb/models/instance_key.svh
+$(BENCH_BIN): $(BENCH_FILES) tb/wfp_tb_tests.svh tb/wfp_tb_watch.svh $(wildcard tb/models/*.svh)
 	@test -n "$(SIM_BENCH)" || { echo "SIM_BENCH, the simulator's build command, is not set"; exit 1; }
 	mkdir -p $(BENCH_DIR)
 	$(SIM_BENCH) --top-module wfp_tb -Itb --Mdir $(BENCH_DIR)/obj -o wfp_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \

@@ -1,4 +1,4 @@
-// each memory model includes this inside its body, so it has no include guard
+// the fault plusargs include this inside each memory model's body, so it has no include guard
 
 // an instance path in a form that the RTL and a flat netlist share: a flat netlist names the instance with an
 // escaped identifier, such as u_part3.\u_u_erb.g_macro[1].u_sram.u_mem , with its hierarchy in the name and
