@@ -118,7 +118,7 @@ reason = "written only before the acknowledge rises, and read in the pclk domain
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["func", "bist"]
-reason = "asynchronous assertion held for at least two clock cycles, synchronous release through two flops"
+reason = "asynchronous assertion held for at least three clock cycles, as the interface requires, synchronous release through two flops"
 
 # in shift, test_mode takes both resets past their synchronizers straight to the synchronous resets
 [[crossing]]
