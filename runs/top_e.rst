@@ -143,6 +143,13 @@ tracks lie within the spread of the other trials, from 41 to 58 tracks on
 changes elsewhere, and it was not kept.  Every edge over the adjusted
 capacity still has free tracks in all of them.
 
+Trial g14 opened M8 to signals, with a 10% reserve, so that horizontal
+traffic could pass over the partition rows.  It was judged at the first
+global route on top-f's clock-stage database, against the same route with
+signals up to M7: 56 tracks on 53 edges against 72 on 69.  The overflow
+fell by a fifth and did not clear, and the new vias between M7 and M8 would
+need the deck's checks, so M8 stays closed to signals.
+
 Release run at commit 685d069
 -----------------------------
 
