@@ -117,9 +117,11 @@ Known weaknesses
   and west of the vertical channel's mouth.  Every such edge still has
   free tracks, and the detailed router leaves no marker, but the route
   stage does not end clean.
-- ``runs/signoff.csv`` holds the figures of run top-d.  The release runs
-  were judged against them by sign-off's record check, which passed, since
-  sign-off refuses ``--record`` together with ``--release``.
+- At the release, ``runs/signoff.csv`` held the figures of run top-d, and
+  the release runs were judged against them by sign-off's record check,
+  which passed, since sign-off refuses ``--record`` together with
+  ``--release``.  A recorded run of the same layouts after the release
+  (runs s13 and top-g) has since written their own figures there.
 - The flat timer and sign-off's timer take the capture clock of an output
   delay with a reference register from opposite ends of the on-chip
   variation.  Flat hold at the scan outputs reads about 40 ps lower than

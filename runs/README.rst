@@ -29,6 +29,8 @@ s11    eed3c54    wfp_part, whole sign-off     32      +54.0      0          +11
 top-e  eed3c54    wfp_top, whole sign-off      32      +25.7      0          +4.2     41 (GR)       0        die 110,681
 s12    685d069    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-f  685d069    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
+s13    903d37e    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-g  903d37e    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -91,7 +93,10 @@ s10's and top-d's, and the project's checks missed as on top-d.  Runs s12
 and top-f are the release run at commit 685d069, with the clock tree's
 spread bounded, the ``pclk`` delay chain in LVT and the slew repair
 mended (``top_e.rst``).  Both passed with the release bars, and every one
-of the project's checks passed on their netlists.
+of the project's checks passed on their netlists.  Runs s13 and top-g
+judged the same build again with ``--record`` at commit 903d37e, whose
+changes after the release touch only documents, the bench models and a
+reason text, and wrote ``signoff.csv``.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),

@@ -209,3 +209,14 @@ which the power bench's netlist build took 33.  Both rows of
 ``signoff/pending`` were removed.  ``make equivalence-part`` and ``make
 equivalence-top`` proved the partition's placed netlist and the top's
 routed netlist equal to the RTL on the same build.
+
+Recorded run
+------------
+
+Sign-off refuses ``--record`` with ``--release``, so the release runs were
+judged against top-d's figures.  The release build was judged again with
+``--record`` at commit 903d37e, whose changes after the release touch only
+documents, the bench models and a reason text: the partition in run s13
+(SIGNOFF PASS, 686 s) and the top in run top-g (SIGNOFF PASS,
+2,869 s).  Their figures, those of s12 and top-f, now stand in
+``runs/signoff.csv``.
