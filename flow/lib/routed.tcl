@@ -59,7 +59,9 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
         continue
       }
       set master [get_name [get_lib_cells -of_objects [get_cells $instance]]]
-      set fixed [expr {[[$block findInst $instance] isDoNotTouch] || [[[$block findInst $instance] getMaster] isBlock]}]
+      set inst [$block findInst $instance]
+      set kept [$inst isDoNotTouch]
+      set fixed [expr {$kept || [[$inst getMaster] isBlock]}]
       set choice ""
       set choice_drive 1000
       if {$fixed || ![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive fast suffix]} {
@@ -86,15 +88,18 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
       # kept as it is, or a cell at its largest size) gains nothing from a buffer beside it, so there the buffer
       # goes half way to the loads' centre and splits the wire.
       foreach output [dict keys [dict get $drivers $instance]] {
-        set iterm [[$block findInst $instance] findITerm [lindex [split [get_full_name $output] /] end]]
+        set iterm [$inst findITerm [lindex [split [get_full_name $output] /] end]]
         lassign [$iterm getAvgXY] found x y
         if {$found && ($fixed || $kind ne "")} {
           set load_x 0.0
           set load_y 0.0
           set loads 0
           foreach other [[$iterm getNet] getITerms] {
-            if {[$other isInputSignal] && [lindex [$other getAvgXY] 0]} {
-              lassign [$other getAvgXY] load_found other_x other_y
+            if {![$other isInputSignal]} {
+              continue
+            }
+            lassign [$other getAvgXY] load_found other_x other_y
+            if {$load_found} {
               set load_x [expr {$load_x + $other_x}]
               set load_y [expr {$load_y + $other_y}]
               incr loads
@@ -112,7 +117,6 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
           }
         }
         set place [expr {$found ? [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]] : {}}]
-        set kept [[$block findInst $instance] isDoNotTouch]
         if {$kept} {
           unset_dont_touch [get_cells $instance]
         }

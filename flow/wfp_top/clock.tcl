@@ -47,6 +47,25 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the cell that drives a net, and the one that drives a cell's clock input (CLK, or A on a buffer), or "" at a port
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_source {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {CLK A}} {
+      return [clock_driver [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
 # branches of the tree, by the cell that the crossing drives, with the clk registers of the top below each
 proc tree_branches {centre_net} {
   set roots {}
@@ -72,17 +91,7 @@ proc tree_branches {centre_net} {
         set root $name
         break
       }
-      set driver ""
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] in {CLK A}} {
-          foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-              set driver [$other getInst]
-            }
-          }
-        }
-      }
+      set driver [clock_source $inst]
       if {$driver eq ""} {
         break
       }
@@ -172,23 +181,9 @@ set_dont_touch [get_nets [$middle_net getName]]
 # their clock from a buffer 94 um west of them, and their registers ended 40 ps after those of the gates beside them,
 # the latest of the die. A gate whose clock and registers both trail those of a nearby gate by the balance is moved
 # to that gate's clock net.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc gate_of_register {inst} {
   for {set level 0} {$level < 30} {incr level} {
-    set driver ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {CLK A}} {
-        set driver [clock_driver [$iterm getNet]]
-      }
-    }
+    set driver [clock_source $inst]
     if {$driver eq ""} {
       return ""
     }
