@@ -10,7 +10,7 @@ TOP_PART_LEF := $(TOP_VIEWS)/wfp_part.lef
 TOP_PART_LIB := $(TOP_VIEWS)/wfp_part_slow.lib
 TOP_PART_LIBS := $(TOP_PART_LIB) $(TOP_VIEWS)/wfp_part_fast.lib
 
-.PHONY: place-top clock-top route-top eco-top finish-top views-top congestion-top signoff-top timing-top picture-top check-floorplan-top \
+.PHONY: place-top clock-top route-top eco-top finish-top views-top congestion-top route-probes signoff-top timing-top picture-top check-floorplan-top \
   top-key-always
 
 # A stage runs again only when the content of one of its inputs changes. Its key file holds the inputs' hashes and
@@ -145,3 +145,19 @@ $(CONGESTION_MAPS): $(TOP_DIR)/%.png: $(TOP_DIR)/5_route.def scripts/congestion_
 	python3 scripts/congestion_map.py --report $(TOP_DIR)/$*.rpt --def $(TOP_DIR)/5_route.def --lef $(CONGESTION_LEFS) \
 	  --out $@
 congestion-top: $(CONGESTION_MAPS)
+
+# the first global route's overflow read at its causes, on the clock-stage database: as routed, without partition
+# 0's north pin groups, and without the supply vias under the M5 straps; and the route stage's wires across the
+# north strip (runs/top_f_route.rst)
+ROUTE_PROBES := base corner stacks
+ROUTE_PROBE_DIR := $(TOP_DIR)/probes
+$(ROUTE_PROBE_DIR)/%_congestion.rpt: $(TOP_DIR)/4_clock.odb scripts/route_probe.tcl $(TOP_SDC) $(TOP_PART_LIBS) \
+    $(TOP_COMMON)
+	@mkdir -p $(@D)
+	STAGE_IN=$< SDC=$(TOP_SDC) PROBE=$* PROBE_OUT=$@ PARTITION_LEF=$(TOP_PART_LEF) PARTITION_LIB=$(TOP_PART_LIB) \
+	  PARTITION_VIEWS=$(TOP_VIEWS) $(PNR) scripts/route_probe.tcl > $(ROUTE_PROBE_DIR)/$*.log 2>&1 \
+	  || { tail -n 5 $(ROUTE_PROBE_DIR)/$*.log; exit 1; }
+	@grep -E '^probe:|GRT-9010' $(ROUTE_PROBE_DIR)/$*.log
+route-probes: $(foreach probe,$(ROUTE_PROBES),$(ROUTE_PROBE_DIR)/$(probe)_congestion.rpt) $(TOP_DIR)/5_route.def
+	python3 scripts/congestion_causes.py $(foreach probe,$(ROUTE_PROBES),$(probe)=$(ROUTE_PROBE_DIR)/$(probe)_congestion.rpt)
+	python3 scripts/route_cut.py $(TOP_DIR)/5_route.def 49.3,100,140,165,176,200,250 293.8,341.2

@@ -1,0 +1,72 @@
+# The top's first global route on its clock-stage database, as the route stage sets it up, with one of two causes of
+# the overflow taken away so that its share can be read:
+#   PROBE=base    nothing removed
+#   PROBE=corner  the nets of partition 0's north pin groups that lead to the west strip (release masks, descriptor
+#                 and BIST signals) are removed
+#   PROBE=stacks  the supply vias from the M1 rails up to the M5 straps are removed
+# The database is not saved; the congestion report goes to PROBE_OUT.
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/wfp_top/setup.tcl
+
+read_db $::env(STAGE_IN)
+read_top_corner_libraries {slow}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+apply_top_settings
+cap_rail_vias
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set probe $::env(PROBE)
+
+if {$probe eq "corner"} {
+  set names {}
+  foreach iterm [[$block findInst u_part0] getITerms] {
+    if {[regexp {^(rel_mask|desc_|bist_)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  set names [lsort -unique $names]
+  if {![llength $names]} {
+    flow_fail "probe: no net on partition 0's north pin groups"
+  }
+  foreach name $names {
+    odb::dbNet_destroy [$block findNet $name]
+  }
+  puts "probe: $probe, [llength $names] nets of partition 0's north pin groups removed"
+} elseif {$probe eq "stacks"} {
+  set removed 0
+  foreach net_name $supply_nets {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[[$via getBottomLayer] getName] in {M1 M2 M3 M4}} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  if {!$removed} {
+    flow_fail "probe: no supply via between M1 and M5 found"
+  }
+  puts "probe: $probe, $removed supply vias between M1 and M5 removed"
+} elseif {$probe ne "base"} {
+  flow_fail "probe: PROBE is base, corner or stacks, not $probe"
+}
+
+global_route -congestion_report_file $::env(PROBE_OUT) -allow_congestion -verbose
+
+# what the summary needs to place the over-full edges: the M5 straps and partition 0's outline, in microns
+set dbu [$block getDbUnitsPerMicron]
+set box [[$block findInst u_part0] getBBox]
+set out [open $::env(PROBE_OUT).layout w]
+puts $out "strap_m5 $strap_m5"
+puts $out [format "partition0 %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+  [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+close $out
