@@ -500,6 +500,7 @@ top-f and s12.  These limitations remain:
   the junction of the west and north strips and in the crossbar west of the
   vertical channel's mouth.  Every such edge has free tracks, the detailed
   router left no marker, and sign-off's routing and DRC checks passed.
+  ``runs/top_f_route.rst`` reads it at its causes.
 - The top's timing model differs from flat timing.  ``make
   check-timing-model`` passed on runs top-f and s12 within its bar of 30 ps
   or 5% on sign-off's extraction, and hold at a boundary register can be up

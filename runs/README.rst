@@ -106,4 +106,5 @@ its tries, and top-b), ``checks.rst`` (the own checks seen to fail),
 ``mutants.rst`` (the tests and the proof for the mutants that survived
 top-b and s9), ``top_c.rst`` (the global route at its causes, the ECO
 stage, the clean build and top-c), ``top_e.rst`` (the release runs, the
-clock tree's spread and the trials that bounded it).
+clock tree's spread and the trials that bounded it), ``top_f_route.rst``
+(the last global-route overflow read at its causes).

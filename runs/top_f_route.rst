@@ -134,7 +134,8 @@ without the stacks 15.  Each cause is fixed by the design around it:
   partition plan shared by mirrored copies;
 - the strap columns, by the supply grid and the router's fixed gcells.
 
-A coarser M5 pitch in the strips would halve the stacks at the cost of
-the rails' drop.  A pitch of 4.56 um, eight gcells, would keep every stack
+A coarser M5 pitch in the strips would halve the stacks, but it would
+lengthen the M1 rails' runs to a strap, and the top's worst rail already
+drops 1.75% against its 2.0% limit (top-f).  A pitch of 4.56 um, eight gcells, would keep every stack
 off a gcell edge, but that hides the stacks from the router rather than
 removing them.  Neither is taken.
