@@ -14,6 +14,7 @@ estimates_follow_extraction
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set crossing [held_crossing_nets]
 
 # trunk: clk enters at the foot of the vertical channel and three buffers carry it up the channel to the crossing
 # of the two channels, where the tree starts. They are fixed and kept out of the tree builder's reach, which would
@@ -370,7 +371,7 @@ estimate_parasitics -placement
 # sizes only go up and no threshold voltage is swapped here. Unbounded, the setup repair resized 14,000 cells for
 # area, 9,000 of them to RVT, to mend a 22 ps miss, and ended with less slack than this.
 repair_timing -setup -skip_vt_swap -skip_size_down
-hold_crossing_nets [crossing_nets [strip_assignment]] 0
+hold_crossing_nets $crossing 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

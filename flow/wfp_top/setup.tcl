@@ -398,6 +398,20 @@ proc hold_crossing_nets {nets hold} {
   puts "crossing: [llength $nets] nets [expr {$hold ? {held from} : {let go for}}] buffering"
 }
 
+# the crossing nets as placement held them, read from the database: the only signal nets kept when it ends
+proc held_crossing_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} {
+    flow_fail "crossing: placement held no net"
+  }
+  return $nets
+}
+
 
 # A crossing net whose driver the placer pulled away from the pin runs along the strip first and then over the
 # other row: in run top-c the crossbar's beats for partition 3 ran 174 um along the north strip and 140 um down
