@@ -147,9 +147,9 @@ $(CONGESTION_MAPS): $(TOP_DIR)/%.png: $(TOP_DIR)/5_route.def scripts/congestion_
 congestion-top: $(CONGESTION_MAPS)
 
 # the first global route's overflow read at its causes, on the clock-stage database: as routed, without partition
-# 0's north pin groups, and without the supply vias under the M5 straps; and the route stage's wires across the
-# north strip (runs/top_f_route.rst)
-ROUTE_PROBES := base corner stacks
+# 0's north pin groups, without the supply vias under the M5 straps, and without both; and the route stage's wires
+# across the north strip (runs/top_f_route.rst)
+ROUTE_PROBES := base corner stacks both
 ROUTE_PROBE_DIR := $(TOP_DIR)/probes
 $(ROUTE_PROBE_DIR)/%_congestion.rpt: $(TOP_DIR)/4_clock.odb scripts/route_probe.tcl $(TOP_SDC) $(TOP_PART_LIBS) \
     $(TOP_COMMON)

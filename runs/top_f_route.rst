@@ -9,19 +9,20 @@ at its causes.
 What was run
 ------------
 
-``make route-probes`` at commit 9da734e, on a build from an empty build
-folder whose final DEFs, netlists and views are byte-equal to those of
-top-f and s12.  It runs the first global route three times on the clock
-stage's database, with the route stage's layers and reserves:
+``make route-probes``, as committed with this record, on a build from an
+empty build folder whose final DEFs, netlists and views are byte-equal to
+those of top-f and s12.  It runs the first global route four times on the
+clock stage's database, with the route stage's layers and reserves:
 
 - ``base``: as built;
 - ``corner``: without the nets of partition 0's north pin groups that lead
   to the west strip;
 - ``stacks``: without the supply vias from the M1 rails up to the M5
-  straps.
+  straps;
+- ``both``: without either.
 
 The probe loads the slow corner alone, so its first route differs from
-the route stage's (52 tracks).  Its three routes compare with one another.
+the route stage's (52 tracks).  Its four routes compare with one another.
 ``scripts/congestion_causes.py`` sorts each route's over-full edges by
 place, and ``scripts/route_cut.py`` counts the route stage's wires across
 the north strip.
@@ -33,13 +34,15 @@ probe     overflow         at the       on strap       other
 base      72 t on 69 e     29 t         41 t (8)       2 t
 corner    34 t on 34 e     8 t          23 t (8)       3 t
 stacks    15 t on 14 e     6 t          2 t (1)        7 t
+both      5 t on 5 e       0 t          0 t (0)        5 t
 ========= ================ ============ ============== =======
 
 Tracks (t) and gcell edges (e) are as the router counts them.  "At the
 corner" is within 3 um of partition 0's west edge and 18 um of its top.
 "Strap columns" are edges whose boundary lies within 0.1 um of an M5
 strap's centre, with the number of such columns in brackets.  The report
-merges some edges, so its entries number 62, 32 and 12.
+merges some edges, so its entries number 62, 32, 12 and 5.  The two
+causes together account for 67 of the 72 tracks.
 
 The corner
 ----------
@@ -127,8 +130,8 @@ Where this leaves the target
 
 No overflow before detailed routing is not met.  The best figure of a
 full route stage is 33 tracks (trial g13); the release's is 58.  Neither
-cause alone clears it: without the corner nets 34 tracks remain, and
-without the stacks 15.  Each cause is fixed by the design around it:
+cause alone clears it: without the corner nets 34 tracks remain, without
+the stacks 15, and without both 5.  Each cause is fixed by the design around it:
 
 - the corner, by the walker's place in the west strip and the one
   partition plan shared by mirrored copies;

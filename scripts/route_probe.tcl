@@ -4,6 +4,7 @@
 #   PROBE=corner  the nets of partition 0's north pin groups that lead to the west strip (release masks, descriptor
 #                 and BIST signals) are removed
 #   PROBE=stacks  the supply vias from the M1 rails up to the M5 straps are removed
+#   PROBE=both    both of these
 # The database is not saved; the congestion report goes to PROBE_OUT.
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
@@ -20,8 +21,11 @@ foreach {layer adjustment} $route_adjustments {
 }
 set block [ord::get_db_block]
 set probe $::env(PROBE)
+if {$probe ni {base corner stacks both}} {
+  flow_fail "probe: PROBE is base, corner, stacks or both, not $probe"
+}
 
-if {$probe eq "corner"} {
+if {$probe in {corner both}} {
   set names {}
   foreach iterm [[$block findInst u_part0] getITerms] {
     if {[regexp {^(rel_mask|desc_|bist_)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
@@ -36,7 +40,8 @@ if {$probe eq "corner"} {
     odb::dbNet_destroy [$block findNet $name]
   }
   puts "probe: $probe, [llength $names] nets of partition 0's north pin groups removed"
-} elseif {$probe eq "stacks"} {
+}
+if {$probe in {stacks both}} {
   set removed 0
   foreach net_name $supply_nets {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -56,8 +61,6 @@ if {$probe eq "corner"} {
     flow_fail "probe: no supply via between M1 and M5 found"
   }
   puts "probe: $probe, $removed supply vias between M1 and M5 removed"
-} elseif {$probe ne "base"} {
-  flow_fail "probe: PROBE is base, corner or stacks, not $probe"
 }
 
 global_route -congestion_report_file $::env(PROBE_OUT) -allow_congestion -verbose
