@@ -12,10 +12,10 @@ CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/wfp_top/6_final.v) build/wfp_t
 
 .PHONY: checks check-scan check-scan-part check-scan-top check-reset check-reset-top check-reset-part \
   check-figures check-flat-timing check-clock-tree check-clock-tree-part check-timing-model check-ir check-power \
-  check-proofs
+  check-bist check-proofs
 
 checks: check-scan check-reset check-figures check-flat-timing check-clock-tree check-timing-model check-ir check-power \
-  check-proofs
+  check-bist check-proofs
 
 # a missing input fails the check by name, rather than as a make rule that is not found
 define need_files
@@ -350,6 +350,48 @@ FAULT = python3 scripts/make_faults.py
 expect = scripts/run_fault.sh $(1) $(2) $(3) $(FAULTS_DIR) $(4) --
 SUBMAKE = $(MAKE) --no-print-directory
 
+# BIST on the final netlists of both levels together, in the power bench's build of them: every BIST run of the bench,
+# each of which must end in BENCH PASS. Sign-off's gate-level runs simulate one level's netlist at a time.
+BIST_DIR := $(CHECKS_DIR)/bist
+BIST_HARNESS := $(POWER_DIR)/bench/power_harness
+BIST_RUNS ?= $(filter test=bist%,$(BENCH_RUNS))
+
+check-bist: $(BIST_HARNESS)
+	$(call need_files,$(BIST_HARNESS))
+	@test -n "$(strip $(BIST_RUNS))" || { echo "CHECK FAIL: the bench lists no BIST run"; exit 1; }
+	@mkdir -p $(BIST_DIR); failed=0; index=0; \
+	for run in $(BIST_RUNS); do \
+	  index=$$((index + 1)); \
+	  $(CHECK_TIMEOUT) $(BIST_HARNESS) $$(echo "$$run" | tr ',' '\n' | sed 's/^/+/') +seed=$(POWER_SEED) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(BIST_DIR)/run_$$index.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BIST_DIR)/run_$$index.log | tail -n 1); \
+	  echo "$$(echo "$$run" | cut -d, -f1-2): $${last:-no output}"; \
+	  if [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "CHECK FAIL: $$failed of $$index BIST runs fail on the final netlists"; exit 1; fi; \
+	echo "BIST on both final netlists: PASS, $$index runs"
+
+# the BIST fault, also run alone by check-faults-bist: the run with partition 3's faults expects one more failing
+# macro than it has
+comma := ,
+BIST_GOOD_RUN := $(foreach run,$(BIST_RUNS),$(if $(findstring bist_macro=21$(comma),$(run)),$(run)))
+BIST_BAD_RUN := $(subst bist_fail=02E00000,bist_fail=02E00001,$(BIST_GOOD_RUN))
+define bist_faults
+	@if [ -n "$(BIST_BAD_RUN)" ] && [ "$(BIST_BAD_RUN)" != "$(BIST_GOOD_RUN)" ]; then \
+	  echo "BIST: the run with partition 3's faults expects failing macros 02E00001 for 02E00000" > $(FAULTS_DIR)/bist_expected.fault; \
+	else echo "FAULT NOT MADE: no BIST run with bist_fail=02E00000" > $(FAULTS_DIR)/bist_expected.fault; fi
+	@$(call expect,pass,check-bist,bist_good,$(BIST_HARNESS)) $(SUBMAKE) BIST_DIR=$(FAULTS_DIR)/bist_good check-bist
+	@$(call expect,fail,check-bist,bist_expected,$(BIST_HARNESS)) $(SUBMAKE) BIST_DIR=$(FAULTS_DIR)/bist_expected \
+	  BIST_RUNS='$(BIST_BAD_RUN)' check-bist
+endef
+
+.PHONY: check-faults-bist
+check-faults-bist: scripts/run_fault.sh
+	@mkdir -p $(FAULTS_DIR); rm -f $(FAULTS_DIR)/missed.txt $(FAULTS_DIR)/bist_*.fault
+	$(bist_faults)
+	@test ! -s $(FAULTS_DIR)/missed.txt || { sed 's/^/CHECK FAIL: /' $(FAULTS_DIR)/missed.txt; exit 1; }
+	@echo "check faults, BIST: PASS"
+
 # the power faults, also run alone by check-faults-power on copies of the latest power runs
 define power_faults
 	@rm -rf $(FAULTS_DIR)/power_*/
@@ -496,6 +538,9 @@ check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
 
 	@echo "power"
 	$(power_faults)
+
+	@echo "bist"
+	$(bist_faults)
 
 	@echo "ir"
 	@$(FAULT) ir-drop --report $(FAULT_PART_REPORT) --percent 2.5 --out $(FAULTS_DIR)/ir_drop/report.json \

@@ -948,7 +948,9 @@ fault runs the lowest failing macro is in partition 3, and in the
 matching run of the partition's bench it is in partition 0, so that each
 bench reads the address that its own draw can change.
 In every fault run each macro must see exactly the reads and writes of
-March C-.
+March C-.  ``make check-bist`` runs the bench's four BIST runs on the final
+netlists of both levels together, in the power bench's build of them,
+since sign-off simulates one level's netlist at a time.
 
 Constraints by mode
 -------------------

@@ -139,8 +139,29 @@ Known weaknesses
   flat timing on sign-off's extraction, within the check's bar.  Integration
   should keep 25 ps of hold margin at the top's ports for it.
 - The gate-enable assertion of the bench watches the partitions' root gates
-  through their macros only, since the simulator refuses ``bind``.
+  through their macros only, since sign-off's design check refuses
+  ``bind``.
 - The top's clock stage finds the crossing nets again to release them for
   hold repair, rather than reading those that placement held.
 - Sign-off's gate-level check simulates the partitions from their RTL at
   the top, so no single run covers BIST on both final netlists together.
+
+After the release
+-----------------
+
+The commits after 685d069 change no layout.  Both levels were built
+again from an empty build folder with the flow's threads at 4, and the
+top once more from its floorplan after the clock stage's last change.
+Every time, the final DEFs, netlists and views were byte-equal to those
+of top-f and s12, and the GDS files differed in their time stamps alone.
+
+- The clock stage lets go of the crossing nets that placement held,
+  read from the database, which mends the clock-stage weakness above.
+  It and the slew repair also share their driver searches now.
+- ``make check-bist`` runs the bench's four BIST runs on the final
+  netlists of both levels together.  All four passed on the netlists of
+  top-f and s12, which covers the last weakness above.
+- ``make route-probes`` reads the global route's overflow at its causes
+  (``runs/top_f_route.rst``).  The overflow itself is unchanged.
+- The bench's memory models take their fault plusargs, BIST access count
+  and idle-clock check from one include each, with the same behaviour.

@@ -88,6 +88,17 @@ Faults seen to fail
      - clock-to-output of every ``tile_*`` output raised by 150 ps in the top's fast model
      - ``FAIL: flat at FF: clock to output, late of tile_data[0] is 537.6 ps in the model and 395.4 ps in flat timing, 142.2 ps apart, bar 30.0 ps``
      - as above
+   * - check-bist
+     - the run with partition 3's faults expects failing macros ``02E00001`` in place of ``02E00000``
+     - ``CHECK FAIL: 1 of 1 BIST runs fail on the final netlists``
+     - ``make check-faults-bist``
+
+The ``check-bist`` fault was made after the release, on the release
+build (the sign-off netlists of runs top-f and s12) with the power bench
+built again from the bench of that time.  On its good input the check
+passed all four BIST runs, and ``make check-faults-bist`` ended with
+``check faults, BIST: PASS``.  Left without runs, the check fails with
+``CHECK FAIL: the bench lists no BIST run``.
 
 The slack faults were judged on the partition's own sessions (``func`` at
 SS, TT and FF), because the top has no flat timing logs yet.  The
