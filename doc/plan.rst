@@ -684,6 +684,9 @@ a channel (130 um of M7 is about 1.6 kOhm and 19 fF, within a flop's
 drive).  The tree's hold repair is the first to buffer them, beside the
 partition pin at the channel.  Global routing keeps 25% of M2 to M5 free
 for the detailed router and 10% of M6 and M7, which hold no cell pins.
+The route stage's global route still ends 58 tracks over that reserve
+(top-f), at partition 0's north-west corner and on the gcell columns that
+meet the M5 straps' via stacks (``runs/top_f_route.rst``).
 
 ====== ====== =========================================================== ============
 edge   pins   ports                                                       mean pitch
