@@ -51,11 +51,11 @@ The 108 nets removed in ``corner`` leave partition 0's north edge from
 three pin groups: the 64 release-mask bits, the descriptor signals and the
 BIST signals.  They join the partition to the walker and the BIST
 controller at the north end of the west strip, at y = 271 to 293 um, just
-below the partition's top edge at 293.76 um.  So each one's shortest path turns round the
-partition's north-west corner, through the few gcells above it.  The gcell
-at the corner keeps 13 tracks, since the partition covers part of it, and
-19 routes pass it in ``base``.  Without these nets the corner falls from
-29 tracks to 8.
+below the partition's top edge at 293.76 um.  So each one's shortest path
+turns round the partition's north-west corner, through the few gcells
+above it.  The gcell at the corner keeps 13 tracks, since the partition
+covers part of it, and 19 routes pass it in ``base``.  Without these nets
+the corner falls from 29 tracks to 8.
 
 Partitions 0 and 2 could take these groups on their west edge, which
 faces the west strip.  Partitions 1 and 3, however, stand mirrored so that
@@ -116,22 +116,27 @@ g17   M8 open to signals at a 10% reserve (as g14)     56 t
 g18   g17 and M4 reserve 0.20                          19 t
 g19   g17 and M4 reserve 0.15                          39 t
 g20   150 rounds of rip-up in place of 50              72 t
-g21   the nets on over-full edges routed again         72 t
-      incrementally, three times
+g21   the nets on over-full edges marked for an        72 t
+      incremental route, three times
 ===== ================================================ ==========
 
-A smaller M4 reserve gave less overflow at 0.20 than at 0.15 (g18, g19),
-so the figure moves by more than any one of these changes.  None of them
-is adopted.  The router ends its rounds of rip-up on its own once every
-edge has free tracks, whatever their number (g20).
+A smaller M4 reserve gave less overflow at 0.20 than at 0.15 (g15 and
+g16, g18 and g19), so the figure moves by more than any one of these
+changes.  None of them is adopted.  With 150 rounds allowed, the router
+stopped after 21, some rounds after no edge was short of tracks, as it
+did with 50 (g20).  In g21 an input pin of each net on an over-full edge
+was disconnected and connected again between the start and the end of an
+incremental route.  The overflow did not move, and whether those nets
+were routed again is not known.
 
 Where this leaves the target
 ----------------------------
 
-No overflow before detailed routing is not met.  The best figure of a
-full route stage is 33 tracks (trial g13); the release's is 58.  Neither
-cause alone clears it: without the corner nets 34 tracks remain, without
-the stacks 15, and without both 5.  Each cause is fixed by the design around it:
+No overflow before detailed routing is not met.  The best figure of a full
+route stage is 33 tracks (trial g13); the release's is 58.  Neither cause
+alone clears it: without the corner nets 34 tracks remain, without the
+stacks 15, and without both 5.  Each cause is fixed by the design around
+it:
 
 - the corner, by the walker's place in the west strip and the one
   partition plan shared by mirrored copies;
@@ -139,6 +144,6 @@ the stacks 15, and without both 5.  Each cause is fixed by the design around it:
 
 A coarser M5 pitch in the strips would halve the stacks, but it would
 lengthen the M1 rails' runs to a strap, and the top's worst rail already
-drops 1.75% against its 2.0% limit (top-f).  A pitch of 4.56 um, eight gcells, would keep every stack
-off a gcell edge, but that hides the stacks from the router rather than
-removing them.  Neither is taken.
+drops 1.75% against its 2.0% limit (top-f).  A pitch of 4.56 um, eight
+gcells, would keep every stack off a gcell edge, but that hides the stacks
+from the router rather than removing them.  Neither is taken.
