@@ -165,3 +165,8 @@ of top-f and s12, and the GDS files differed in their time stamps alone.
   (``runs/top_f_route.rst``).  The overflow itself is unchanged.
 - The bench's memory models take their fault plusargs, BIST access count
   and idle-clock check from one include each, with the same behaviour.
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit 600eae8, from an empty
+build folder, passed at both levels (runs s14 and top-h) with the figures
+of s12 and top-f, and every one of the project's checks passed on their
+netlists, ``check-bist`` among them (``runs/README.rst``).

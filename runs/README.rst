@@ -31,6 +31,8 @@ s12    685d069    wfp_part, whole sign-off     32      +54.0      0          +11
 top-f  685d069    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
 s13    903d37e    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-g  903d37e    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
+s14    600eae8    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-h  600eae8    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -97,6 +99,18 @@ of the project's checks passed on their netlists.  Runs s13 and top-g
 judged the same build again with ``--record`` at commit 903d37e, whose
 changes after the release touch only documents, the bench models and a
 reason text, and wrote ``signoff.csv``.
+
+Runs s14 and top-h are ``make signoff SIGNOFF_FLAGS=--release`` at commit
+600eae8, from an empty build folder with the flow's threads at 4.  That
+commit has the flow's later refactors and the check ``check-bist``.  The
+final DEFs equal those of s12 and top-f byte for byte.  Both sign-off runs
+passed with the release bars, with the same figures (excerpts
+``excerpts/s14_wfp_part.txt`` and ``excerpts/top_h_wfp_top.txt``).  Every
+one of the project's checks passed, ``check-bist`` among them, and
+``power.rst`` was written again with the same figures.  The whole target
+took 8,412 s: about 15 minutes to build, while CI ran beside it, 12 for
+the partition's sign-off, 58 for the top's and 54 for the checks, of which
+the power bench's build took 41.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
