@@ -359,17 +359,10 @@ BIST_RUNS ?= $(filter test=bist%,$(BENCH_RUNS))
 check-bist: $(BIST_HARNESS)
 	$(call need_files,$(BIST_HARNESS))
 	@test -n "$(strip $(BIST_RUNS))" || { echo "CHECK FAIL: the bench lists no BIST run"; exit 1; }
-	@mkdir -p $(BIST_DIR); failed=0; index=0; \
-	for run in $(BIST_RUNS); do \
-	  index=$$((index + 1)); \
-	  $(CHECK_TIMEOUT) $(BIST_HARNESS) $$(echo "$$run" | tr ',' '\n' | sed 's/^/+/') +seed=$(POWER_SEED) \
-	    +period_ns=$(BENCH_PERIOD_NS) > $(BIST_DIR)/run_$$index.log 2>&1; \
-	  last=$$(grep -v '^- ' $(BIST_DIR)/run_$$index.log | tail -n 1); \
-	  echo "$$(echo "$$run" | cut -d, -f1-2): $${last:-no output}"; \
-	  if [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "CHECK FAIL: $$failed of $$index BIST runs fail on the final netlists"; exit 1; fi; \
-	echo "BIST on both final netlists: PASS, $$index runs"
+	@mkdir -p $(BIST_DIR)
+	@{ $(call bench_runs,$(CHECK_TIMEOUT) $(BIST_HARNESS),$(BIST_DIR),$(BIST_RUNS),+seed=$(POWER_SEED)); } \
+	  || { echo "CHECK FAIL: a BIST run fails on the final netlists"; exit 1; }
+	@echo "BIST on both final netlists: PASS, $(words $(BIST_RUNS)) runs"
 
 # the BIST fault, also run alone by check-faults-bist: the run with partition 3's faults expects one more failing
 # macro than it has

@@ -90,7 +90,7 @@ Faults seen to fail
      - as above
    * - check-bist
      - the run with partition 3's faults expects failing macros ``02E00001`` in place of ``02E00000``
-     - ``CHECK FAIL: 1 of 1 BIST runs fail on the final netlists``
+     - ``FAIL  bist_fault_21``, then ``CHECK FAIL: a BIST run fails on the final netlists``
      - ``make check-faults-bist``
 
 The ``check-bist`` fault was made after the release, on the release

@@ -33,25 +33,31 @@ $(BENCH_BIN): $(BENCH_FILES) tb/wfp_tb_tests.svh tb/wfp_tb_watch.svh $(wildcard 
 	$(SIM_BENCH) --top-module wfp_tb -Itb --Mdir $(BENCH_DIR)/obj -o wfp_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
 
-# a run passes when its last line of its own is BENCH PASS; lines that start with "- " are the simulator's closing summary
+# $(call bench_runs,BINARY,LOG_DIR,RUNS,EXTRA_PLUSARGS): one shell command that runs each run word on a bench build
+# and ends with a failing status if any run fails. A run passes when its last line of its own is BENCH PASS and its
+# log holds no failure; lines that start with "- " are the simulator's closing summary.
+define bench_runs
+failed=0; \
+for run in $(3); do \
+  name=$$(echo "$$run" | cut -d, -f1 | cut -d= -f2); \
+  case "$$run" in *bist_macro=*) name="$$name"_$$(echo "$$run" | sed 's/.*bist_macro=\([0-9]*\).*/\1/');; esac; \
+  log=$(2)/$$name.log; \
+  start=$$(date +%s.%N); \
+  $(1) $$(echo "+$$run" | sed 's/,/ +/g') $(4) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+  last=$$(grep -v '^- ' $$log | tail -n 1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+    printf 'pass  %-14s %6.2f s\n' $$name $$seconds; \
+  else \
+    printf 'FAIL  %-14s %6.2f s  %s\n' $$name $$seconds $$log; failed=1; \
+  fi; \
+  grep '^FIGURE' $$log | sed 's/^/      /'; \
+done; \
+test $$failed -eq 0
+endef
+
 bench: $(BENCH_BIN)
-	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  name=$$(echo "$$run" | cut -d, -f1 | cut -d= -f2); \
-	  case "$$run" in *bist_macro=*) name="$$name"_$$(echo "$$run" | sed 's/.*bist_macro=\([0-9]*\).*/\1/');; esac; \
-	  log=$(BENCH_DIR)/$$name.log; \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
-	    printf 'pass  %-14s %6.2f s\n' $$name $$seconds; \
-	  else \
-	    printf 'FAIL  %-14s %6.2f s  %s\n' $$name $$seconds $$log; failed=1; \
-	  fi; \
-	  grep '^FIGURE' $$log | sed 's/^/      /'; \
-	done; \
-	exit $$failed
+	@$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR),$(BENCH_RUNS),)
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
