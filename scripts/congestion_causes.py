@@ -28,12 +28,13 @@ def read_layout(path):
         fail(f'cannot read {path}: {error}')
     strap = re.search(r'^strap_m5 width ([\d.]+) spacing ([\d.]+) pitch ([\d.]+) offset ([\d.]+)$', text, re.M)
     part = re.search(r'^partition0 ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$', text, re.M)
-    if not strap or not part:
-        fail(f'{path} lacks the strap or the partition line')
+    die = re.search(r'^die ([\d.]+)$', text, re.M)
+    if not strap or not part or not die:
+        fail(f'{path} lacks the strap, partition or die line')
     width, spacing, pitch, offset = (float(value) for value in strap.groups())
     # each pitch holds a VDD and a VSS strap, side by side
     centres = (offset + width / 2, offset + width + spacing + width / 2)
-    return centres, pitch, [float(value) for value in part.groups()]
+    return centres, pitch, [float(value) for value in part.groups()], float(die.group(1))
 
 
 def strap_distance(x, centres, pitch):
@@ -48,7 +49,7 @@ def summarize(label, path):
     entries = ENTRY.findall(text)
     if len(entries) != text.count('violation type:'):
         fail(f'{path}: {text.count("violation type:")} entries, {len(entries)} parsed')
-    centres, pitch, (part_x1, _, _, part_y2) = read_layout(path + '.layout')
+    centres, pitch, (part_x1, _, _, part_y2), die_width = read_layout(path + '.layout')
     corner = strap = other = 0
     columns = set()
     gcell = None
@@ -65,7 +66,7 @@ def summarize(label, path):
     total = corner + strap + other
     print(f'{label}: {total} tracks over on {len(entries)} edges; corner {corner}, strap columns {strap} '
           f'({len(columns)} columns), other {other}')
-    return gcell, centres, pitch
+    return gcell, centres, pitch, die_width
 
 
 def main():
@@ -76,10 +77,10 @@ def main():
         if '=' not in argument:
             fail(f'{argument} is not LABEL=REPORT')
         label, path = argument.split('=', 1)
-        size, centres, pitch = summarize(label, path)
+        size, centres, pitch, die_width = summarize(label, path)
         gcell = gcell or size
     if gcell:
-        boundaries = [gcell * index for index in range(1, 560)]
+        boundaries = [gcell * index for index in range(1, int(die_width / gcell) + 1)]
         near = sum(1 for x in boundaries if strap_distance(x, centres, pitch) < NEAR)
         print(f'gcell {gcell:.2f} um: {100 * near / len(boundaries):.0f}% of boundaries lie within {NEAR} um of a '
               f'strap centre')

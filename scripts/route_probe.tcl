@@ -10,15 +10,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/wfp_top/setup.tcl
 
-read_db $::env(STAGE_IN)
-read_top_corner_libraries {slow}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-apply_top_settings
-cap_rail_vias
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+global_route_setup
 set block [ord::get_db_block]
 set probe $::env(PROBE)
 if {$probe ni {base corner stacks both}} {
@@ -70,6 +62,7 @@ set dbu [$block getDbUnitsPerMicron]
 set box [[$block findInst u_part0] getBBox]
 set out [open $::env(PROBE_OUT).layout w]
 puts $out "strap_m5 $strap_m5"
+puts $out [format "die %.3f" [expr {[[$block getDieArea] xMax] / double($dbu)}]]
 puts $out [format "partition0 %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 close $out

@@ -3,20 +3,10 @@ source flow/lib/checks.tcl
 source flow/lib/routed.tcl
 source flow/wfp_top/setup.tcl
 
-read_db $::env(STAGE_IN)
-read_top_corner_libraries {slow fast}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-apply_top_settings
-set_propagated_clock [all_clocks]
+global_route_setup
 set stage_out $::env(STAGE_OUT)
 
-cap_rail_vias
-
 # global route
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -congestion_report_file ${stage_out}_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 foreach corner {slow fast} {

@@ -298,6 +298,21 @@ proc apply_top_settings {} {
   estimates_follow_extraction
 }
 
+# the clock-stage database made ready for a global route, as the route stage and its probes route it: libraries of
+# both corners, the propagated tree, capped rail vias and each layer's reserve
+proc global_route_setup {} {
+  read_db $::env(STAGE_IN)
+  read_top_corner_libraries {slow fast}
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  apply_top_settings
+  set_propagated_clock [all_clocks]
+  cap_rail_vias
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc open_top_stage {sdc} {
   read_db $::env(STAGE_IN)
   read_top_libraries
