@@ -117,8 +117,8 @@ Known weaknesses
   and west of the vertical channel's mouth.  Every such edge still has
   free tracks, and the detailed router leaves no marker, but the route
   stage does not end clean.  Its causes are read in
-  ``runs/top_f_route.rst``: partition 0's north-edge nets to the west
-  strip, and the supply stacks under the M5 straps.
+  ``runs/top_f_route.rst``: the supply stacks under the M5 straps, and
+  the turn round partition 0's north-west corner.
 - At the release, ``runs/signoff.csv`` held the figures of run top-d, and
   the release runs were judged against them by sign-off's record check,
   which passed, since sign-off refuses ``--record`` together with

@@ -9,10 +9,10 @@ at its causes.
 What was run
 ------------
 
-``make route-probes``, as committed with this record, on a build from an
-empty build folder whose final DEFs, netlists and views are byte-equal to
-those of top-f and s12.  It runs the first global route four times on the
-clock stage's database, with the route stage's layers and reserves:
+``make route-probes`` at commit f04df59, on a build whose final DEFs,
+netlists and views are byte-equal to those of top-f and s12.  It runs the
+first global route four times on the clock stage's database, set up as the
+route stage sets it up (``global_route_setup``):
 
 - ``base``: as built;
 - ``corner``: without the nets of partition 0's north pin groups that lead
@@ -21,51 +21,48 @@ clock stage's database, with the route stage's layers and reserves:
   straps;
 - ``both``: without either.
 
-The probe loads the slow corner alone, so its first route differs from
-the route stage's (52 tracks).  Its four routes compare with one another.
-``scripts/congestion_causes.py`` sorts each route's over-full edges by
-place, and ``scripts/route_cut.py`` counts the route stage's wires across
-the north strip.
+Its ``base`` route equals the route stage's first route of top-f, 52
+tracks on 50 edges.  ``scripts/congestion_causes.py`` sorts each route's
+over-full edges by place, and ``scripts/route_cut.py`` counts the route
+stage's wires across the north strip.
 
 ========= ================ ============ ============== =======
 probe     overflow         at the       on strap       other
                            corner       columns
 ========= ================ ============ ============== =======
-base      72 t on 69 e     29 t         41 t (8)       2 t
-corner    34 t on 34 e     8 t          23 t (8)       3 t
-stacks    15 t on 14 e     6 t          2 t (1)        7 t
-both      5 t on 5 e       0 t          0 t (0)        5 t
+base      52 t on 50 e     17 t         33 t (4)       2 t
+corner    62 t on 61 e     14 t         47 t (10)      1 t
+stacks    7 t on 6 e       5 t          2 t (1)        0 t
+both      4 t on 4 e       3 t          0 t (0)        1 t
 ========= ================ ============ ============== =======
 
 Tracks (t) and gcell edges (e) are as the router counts them.  "At the
 corner" is within 3 um of partition 0's west edge and 18 um of its top.
 "Strap columns" are edges whose boundary lies within 0.1 um of an M5
 strap's centre, with the number of such columns in brackets.  The report
-merges some edges, so its entries number 62, 32, 12 and 5.  The two
-causes together account for 67 of the 72 tracks.
+merges some edges, so its entries number 46, 57, 4 and 3.
+
+A first version of the probe loaded the slow corner alone and left the
+clocks ideal.  Its routes read 72, 34, 15 and 5 tracks, and showed the
+corner nets as a cause, which the probe as the route stage sets it up does
+not.
 
 The corner
 ----------
 
-The 108 nets removed in ``corner`` leave partition 0's north edge from
-three pin groups: the 64 release-mask bits, the descriptor signals and the
-BIST signals.  They join the partition to the walker and the BIST
-controller at the north end of the west strip, at y = 271 to 293 um, just
-below the partition's top edge at 293.76 um.  So each one's shortest path
-turns round the partition's north-west corner, through the few gcells
-above it.  The gcell at the corner keeps 13 tracks, since the partition
-covers part of it, and 19 routes pass it in ``base``.  Without these nets
-the corner falls from 29 tracks to 8.
-
-Partitions 0 and 2 could take these groups on their west edge, which
-faces the west strip.  Partitions 1 and 3, however, stand mirrored so that
-their clock pins face the vertical channel.  The same pins would then lie
-on the die's east edge, where only the 2.16 um core margin lies.
+The gcell at partition 0's north-west corner keeps 13 tracks, since the
+partition covers part of it, and 18 routes pass it in ``base``.  Routes
+between the north strip and the west strip turn round this corner.  The
+108 nets removed in ``corner`` are the ones that leave partition 0's north
+edge for the west strip: the 64 release-mask bits, the descriptor signals
+and the BIST signals.  Without them the corner still reads 14 tracks, and
+the whole route 62, so they are not shown to be its cause.  A few tracks
+stay at the corner in every probe, 3 even without both causes.
 
 The strap columns
 -----------------
 
-Outside the corner, 41 of the 43 tracks over lie on the 18% of gcell
+Outside the corner, 33 of the 35 tracks over lie on the 18% of gcell
 boundaries that meet an M5 strap.  Each strap is joined to every rail of
 its net by a stack of vias from M1.  Its pads on M2 and M4 close a track
 or two of each layer across the strap.
@@ -74,7 +71,8 @@ The stacks stand at every strap, 2.16 um apart.  The router's gcells are
 0.57 um wide, so a gcell boundary meets a strap at about one strap in
 five.  Those columns read the stacks on top of the 25% reserve; the
 others do not see them.  Without the stacks, the columns clear (probe
-``stacks``, 41 tracks to 2).
+``stacks``, 33 tracks to 2), and the whole route falls from 52 tracks to
+7.
 
 The gcell grid cannot be moved.  With ``-grid_origin`` given, and with a
 gcell grid of 0.54 um written into the database before routing, the
@@ -104,8 +102,9 @@ busiest cut, at x = 165 um, fills about three quarters.
 Trials at the same first route
 ------------------------------
 
-Each trial changed the probe's set-up by hand, at the first route of
-``base``:
+Each trial changed the first version of the probe's set-up by hand (the
+slow corner alone, ideal clocks), at the first route of its ``base``,
+which read 72 tracks:
 
 ===== ================================================ ==========
 trial change                                           overflow
@@ -133,14 +132,11 @@ Where this leaves the target
 ----------------------------
 
 No overflow before detailed routing is not met.  The best figure of a full
-route stage is 33 tracks (trial g13); the release's is 58.  Neither cause
-alone clears it: without the corner nets 34 tracks remain, without the
-stacks 15, and without both 5.  Each cause is fixed by the design around
-it:
-
-- the corner, by the walker's place in the west strip and the one
-  partition plan shared by mirrored copies;
-- the strap columns, by the supply grid and the router's fixed gcells.
+route stage is 33 tracks (trial g13); the release's is 58.  The supply
+stacks under the M5 straps account for 45 of the route stage's 52
+first-route tracks; without them 7 remain, 5 of them at partition 0's
+corner.  The stacks are fixed by the supply grid and the router's fixed
+gcells.
 
 A coarser M5 pitch in the strips would halve the stacks, but it would
 lengthen the M1 rails' runs to a strap, and the top's worst rail already
