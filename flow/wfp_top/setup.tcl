@@ -40,6 +40,14 @@ set partition_slots {
 
 # power grid
 set rail_width 0.018
+# In the strips and channels the rails reach the grid through M3 straps, and M3 reaches the M6 straps through one
+# row of cuts. Stacked straight up to M5 straps at a 2.16 um pitch, as before, the rails put via pads on M2 and M4
+# beside every rail at every strap, across the horizontal routes, and those stacks held 45 of the 52 tracks of the
+# route stage's first global-route overflow in run top-f (runs/top_f_route.rst). The strips' cells dropped at most
+# 0.93% in run top-h, far under the bar; the top's worst drop is at the partitions' pins, which the M7 straps feed.
+set strap_m3 {width 0.09 spacing 0.072 pitch 4.32 offset 1.08}
+set rail_strap_cut_rows 1
+# M5 straps stand over the pointer macros alone, for their M4 supply pins
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
 set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 2.16}
 set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
