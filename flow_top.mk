@@ -147,7 +147,7 @@ $(CONGESTION_MAPS): $(TOP_DIR)/%.png: $(TOP_DIR)/5_route.def scripts/congestion_
 congestion-top: $(CONGESTION_MAPS)
 
 # the first global route's overflow read at its causes, on the clock-stage database: as routed, without partition
-# 0's north pin groups, without the supply vias under the M5 straps, and without both; and the route stage's wires
+# 0's north pin groups, without the supply vias between M1 and M5, and without both; and the route stage's wires
 # across the north strip (runs/top_f_route.rst)
 ROUTE_PROBES := base corner stacks both
 ROUTE_PROBE_DIR := $(TOP_DIR)/probes
@@ -157,7 +157,7 @@ $(ROUTE_PROBE_DIR)/%_congestion.rpt: $(TOP_DIR)/4_clock.odb scripts/route_probe.
 	STAGE_IN=$< SDC=$(TOP_SDC) PROBE=$* PROBE_OUT=$@ PARTITION_LEF=$(TOP_PART_LEF) PARTITION_LIB=$(TOP_PART_LIB) \
 	  PARTITION_VIEWS=$(TOP_VIEWS) $(PNR) scripts/route_probe.tcl > $(ROUTE_PROBE_DIR)/$*.log 2>&1 \
 	  || { tail -n 5 $(ROUTE_PROBE_DIR)/$*.log; exit 1; }
-	@grep -E '^probe:|GRT-9010' $(ROUTE_PROBE_DIR)/$*.log
+	@grep -E '^probe:|$(ROUTE_OVERFLOW_LINES)' $(ROUTE_PROBE_DIR)/$*.log || true
 route-probes: $(foreach probe,$(ROUTE_PROBES),$(ROUTE_PROBE_DIR)/$(probe)_congestion.rpt) $(TOP_DIR)/5_route.def
 	python3 scripts/congestion_causes.py $(foreach probe,$(ROUTE_PROBES),$(probe)=$(ROUTE_PROBE_DIR)/$(probe)_congestion.rpt)
 	python3 scripts/route_cut.py $(TOP_DIR)/5_route.def 49.3,100,140,165,176,200,250 293.8,341.2

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Sort the over-full gcell edges of a global route's congestion report by place: the junction at partition 0's
-north-west corner, the columns whose edge meets an M5 supply strap, and the rest. Also gives the share of all gcell
-boundaries across the die that meet a strap, against which the columns' share is read.
+north-west corner, the columns whose edge meets a strap that the rails reach (M3), and the rest. Also gives the share
+of all gcell boundaries across the die that meet a strap, against which the columns' share is read.
 
 Usage: congestion_causes.py LABEL=REPORT [LABEL=REPORT ...]; each REPORT has REPORT.layout beside it (route_probe.tcl).
 """
 
+import bisect
 import re
 import sys
 
@@ -26,19 +27,19 @@ def read_layout(path):
         text = open(path).read()
     except OSError as error:
         fail(f'cannot read {path}: {error}')
-    strap = re.search(r'^strap_m5 width ([\d.]+) spacing ([\d.]+) pitch ([\d.]+) offset ([\d.]+)$', text, re.M)
+    straps = re.search(r'^rail_straps ([\d. ]+)$', text, re.M)
     part = re.search(r'^partition0 ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$', text, re.M)
     die = re.search(r'^die ([\d.]+)$', text, re.M)
-    if not strap or not part or not die:
+    if not straps or not part or not die:
         fail(f'{path} lacks the strap, partition or die line')
-    width, spacing, pitch, offset = (float(value) for value in strap.groups())
-    # each pitch holds a VDD and a VSS strap, side by side
-    centres = (offset + width / 2, offset + width + spacing + width / 2)
-    return centres, pitch, [float(value) for value in part.groups()], float(die.group(1))
+    # the centres of the vertical M3 straps, VDD and VSS, as the database has them
+    centres = sorted(float(value) for value in straps.group(1).split())
+    return centres, [float(value) for value in part.groups()], float(die.group(1))
 
 
-def strap_distance(x, centres, pitch):
-    return min(abs(((x - centre + pitch / 2) % pitch) - pitch / 2) for centre in centres)
+def strap_distance(x, centres):
+    index = bisect.bisect_left(centres, x)
+    return min(abs(x - centres[near]) for near in (index - 1, index) if 0 <= near < len(centres))
 
 
 def summarize(label, path):
@@ -49,7 +50,7 @@ def summarize(label, path):
     entries = ENTRY.findall(text)
     if len(entries) != text.count('violation type:'):
         fail(f'{path}: {text.count("violation type:")} entries, {len(entries)} parsed')
-    centres, pitch, (part_x1, _, _, part_y2), die_width = read_layout(path + '.layout')
+    centres, (part_x1, _, _, part_y2), die_width = read_layout(path + '.layout')
     corner = strap = other = 0
     columns = set()
     gcell = None
@@ -58,7 +59,7 @@ def summarize(label, path):
         gcell = x2 - x1
         if part_x1 - 3 <= x1 <= part_x1 + 3 and part_y2 - 1 <= y1 <= part_y2 + 18:
             corner += over
-        elif direction == 'Horizontal' and strap_distance(x2, centres, pitch) < NEAR:
+        elif direction == 'Horizontal' and strap_distance(x2, centres) < NEAR:
             strap += over
             columns.add(round(x2, 2))
         else:
@@ -66,7 +67,7 @@ def summarize(label, path):
     total = corner + strap + other
     print(f'{label}: {total} tracks over on {len(entries)} edges; corner {corner}, strap columns {strap} '
           f'({len(columns)} columns), other {other}')
-    return gcell, centres, pitch, die_width
+    return gcell, centres, die_width
 
 
 def main():
@@ -77,11 +78,11 @@ def main():
         if '=' not in argument:
             fail(f'{argument} is not LABEL=REPORT')
         label, path = argument.split('=', 1)
-        size, centres, pitch, die_width = summarize(label, path)
+        size, centres, die_width = summarize(label, path)
         gcell = gcell or size
     if gcell:
         boundaries = [gcell * index for index in range(1, int(die_width / gcell) + 1)]
-        near = sum(1 for x in boundaries if strap_distance(x, centres, pitch) < NEAR)
+        near = sum(1 for x in boundaries if strap_distance(x, centres) < NEAR)
         print(f'gcell {gcell:.2f} um: {100 * near / len(boundaries):.0f}% of boundaries lie within {NEAR} um of a '
               f'strap centre')
 

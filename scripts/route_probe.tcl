@@ -3,7 +3,8 @@
 #   PROBE=base    nothing removed
 #   PROBE=corner  the nets of partition 0's north pin groups that lead to the west strip (release masks, descriptor
 #                 and BIST signals) are removed
-#   PROBE=stacks  the supply vias from the M1 rails up to the M5 straps are removed
+#   PROBE=stacks  the supply vias between M1 and M5 are removed: those from the rails up to the M3 straps and the
+#                 lower cuts of those from M3 up to the M6 straps
 #   PROBE=both    both of these
 # The database is not saved; the congestion report goes to PROBE_OUT.
 source flow/lib/common.tcl
@@ -57,11 +58,25 @@ if {$probe in {stacks both}} {
 
 global_route -congestion_report_file $::env(PROBE_OUT) -allow_congestion -verbose
 
-# what the summary needs to place the over-full edges: the M5 straps and partition 0's outline, in microns
+# what the summary needs to place the over-full edges: the straps that the rails reach and partition 0's outline, in
+# microns
 set dbu [$block getDbUnitsPerMicron]
 set box [[$block findInst u_part0] getBBox]
 set out [open $::env(PROBE_OUT).layout w]
-puts $out "strap_m5 $strap_m5"
+set centres {}
+foreach net_name $supply_nets {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M3" && [$shape getDY] > [$shape getDX]} {
+        lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      }
+    }
+  }
+}
+if {![llength $centres]} {
+  flow_fail "probe: no M3 supply strap found"
+}
+puts $out "rail_straps [lmap centre [lsort -integer -unique $centres] { format %.3f [expr {$centre / double($dbu)}] }]"
 puts $out [format "die %.3f" [expr {[[$block getDieArea] xMax] / double($dbu)}]]
 puts $out [format "partition0 %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
