@@ -44,7 +44,8 @@ set rail_width 0.018
 # row of cuts. Stacked straight up to M5 straps at a 2.16 um pitch, as before, the rails put via pads on M2 and M4
 # beside every rail at every strap, across the horizontal routes, and those stacks held 45 of the 52 tracks of the
 # route stage's first global-route overflow in run top-f (runs/top_f_route.rst). The strips' cells dropped at most
-# 0.93% in run top-h, far under the bar; the top's worst drop is at the partitions' pins, which the M7 straps feed.
+# 1.25% in run top-h, on VDD beside the upper pointer macro, and 1.64% with this grid (run top-i), under the 2.0%
+# bar; the top's worst drop, 1.75% on VSS, is at the partitions' pins, which the M7 straps feed.
 set strap_m3 {width 0.09 spacing 0.072 pitch 4.32 offset 1.08}
 set rail_strap_cut_rows 1
 # M5 straps stand over the pointer macros alone, for their M4 supply pins
