@@ -16,6 +16,13 @@ its figures from those runs still hold.  Each figure names the run that
 made it, or the project check that measured it on the netlists of runs
 top-f and s12.  The runs are listed in ``runs/README.rst``.
 
+After release 1.0 the top's supply grid in the strips changed (run top-i,
+``runs/top_i.rst``), and ``views/`` now holds the views of that layout.
+Its ports, pins, outline and supply pins are as below; its timing
+differs: setup +10.2 ps at SS and hold +2.9 ps at FF at sign-off, and a
+static drop of VSS 1.75% and VDD 1.64%.  The figures below remain those of
+release 1.0 unless they name run top-i.
+
 Block
 -----
 
@@ -496,7 +503,8 @@ top-f and s12.  These limitations remain:
   reads +57.0 ps.  A flat run of the chip should note which arrival its
   timer takes for the capture clock of these ports.
 - The top's global route leaves 58 tracks of overflow on 56 gcell edges
-  after its repairs, before detailed routing (top-f).  The overflow lies at
+  after its repairs, before detailed routing (top-f), and 6 tracks on 6
+  edges with the grid of run top-i.  The overflow lies at
   the junction of the west and north strips and in the crossbar west of the
   vertical channel's mouth.  Every such edge has free tracks, the detailed
   router left no marker, and sign-off's routing and DRC checks passed.

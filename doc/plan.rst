@@ -684,9 +684,12 @@ a channel (130 um of M7 is about 1.6 kOhm and 19 fF, within a flop's
 drive).  The tree's hold repair is the first to buffer them, beside the
 partition pin at the channel.  Global routing keeps 25% of M2 to M5 free
 for the detailed router and 10% of M6 and M7, which hold no cell pins.
-The route stage's global route still ends 58 tracks over that reserve
-(top-f), at partition 0's north-west corner and on the gcell columns that
-meet the M5 straps' via stacks (``runs/top_f_route.rst``).
+Up to top-f the rails of the strips were stacked straight up to M5
+straps every 2.16 um, and the route stage's global route ended 58 tracks
+over that reserve, 45 of its first route's 52 on gcell columns that meet
+those stacks (``runs/top_f_route.rst``).  With the rails stopping at M3
+straps (below), the route stage of top-i ends 6 tracks over the reserve,
+3 of them at partition 0's north-west corner (``runs/top_i.rst``).
 
 ====== ====== =========================================================== ============
 edge   pins   ports                                                       mean pitch
@@ -801,15 +804,26 @@ Power grid
 ===== ============================ ========== ========== ===========================
 layer where                        width (um) pitch (um) joins
 ===== ============================ ========== ========== ===========================
-M5    strips and channels          0.120      2.16       M1 rails, M6
-M6    strips and channels          0.288      4.32       M5, M7
+M3    strips and channels          0.090      4.32       M1 rails, M6
+M5    over the pointer macros      0.120      2.16       macro M4 pins, M6
+M6    strips and channels          0.288      4.32       M3, M5, M7
 M7    whole die                    0.544      10.8       M6, partition M6 pins, M8
 M8    whole die                    2.0        6.4        M7, M9
 M9    whole die, top supply pins   2.0        6.4        M8, bumps
 ===== ============================ ========== ========== ===========================
 
 The pitch is that of one VDD and VSS pair, so M8 and M9 are 62% covered by
-metal.  They carry no signals, so they take their widest straps, which
+metal.  The rails reach the M3 straps through stacks of V1 and V2, and M3
+reaches the M6 straps through stacks of V3 to V5 with one row of cuts, so
+that M4 carries supply pads only under the M6 straps, a track or two high.
+Stacked straight up to M5 straps every 2.16 um, as the partition's rails
+are, the rails put pads on M2 and M4 beside every rail at every strap,
+across the strips' horizontal routes, and those stacks held most of the
+top's global-route overflow up to top-f.  The strips' cells dropped at most
+1.25% in run top-h and 1.64% in run top-i, both on VDD beside the upper
+pointer macro, against the 2.0% bar.  The top's worst drop, 1.75% on VSS,
+lies at the partitions' pins, which the M7 straps feed and which this
+change does not touch.  They carry no signals, so they take their widest straps, which
 brought the VSS drop of run top-s3 (2.10%) under the bar.  The grid is fed from bumps on a 50 um pitch with VDD and VSS in a
 checkerboard, and the drop analysis feeds each rail at every bump's pad
 footprint on M9.  The cuts between M6 and M7 are pitched 0.078 um and those

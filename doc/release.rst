@@ -149,7 +149,7 @@ Known weaknesses
 After the release
 -----------------
 
-The commits after 685d069 change no layout.  Both levels were built
+The commits after 685d069 up to 600eae8 change no layout.  Both levels were built
 again from an empty build folder with the flow's threads at 4, and the
 top once more from its floorplan after the clock stage's last change.
 Every time, the final DEFs, netlists and views were byte-equal to those
@@ -170,3 +170,22 @@ of top-f and s12, and the GDS files differed in their time stamps alone.
 build folder, passed at both levels (runs s14 and top-h) with the figures
 of s12 and top-f, and every one of the project's checks passed on their
 netlists, ``check-bist`` among them (``runs/README.rst``).
+
+The top's supply grid changed after that (commit e781eef).  The rails of
+the strips and channels now reach M3 straps, and M3 reaches the M6 straps
+through one row of cuts, in place of stacks from every rail up to M5
+straps, whose pads on M2 and M4 closed the horizontal routes at every
+strap.  The route stage's global route now ends 6 tracks over the
+adjusted capacity, where it ended 58, which addresses the first weakness
+above without closing it.  The GDS merge renames a partition cell that
+bears the name of another drawing in the top (commit 557f118), which the
+new grid's vias needed.  ``make signoff SIGNOFF_FLAGS=--record`` at commit
+557f118, from an empty build folder, passed at both levels (runs s15 and
+top-i, ``runs/top_i.rst``).  The top's setup slack at SS is +10.2 ps and
+hold at FF +2.9 ps, its worst drop is still 1.75% on VSS, and VDD at the
+cells beside the upper pointer macro drops 1.64% where it dropped 1.25%.
+Of the project's checks on its netlists, all passed but flat setup at SS,
+which misses by 13.2 ps at the output ``slc3_req_tag[0]`` and stands in
+``signoff/pending``.  This layout is not a release: release 1.0 and the views and figures above
+remain those of commit 685d069, while ``views/`` now holds the views of
+top-i.

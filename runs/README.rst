@@ -33,6 +33,8 @@ s13    903d37e    wfp_part, whole sign-off     32      +54.0      0          +11
 top-g  903d37e    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
 s14    600eae8    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-h  600eae8    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
+s15    557f118    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-i  557f118    wfp_top, whole sign-off      32      +10.2      0          +2.9     6 (GR)        0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -112,6 +114,17 @@ took 8,412 s: about 15 minutes to build, while CI ran beside it, 12 for
 the partition's sign-off, 58 for the top's and 54 for the checks, of which
 the power bench's build took 41.
 
+Runs s15 and top-i are ``make signoff SIGNOFF_FLAGS=--record`` at commit
+557f118, from an empty build folder with the flow's threads at 4, after
+the top's rails were moved to M3 straps (``top_i.rst``).  The partition's
+final DEF equals s14's byte for byte.  Both sign-off runs passed and
+wrote ``signoff.csv`` (excerpts ``excerpts/s15_wfp_part.txt`` and
+``excerpts/top_i_wfp_top.txt``).  The top's route stage left 6 tracks of
+global-route overflow, where top-f and top-h left 58.  The project's checks passed but for flat
+setup at SS, -13.2 ps at one slice-port output, which stands in
+``signoff/pending``.  The whole target took 7,292 s: 9 minutes to build,
+11 for the partition's sign-off, 53 for the top's and 54 for the checks.
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
@@ -121,4 +134,5 @@ its tries, and top-b), ``checks.rst`` (the own checks seen to fail),
 top-b and s9), ``top_c.rst`` (the global route at its causes, the ECO
 stage, the clean build and top-c), ``top_e.rst`` (the release runs, the
 clock tree's spread and the trials that bounded it), ``top_f_route.rst``
-(the last global-route overflow read at its causes).
+(the global-route overflow of top-f read at its causes), ``top_i.rst``
+(the rails moved to M3 straps, the trials behind it, and top-i).

@@ -143,3 +143,14 @@ lengthen the M1 rails' runs to a strap, and the top's worst rail already
 drops 1.75% against its 2.0% limit (top-f).  A pitch of 4.56 um, eight
 gcells, would keep every stack off a gcell edge, but that hides the stacks
 from the router rather than removing them.  Neither is taken.
+
+After this record
+-----------------
+
+Read against the sign-off's drop analysis of run top-h, the 1.75% above is
+the drop at the partitions' supply pins, which the M7 straps feed; the
+strips' own cells dropped at most 1.25% there (VDD, beside the upper
+pointer macro).  So the strips' grid had room, and run top-i changes how the rails reach it rather than how often:
+the rails now stop at M3 straps, and M3 joins the M6 straps through one
+row of cuts, so the stacks no longer put pads on M2 and M4 beside every
+rail at every strap (``runs/top_i.rst``).
