@@ -177,10 +177,14 @@ The flat miss is at the output ``slc3_req_tag[0]``, launched by
 ``u_walker.u_issue.g_slice[3].read_ptr`` at 564.5 ps of clock and
 captured against the budget's reference register,
 ``u_merge.g_part[3].stored[0]``, at 475.4 ps, flat; the path's own cells
-and wires take 397.9 ps, 110 ps of it in one repeater.  Sign-off, which
-times the partitions by their views, reads +10.2 ps at worst on the same
-layout.  Why flat timing reads this port 23 ps worse than sign-off was
-not read in this run.  The miss stands in ``signoff/pending``, and top-f,
+and wires take 397.9 ps, 110 ps of it in one repeater.  Sign-off's
+timing session for ``func`` at SS, run again by hand with a report of this
+one port added, times the same path at +49.9 ps: the launch clock arrives
+at 564.6 ps there too, but the reference register's clock at 548.0 ps.
+So the 63 ps between the two readings lie in the arrival of that
+reference register, whose clock path runs through the top's tree alone,
+72.6 ps later in sign-off than flat.  Why the two timers part there was
+not read in this session.  The miss stands in ``signoff/pending``, and top-f,
 whose flat and sign-off setup were both +24.8 ps, had none.
 
 ``runs/power.rst`` was written by this run's ``check-power``, and names
