@@ -813,7 +813,14 @@ M9    whole die, top supply pins   2.0        6.4        M8, bumps
 ===== ============================ ========== ========== ===========================
 
 The pitch is that of one VDD and VSS pair, so M8 and M9 are 62% covered by
-metal.  The rails reach the M3 straps through stacks of V1 and V2, and M3
+metal.  They carry no signals, so they take their widest straps, which
+brought the VSS drop of run top-s3 (2.10%) under the bar.  The grid is fed from bumps on a 50 um pitch with VDD and VSS in a
+checkerboard, and the drop analysis feeds each rail at every bump's pad
+footprint on M9.  The cuts between M6 and M7 are pitched 0.078 um and those
+between M8 and M9 0.114 um, because the default via arrays break the kit's
+cut spacing.  
+
+The rails reach the M3 straps through stacks of V1 and V2, and M3
 reaches the M6 straps through stacks of V3 to V5 with one row of cuts, so
 that M4 carries supply pads only under the M6 straps, a track or two high.
 Stacked straight up to M5 straps every 2.16 um, as the partition's rails
@@ -822,13 +829,8 @@ across the strips' horizontal routes, and those stacks held most of the
 top's global-route overflow up to top-f.  The strips' cells dropped at most
 1.25% in run top-h and 1.64% in run top-i, both on VDD beside the upper
 pointer macro, against the 2.0% bar.  The top's worst drop, 1.75% on VSS,
-lies at the partitions' pins, which the M7 straps feed and which this
-change does not touch.  They carry no signals, so they take their widest straps, which
-brought the VSS drop of run top-s3 (2.10%) under the bar.  The grid is fed from bumps on a 50 um pitch with VDD and VSS in a
-checkerboard, and the drop analysis feeds each rail at every bump's pad
-footprint on M9.  The cuts between M6 and M7 are pitched 0.078 um and those
-between M8 and M9 0.114 um, because the default via arrays break the kit's
-cut spacing.  
+lies at the partitions' pins, which the M7 straps feed; the M3 straps
+leave that path as it was.
 
 Power
 -----

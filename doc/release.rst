@@ -149,9 +149,10 @@ Known weaknesses
 After the release
 -----------------
 
-The commits after 685d069 up to 600eae8 change no layout.  Both levels were built
-again from an empty build folder with the flow's threads at 4, and the
-top once more from its floorplan after the clock stage's last change.
+The commits after 685d069 up to 600eae8 change no layout.  Both levels
+were built again from an empty build folder with the flow's threads at 4,
+and the top once more from its floorplan after the clock stage's last
+change.
 Every time, the final DEFs, netlists and views were byte-equal to those
 of top-f and s12, and the GDS files differed in their time stamps alone.
 
@@ -186,6 +187,6 @@ hold at FF +2.9 ps, its worst drop is still 1.75% on VSS, and VDD at the
 cells beside the upper pointer macro drops 1.64% where it dropped 1.25%.
 Of the project's checks on its netlists, all passed but flat setup at SS,
 which misses by 13.2 ps at the output ``slc3_req_tag[0]`` and stands in
-``signoff/pending``.  This layout is not a release: release 1.0 and the views and figures above
-remain those of commit 685d069, while ``views/`` now holds the views of
-top-i.
+``signoff/pending``.  This layout is not a release: release 1.0 and the
+views and figures above remain those of commit 685d069, while ``views/``
+now holds the views of top-i.

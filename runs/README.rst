@@ -120,9 +120,9 @@ the top's rails were moved to M3 straps (``top_i.rst``).  The partition's
 final DEF equals s14's byte for byte.  Both sign-off runs passed and
 wrote ``signoff.csv`` (excerpts ``excerpts/s15_wfp_part.txt`` and
 ``excerpts/top_i_wfp_top.txt``).  The top's route stage left 6 tracks of
-global-route overflow, where top-f and top-h left 58.  The project's checks passed but for flat
-setup at SS, -13.2 ps at one slice-port output, which stands in
-``signoff/pending``.  The whole target took 7,292 s: 9 minutes to build,
+global-route overflow, where top-f and top-h left 58.  The project's
+checks passed but for flat setup at SS, -13.2 ps at one slice-port output,
+which stands in ``signoff/pending``.  The whole target took 7,292 s: 9 minutes to build,
 11 for the partition's sign-off, 53 for the top's and 54 for the checks.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition

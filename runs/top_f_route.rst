@@ -150,7 +150,8 @@ After this record
 Read against the sign-off's drop analysis of run top-h, the 1.75% above is
 the drop at the partitions' supply pins, which the M7 straps feed; the
 strips' own cells dropped at most 1.25% there (VDD, beside the upper
-pointer macro).  So the strips' grid had room, and run top-i changes how the rails reach it rather than how often:
-the rails now stop at M3 straps, and M3 joins the M6 straps through one
-row of cuts, so the stacks no longer put pads on M2 and M4 beside every
-rail at every strap (``runs/top_i.rst``).
+pointer macro).  So the strips' grid had room, and run top-i changes how
+the rails reach it: they now stop at M3 straps every 4.32 um, and M3
+joins the M6 straps through one row of cuts, so the stacks no longer put
+pads on M2 and M4 beside every rail at every strap
+(``runs/top_i.rst``).

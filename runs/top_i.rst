@@ -1,5 +1,5 @@
 Run top-i: the strips' rails reach M3 straps, and the global route's overflow falls from 58 tracks to 6
-======================================================================================================
+=======================================================================================================
 
 Up to run top-h the rails of the top's strips and channels were stacked
 from M1 straight up to M5 straps every 2.16 um.  Those stacks held 45 of
