@@ -105,6 +105,15 @@ set eco_max_slew 300
 set eco_slew_buffer BUFx4_ASAP7_75t_R
 set eco_slew_passes 4
 set eco_setup_margin 10
+# The flat check, and any timer that counts an output budget from its reference register's early arrival with credit
+# only for the clock path that the register shares with the launching one, counts it from sign-off's reference
+# register, which the flow cannot know before sign-off. In run top-i, that register shared only the trunk with the
+# launching register of slc3_req_tag[0], and the budget there came 27.0 ps earlier than from the flow's own; sign-off's
+# extraction read that port's long wire 15.1 ps slower. With the 10 ps above, the output ports' paths aim 45 ps past
+# the bar, over those 42.1 ps.
+set eco_port_margin 35
+# the buffer sizes that the buffers on an output's path may take where it misses, each in its own threshold voltage
+set eco_port_buffer_kinds {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set eco_route_iterations 30
 set fill_cells {}
 foreach vt {R L} {
