@@ -500,7 +500,12 @@ top-f and s12.  These limitations remain:
   (``runs/hold_probe.rst``) read the capture clock of ``scan_out[2]`` at FF
   45.9 ps apart, which is the early-late spread of that 16-cell clock path.
   Flat hold at ``scan_out[3]`` in ``shift`` at FF is +3.3 ps where sign-off
-  reads +57.0 ps.  A flat run of the chip should note which arrival its
+  reads +57.0 ps.  At setup the two swap ends: the flat timer takes the
+  register's early arrival, with credit only for the clock path that it
+  shares with the launching register, and on run top-i's layout it read
+  the output ``slc3_req_tag[0]`` 63.1 ps below sign-off (``runs/top_j.rst``).
+  Since run top-j the top's ECO aims the outputs' paths 45 ps past
+  the bar for this.  A flat run of the chip should note which arrival its
   timer takes for the capture clock of these ports.
 - The top's global route leaves 58 tracks of overflow on 56 gcell edges
   after its repairs, before detailed routing (top-f), and 6 tracks on 6

@@ -784,12 +784,40 @@ routes)          hold to +10 ps                               after this repair 
 ECO (extracted)  slew drivers to 300 ps; setup by sizes to    slew twice the 8.8 ps measured; setup and
                  +10 ps; hold to +10 ps                       hold the 1 ps extraction difference and the
                                                               clock buffers' difference, as above
+ECO, outputs     the buffers on an output's path sized, and   the budget's reference register and the long
+                 setup by sizes, to +45 ps                    port wires, 42.1 ps at ``slc3_req_tag[0]``
+                                                              in run top-i, as below
 ================ ============================================ ============================================
 
 A driver that the repairs may not resize, a partition's output pin or a
 port's buffer, gets its slew buffer half way to the centre of its loads,
 because a buffer beside it would weaken the net.  The ECO checks slew again
 after each reroute, four times at most.
+
+An output's budget counts from a reference register, the register nearest
+the tree's mean arrival, and each timer picks its own.  The flow's timer,
+and the one that the project's flat timing runs in, take that register's
+early arrival, with credit only for the clock path that it shares with the
+launching register.  Sign-off's own timer takes the late arrival, with no
+such credit.  In run top-i the flat check, on sign-off's reference
+register, put ``slc3_req_tag[0]`` at -13.2 ps, where sign-off read
++49.9 ps: that register shared only the trunk with the launching one, and
+its early arrival lay 72.6 ps before its late one.  The flow's own
+reference shared more of the tree, and gave that budget 27.0 ps more;
+sign-off's extraction read the port's long wire 15.1 ps slower.  So the
+ECO moves every output budget 35 ps earlier while it repairs setup, which
+with the ordinary 10 ps puts the outputs' aim 45 ps past the bar, over the
+42.1 ps measured.  The flow cannot know sign-off's reference register
+before sign-off, so the margin stands for it.
+
+The placer leaves some port buffers far from their ports, where they drive
+the port's wire, directly or through the route stage's slew repeaters;
+the repairs had kept them at the port buffer's size, BUFx4.  Where an
+output misses the aim, the ECO gives each buffer between it and its logic
+the size, from BUFx4 to BUFx16f in its own threshold voltage, that gives
+its driving cell the best slack, and checks again after each reroute.  A
+port buffer behind which the route stage put a repeater no longer drives
+its port, and the repairs may size it too.
 
 The port budgets count from the tree's mean arrival, so the ECO reads its
 constraints after extraction.  Read before it, in run top-a, they named a

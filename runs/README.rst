@@ -35,6 +35,7 @@ s14    600eae8    wfp_part, whole sign-off     32      +54.0      0          +11
 top-h  600eae8    wfp_top, whole sign-off      32      +24.8      0          +3.2     58 (GR)       0        die 110,681
 s15    557f118    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-i  557f118    wfp_top, whole sign-off      32      +10.2      0          +2.9     6 (GR)        0        die 110,681
+top-j  06442cd    wfp_top, whole sign-off      32      +8.4       0          +3.1     6 (GR)        0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -125,6 +126,15 @@ checks passed but for flat setup at SS, -13.2 ps at one slice-port output,
 which stands in ``signoff/pending``.  The whole target took 7,292 s: 9 minutes to build,
 11 for the partition's sign-off, 53 for the top's and 54 for the checks.
 
+Run top-j is the top with an ECO stage that aims the outputs' paths 45 ps
+past the bar and sizes the buffers on them, at commit 06442cd
+(``top_j.rst``).  The top was built from an empty build folder, and
+``make signoff-top SIGNOFF_FLAGS=--record`` judged a byte-equal build of
+the same commit, with the partition's run s15; it passed and wrote
+``signoff.csv`` (excerpt ``excerpts/top_j_wfp_top.txt``).  The flat check's
+trial on top-i's routed database read setup +8.5 ps at SS, where top-i
+missed by 13.2 ps.
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
@@ -135,4 +145,6 @@ top-b and s9), ``top_c.rst`` (the global route at its causes, the ECO
 stage, the clean build and top-c), ``top_e.rst`` (the release runs, the
 clock tree's spread and the trials that bounded it), ``top_f_route.rst``
 (the global-route overflow of top-f read at its causes), ``top_i.rst``
-(the rails moved to M3 straps, the trials behind it, and top-i).
+(the rails moved to M3 straps, the trials behind it, and top-i),
+``top_j.rst`` (the flat setup miss read at its cause, the outputs' aim,
+and top-j).
