@@ -16,12 +16,15 @@ its figures from those runs still hold.  Each figure names the run that
 made it, or the project check that measured it on the netlists of runs
 top-f and s12.  The runs are listed in ``runs/README.rst``.
 
-After release 1.0 the top's supply grid in the strips changed (run top-i,
-``runs/top_i.rst``), and ``views/`` now holds the views of that layout.
-Its ports, pins, outline and supply pins are as below; its timing
-differs: setup +10.2 ps at SS and hold +2.9 ps at FF at sign-off, and a
-static drop of VSS 1.75% and VDD 1.64%.  The figures below remain those of
-release 1.0 unless they name run top-i.
+Release 1.1, commit 63fdf29, replaces it: the top in run top-k and the
+partition in run s16 passed sign-off with the release bars, and
+``views/`` holds their views.  Its ports, pins, outline and supply pins
+are as below.  Its timing, drop and power differ; the table under
+*Timing* gives release 1.1, and the other figures below remain those of
+release 1.0 unless they name a later run.  Release 1.1's are all listed in
+``doc/release.rst``: setup +8.4 ps at SS and hold +3.1 ps at FF at
+sign-off, a static drop of VSS 1.75% and VDD 1.64%, and flat setup
++8.5 ps and hold +3.2 ps.
 
 Block
 -----
@@ -82,15 +85,15 @@ FF (``fast``)    0.77 V, 0 C   ``_fast``
 ============================================ ===================== ====== ===========================
 figure                                       result                limit  source
 ============================================ ===================== ====== ===========================
-setup WNS at SS, ``wfp_top``                 +24.8 ps              0      sign-off, top-f
-hold WNS, ``wfp_top``, any corner or mode    +3.2 ps at FF         0      sign-off, top-f
-setup WNS at SS, ``wfp_part``                +54.0 ps              0      sign-off, s12
-hold WNS, ``wfp_part``, any corner           +11.5 ps              0      sign-off, s12
-worst slew, ``wfp_top``                      302.3 ps              320 ps sign-off, top-f
-setup at SS, flat across both levels         +24.8 ps              0      ``make check-flat-timing``,
-                                                                          top-f and s12
-hold, flat across both levels                +3.3 ps at FF         0      ``make check-flat-timing``,
-                                                                          top-f and s12
+setup WNS at SS, ``wfp_top``                 +8.4 ps               0      sign-off, top-k
+hold WNS, ``wfp_top``, any corner or mode    +3.1 ps at FF         0      sign-off, top-k
+setup WNS at SS, ``wfp_part``                +54.0 ps              0      sign-off, s16
+hold WNS, ``wfp_part``, any corner           +11.5 ps              0      sign-off, s16
+worst slew, ``wfp_top``                      300.9 ps              320 ps sign-off, top-k
+setup at SS, flat across both levels         +8.5 ps               0      ``make check-flat-timing``,
+                                                                          top-k and s16
+hold, flat across both levels                +3.2 ps at FF         0      ``make check-flat-timing``,
+                                                                          top-k and s16
 ============================================ ===================== ====== ===========================
 
 Flat timing reads the scan outputs' hold about 40 ps lower than sign-off

@@ -1,5 +1,173 @@
-Valencia-WFP release 1.0
+Valencia-WFP release 1.1
 ========================
+
+Release 1.1 is the design at commit 63fdf29, built from an empty build
+folder with ``make signoff SIGNOFF_FLAGS=--release``.  Both levels passed
+sign-off with the release bars, the partition in run s16 and the top in
+run top-k, and the project's own checks passed on their netlists.  Release
+1.0 (commit 685d069) is described after this release's notes.
+
+Changes since release 1.0
+-------------------------
+
+- The rails of the top's strips and channels reach M3 straps, and M3
+  reaches the M6 straps through one row of cuts (commit e781eef,
+  ``runs/top_i.rst``).  The route stage's global route now ends 6 tracks
+  over the adjusted capacity before detailed routing, where release 1.0's
+  ended 58.
+- The GDS merge renames a partition cell that bears the name of another
+  drawing in the top (commit 557f118), which the new grid's vias needed.
+- The top's ECO stage aims the outputs' paths 45 ps past the bar, and
+  sizes the buffers on an output's path where it misses (commit 7604c0e,
+  ``runs/top_j.rst``).  On the new grid, flat setup at SS had missed by
+  13.2 ps at an output whose budget the flat timer counts from the
+  reference register's early arrival; it now passes.
+- ``make check-bist`` runs the bench's four BIST runs on the final
+  netlists of both levels together, and the bench's memory models take
+  their fault plusargs, BIST access count and idle-clock check from one
+  include each.
+- The partition is unchanged: its final DEF and netlist equal release
+  1.0's byte for byte.
+
+Results
+-------
+
+========== ================================ =========== ===================================
+level      sign-off with ``--release``      wall time   key figures
+========== ================================ =========== ===================================
+wfp_part   SIGNOFF PASS, 30 checks (s16)    688 s        setup +54.0 ps, hold +11.5 ps,
+                                                        drop 0.23%, 42.8 mW
+wfp_top    SIGNOFF PASS, 31 checks (top-k)  3,237 s        setup +8.4 ps, hold +3.1 ps at FF,
+                                                        worst slew 300.9 ps, port-register
+                                                        skew 40.8 ps, drop VSS 1.75% and
+                                                        VDD 1.64%, 198.6 mW, 0 router and
+                                                        DRC markers
+========== ================================ =========== ===================================
+
+The project's own checks ran in the same ``make signoff``:
+
+================================ ============================================================
+check                            result on the netlists of top-k and s16
+================================ ============================================================
+``make check-scan``              PASS, 8 chains of 5,524 or 5,525 flops at the top, 4 of
+                                 1,812 in the partition
+``make check-reset``             PASS
+``make check-figures``           PASS, SLVT 0%, starting utilization 54.06%, channels
+                                 11.688 and 10.8 um
+``make check-flat-timing``       PASS, setup +8.5 ps at SS, hold +3.2 ps at FF
+``make check-clock-tree``        PASS, insertion 564.5 ps and skew 88.9 ps at SS, skew
+                                 81.3 ps at TT and 75.7 ps at FF
+``make check-timing-model``      PASS, largest difference 39.1 ps (4.0%)
+``make check-ir``                PASS, VSS 2.47% and VDD 2.34% at 1.25 x full load
+``make check-power``             PASS, idle 7.1% and quarter load 24.6% of full load
+``make check-bist``              PASS, 4 runs
+``make check-proofs``            PASS
+================================ ============================================================
+
+``make equivalence-top`` proved the top's routed netlist of run top-j's
+build equal to the RTL, and ``make equivalence-part`` the partition's
+placed netlist of run s15's build; both netlists are byte-equal to the
+release build's.  The README's targets table gives every target against its figure.
+
+Views
+-----
+
+The views are those described in "Valencia-WFP views for integration".
+``make views`` builds them into ``build/views``, and the LEF and Liberty
+files are also committed in ``views/``, equal to the built ones (sign-off's
+``rebuilt`` check).  The SHA-256 values below are those of the release
+build.  The GDS files carry the time of their writing, so a later build
+gives other values for them alone.
+
+================================== ================================================================
+file in build/views                SHA-256
+================================== ================================================================
+``wfp_part/wfp_part.bist.sdc``     8cbc1d7a68a6caa7fdb17019654876f38e951dab1245941f00f393521e95e987
+``wfp_part/wfp_part.func.sdc``     6a5bc18c9b75957044f926dafaadbb5b7256e86f18bd1ba053f47906360861eb
+``wfp_part/wfp_part.gds``          741c13de77bf99bf5757500cd327a733dcad7cfb6569a8e51080148c4b199567
+``wfp_part/wfp_part.lef``          bd8e6460e9bcee1fe6724109359699129ccc95ed485392db7c7d9749c774d638
+``wfp_part/wfp_part.shift.sdc``    44fe2de43a57edc62cbbede5861c00f9ffda5a69975823ed334873a02afb5959
+``wfp_part/wfp_part.v``            a30b7bfd6de1535fed8b9e4d56a208a4ea023b69b8cf22912c5f86d290811bbe
+``wfp_part/wfp_part.views.sdc``    ab7571e186eca6b1073b4419e2f1bff0e067c16fc5f56ad30df0247feb90950b
+``wfp_part/wfp_part_fast.lib``     117f5dca648c26fbe3e265b977290b68015824a28ab837e0bd70b556559c1169
+``wfp_part/wfp_part_fast.spef``    3e961c7716a671c536b67c26e1dce3a4294b3aa153788fc70d2dfc429da292a4
+``wfp_part/wfp_part_slow.lib``     14b7114366937950733921ff5584b2f04d46c60b4b179ada0284664b7eff4651
+``wfp_part/wfp_part_slow.spef``    43852a231dff73d7b869d840ad0b1a81eb5270bab0553a74257646a55e4d80ac
+``wfp_part/wfp_part_typical.lib``  fce4e2f769052aa66ac00eb1f963d11d6680ae5e9ff685dd05782710e9b0a059
+``wfp_part/wfp_part_typical.spef`` 461584a3f30825f75bf32b82c3432cd8f03eb2e3f7d4495608b5bc13f9c057fd
+``wfp_top/wfp_top.bist.sdc``       1283d4f3e4598231387c4990a53e373f6a19ed040e2160a8c6d21e9d037b48b6
+``wfp_top/wfp_top.func.sdc``       bdd3fd726456de373ab884c50f71d6d3aa1bddfdad8f688a47df08d7bd57081c
+``wfp_top/wfp_top.gds``            507f5dbc4f5287e20398490e754bb0c4c09c4e48e780c6d4c2634cf9f6282635
+``wfp_top/wfp_top.lef``            4315250ef3edebb761e9c54e52f014926783b5b39db28fdf48a1a8aa1285cf3c
+``wfp_top/wfp_top.shift.sdc``      52ec479d3c6b2e6103639c2037bc1b12577216a3db32eaab14214cac66f936a6
+``wfp_top/wfp_top.v``              a66525752ee3234846025dfae750d83ee62d09bd08e27fa62d0fd12ad070782f
+``wfp_top/wfp_top.views.sdc``      b13407eab4e96baccb3748cf2adb7d25b1325ecb699502c5c1f0bbd9472e2c3e
+``wfp_top/wfp_top_fast.lib``       8ac47bf5f6a636835d62f254c380c46e779ed1fe3827184f6f56ac75588f751b
+``wfp_top/wfp_top_fast.spef``      48d92db8f4239b6cfd87c819d1c30dd87d23ae1aab448930d42b32d582ab8b64
+``wfp_top/wfp_top_slow.lib``       373857929a5f6c2aa391bf498e385cd77ee109505eab656da39bc5faa72f7206
+``wfp_top/wfp_top_slow.spef``      3df140423497d3a51b3b9822fa20be366d08dc634b0696173a5929b8e9933ef1
+``wfp_top/wfp_top_typical.lib``    64cdbe9aeb682d0468abb2fe3498423cb41ffebb5462f543918fe6d4d955f1f8
+``wfp_top/wfp_top_typical.spef``   baa11300872275765f69df33a74a01f74208d7b27f768052a8e4a7d5bc500297
+================================== ================================================================
+
+Power
+-----
+
+``make check-power`` measured the three workloads on the final netlists of
+runs top-k and s16, with sign-off's extracted parasitics, at TT and
+1.125 GHz, one bench run each with seed 1 (``runs/power.rst``).  Macros are
+counted at the specification's figures for each macro enabled in the
+window.
+
+============ ===================== ============ ============== ======= ========= =================
+measurement  bench test            window (ns)  standard cells macros  total     share of full load
+============ ===================== ============ ============== ======= ========= =================
+full load    ``test=workload``     88 to 794    64.9 mW        58.4 mW 123.3 mW  reference
+idle         ``test=idle``         203 to 2,423 8.7 mW         0       8.7 mW    7.1%, limit 15%
+quarter load ``test=quarter_load`` 88 to 1,569  30.4 mW        58.4 mW 88.8 mW   24.6%, limit 40%
+============ ===================== ============ ============== ======= ========= =================
+
+The share is standard-cell power over the full-load total, as the
+specification defines it.  Against the full-load standard-cell power
+alone, idle is 13.4% and quarter load 46.8%.
+
+Known weaknesses
+----------------
+
+- The top's global route leaves 6 tracks of overflow on 6 gcell edges
+  after its repairs, before detailed routing.  Three are at partition 0's
+  north-west corner, where the partition's top edge covers part of the
+  lowest gcell row of the north strip; the rest are single tracks in the
+  north strip.  Every such edge has free tracks and the detailed router
+  leaves no marker.  The attempts on record are in ``runs/top_c.rst``,
+  ``runs/top_e.rst``, ``runs/top_f_route.rst`` and ``runs/top_i.rst``.
+- The ECO's 35 ps margin for the outputs stands for a reference register
+  that the flow cannot know before sign-off, and was measured on one
+  layout, top-i.  A layout whose reference register shares less of the
+  tree with an output's launching register may need it read again with
+  ``make check-flat-timing``.
+- The flat timer and sign-off's timer take an output budget's reference
+  register from opposite ends of the on-chip variation: flat hold at the
+  scan outputs reads about 40 ps lower than sign-off's, and flat setup at
+  the slice outputs about 60 ps lower.  Both pass.
+- The top's setup slack at SS is +8.4 ps, and VDD beside the upper pointer
+  macro drops 1.64% against the 2.0% bar, where release 1.0 read +24.8 ps
+  and 1.25%.
+- At the release, ``runs/signoff.csv`` held the figures of run top-j, and
+  the release run was judged against them by sign-off's record check,
+  since sign-off refuses ``--record`` together with ``--release``.
+- The flow's own constraints time the crossings between ``clk`` and
+  ``pclk`` by a maximum delay without clock latency, so the flow does not
+  see the skew between the two trees in ``shift``.  The trees are built to
+  track over the corners, and flat timing covers the crossings.
+- The top's flow reacts strongly to small changes: the grid change alone
+  moved the ECO's setup from +21.2 ps to +9.0 ps in the flow's extraction.
+- The top's timing model reads hold at the ports up to 20.8 ps better than
+  flat timing on sign-off's extraction, within the check's bar.
+  Integration should keep 25 ps of hold margin at the top's ports for it.
+
+Release 1.0
+-----------
 
 Release 1.0 is the design at commit 685d069, built from an empty build
 folder with ``make signoff SIGNOFF_FLAGS=--release``.  Both levels passed
@@ -7,7 +175,7 @@ sign-off with the release bars, the partition in run s12 and the top in
 run top-f, and the project's own checks passed on their netlists.
 
 Results
--------
+~~~~~~~
 
 ========== ================================ =========== ===================================
 level      sign-off with ``--release``      wall time   key figures
@@ -46,7 +214,7 @@ on the same build.  The README's targets table gives every target against
 its figure.
 
 Views
------
+~~~~~
 
 The views are those described in "Valencia-WFP views for integration".
 ``make views`` builds them into ``build/views``, and the LEF and Liberty
@@ -87,7 +255,7 @@ file in build/views                SHA-256
 ================================== ================================================================
 
 Power
------
+~~~~~
 
 ``make check-power`` measured the three workloads on the final netlists of
 runs top-f and s12, with sign-off's extracted parasitics, at TT and
@@ -110,7 +278,7 @@ full-load total, as the specification defines it.  Against the full-load
 standard-cell power alone, idle is 13.5% and quarter load 46.9%.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The top's global route leaves 58 tracks of overflow on 56 gcell edges
   before detailed routing, at the junction of the west and north strips
@@ -147,7 +315,7 @@ Known weaknesses
   the top, so no single run covers BIST on both final netlists together.
 
 After the release
------------------
+~~~~~~~~~~~~~~~~~
 
 The commits after 685d069 up to 600eae8 change no layout.  Both levels
 were built again from an empty build folder with the flow's threads at 4,

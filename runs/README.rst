@@ -36,6 +36,8 @@ top-h  600eae8    wfp_top, whole sign-off      32      +24.8      0          +3.
 s15    557f118    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-i  557f118    wfp_top, whole sign-off      32      +10.2      0          +2.9     6 (GR)        0        die 110,681
 top-j  06442cd    wfp_top, whole sign-off      32      +8.4       0          +3.1     6 (GR)        0        die 110,681
+s16    63fdf29    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
+top-k  63fdf29    wfp_top, whole sign-off      32      +8.4       0          +3.1     6 (GR)        0        die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -134,6 +136,17 @@ the same commit, with the partition's run s15; it passed and wrote
 ``signoff.csv`` (excerpt ``excerpts/top_j_wfp_top.txt``).  The flat check's
 trial on top-i's routed database read setup +8.5 ps at SS, where top-i
 missed by 13.2 ps.
+
+Runs s16 and top-k are ``make signoff SIGNOFF_FLAGS=--release`` at commit
+63fdf29, release 1.1, from an empty build folder with the flow's threads
+at 4.  The final DEFs and netlists equal those of s15 and top-j byte for
+byte.  Both sign-off runs passed with the release bars, and their record
+checks passed against the figures of s15 and top-j (excerpts
+``excerpts/s16_wfp_part.txt`` and ``excerpts/top_k_wfp_top.txt``).  Every
+one of the project's checks passed, flat setup at SS at +8.5 ps, and
+``power.rst`` was written again.  The whole target took 7,429 s: 9
+minutes to build, 11 for the partition's sign-off, 54 for the top's and 50
+for the checks.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),

@@ -120,4 +120,10 @@ wfp_top    SIGNOFF PASS, 30 checks (top-j)  setup +8.4 ps at SS (top-i: +10.2), 
 The first record run of this build stopped at sign-off's ``rebuilt``
 check, since ``views/`` still held top-i's timing models; commit 06442cd
 holds the new ones, and the run was started again.  The project's checks
-ran on these netlists in the release run that followed (``README.rst``).
+ran on these netlists in release run top-k, which followed at commit
+63fdf29 with the same layout, and all passed (``README.rst``).
+
+The stage's own check on the budgets was seen to fail once on a bad
+input: in the first trial the budgets were set back with ``-add_delay``,
+which keeps the larger of two values, and the flow stopped with "the
+output budgets did not move by -35 ps".
