@@ -35,9 +35,9 @@ Results
 ========== ================================ =========== ===================================
 level      sign-off with ``--release``      wall time   key figures
 ========== ================================ =========== ===================================
-wfp_part   SIGNOFF PASS, 30 checks (s16)    688 s        setup +54.0 ps, hold +11.5 ps,
+wfp_part   SIGNOFF PASS, 30 checks (s16)    688 s       setup +54.0 ps, hold +11.5 ps,
                                                         drop 0.23%, 42.8 mW
-wfp_top    SIGNOFF PASS, 31 checks (top-k)  3,237 s        setup +8.4 ps, hold +3.1 ps at FF,
+wfp_top    SIGNOFF PASS, 31 checks (top-k)  3,237 s     setup +8.4 ps, hold +3.1 ps at FF,
                                                         worst slew 300.9 ps, port-register
                                                         skew 40.8 ps, drop VSS 1.75% and
                                                         VDD 1.64%, 198.6 mW, 0 router and
@@ -57,7 +57,7 @@ check                            result on the netlists of top-k and s16
 ``make check-flat-timing``       PASS, setup +8.5 ps at SS, hold +3.2 ps at FF
 ``make check-clock-tree``        PASS, insertion 564.5 ps and skew 88.9 ps at SS, skew
                                  81.3 ps at TT and 75.7 ps at FF
-``make check-timing-model``      PASS, largest difference 39.1 ps (4.0%)
+``make check-timing-model``      PASS, largest difference 39.1 ps (4.0%, bar 5%)
 ``make check-ir``                PASS, VSS 2.47% and VDD 2.34% at 1.25 x full load
 ``make check-power``             PASS, idle 7.1% and quarter load 24.6% of full load
 ``make check-bist``              PASS, 4 runs
@@ -67,7 +67,8 @@ check                            result on the netlists of top-k and s16
 ``make equivalence-top`` proved the top's routed netlist of run top-j's
 build equal to the RTL, and ``make equivalence-part`` the partition's
 placed netlist of run s15's build; both netlists are byte-equal to the
-release build's.  The README's targets table gives every target against its figure.
+release build's.  The README's targets table gives every target against
+its figure.
 
 Views
 -----
@@ -149,10 +150,10 @@ Known weaknesses
 - The flat timer and sign-off's timer take an output budget's reference
   register from opposite ends of the on-chip variation: flat hold at the
   scan outputs reads about 40 ps lower than sign-off's, and flat setup at
-  the slice outputs about 60 ps lower.  Both pass.
+  ``slc3_req_tag[0]`` read 63.1 ps lower on top-i's layout.  Both pass.
 - The top's setup slack at SS is +8.4 ps, and VDD beside the upper pointer
   macro drops 1.64% against the 2.0% bar, where release 1.0 read +24.8 ps
-  and 1.25%.
+  and, at those cells, 1.25% (run top-h, byte-equal to top-f).
 - At the release, ``runs/signoff.csv`` held the figures of run top-j, and
   the release run was judged against them by sign-off's record check,
   since sign-off refuses ``--record`` together with ``--release``.
