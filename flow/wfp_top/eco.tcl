@@ -89,8 +89,8 @@ proc shift_output_budgets {margin} {
 # An output's port buffer was sized for the port's own load, but the placer can leave it far from its port, so
 # that it drives the port's wire, directly or through the repairs' repeaters, which were sized for slew alone. So
 # where an output misses the aim, each buffer between it and its logic, from the port back, takes the size of its
-# kind in its own threshold voltage that gives the cell driving it the best slack, the smaller on a tie. A kept
-# buffer is kept again at its new size. Returns the number resized.
+# kind in its own threshold voltage that gives the cell driving it the best slack; a size must gain more than
+# 0.05 ps to replace the present one. A kept buffer is kept again at its new size. Returns the number resized.
 proc size_output_repeaters {kinds aim} {
   set repeaters [dict create]
   foreach port [all_outputs] {
