@@ -85,8 +85,23 @@ module wfp_regs (
                     (req_addr == ADDR_TILES) || (req_addr == ADDR_COMMANDS) ||
                     (req_addr == ADDR_BIST_FAIL) || (req_addr == ADDR_BIST_FIRST);
 
-  wire enable_write = req_write && hit_ctrl && req_strb[0] &&
-                      ((access && !bist_write) || ((state == BIST_WAIT) && bist_grant));
+  // a bist start keeps its enable bit from the access, because an apb reset may clear the payload
+  // before the grant
+  reg start_enable_write;
+  reg start_enable_value;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      start_enable_write <= 1'b0;
+      start_enable_value <= 1'b0;
+    end else if (access && bist_write) begin
+      start_enable_write <= req_strb[0];
+      start_enable_value <= req_wdata[0];
+    end
+  end
+
+  wire granted_enable = (state == BIST_WAIT) && bist_grant && start_enable_write;
+  wire enable_write   = (access && !bist_write && req_write && hit_ctrl && req_strb[0]) || granted_enable;
   wire [3:0] error_clear = (access && req_write && hit_error && req_strb[0]) ? req_wdata[3:0] : 4'd0;
   wire [3:0] error_set   = {err_row_count, err_format, err_row_length, err_protocol};
 
@@ -158,7 +173,7 @@ module wfp_regs (
     if (!rst_n) begin
       enable_reg <= 1'b1;
     end else if (enable_write) begin
-      enable_reg <= req_wdata[0];
+      enable_reg <= granted_enable ? start_enable_value : req_wdata[0];
     end
   end
 
