@@ -8,11 +8,13 @@ module wfp_slice_rsp (
   input  wire [255:0] rsp_data,
   input  wire [7:0]   rsp_tag,
   input  wire         rsp_last,
+  input  wire         rsp_keep,
 
   output wire         head_valid,
   output wire [255:0] head_data,
   output wire [7:0]   head_tag,
   output wire         head_last,
+  output wire         head_keep,
   input  wire         head_pop
 );
 
@@ -25,8 +27,10 @@ module wfp_slice_rsp (
   reg  [255:0] entry1_data;
   reg  [7:0]   head_tag_reg;
   reg          head_last_reg;
+  reg          head_keep_reg;
   reg  [7:0]   next_tag;
   reg          next_last;
+  reg          next_keep;
 
   wire         push;
   wire         pop;
@@ -91,10 +95,12 @@ module wfp_slice_rsp (
     if (full ? pop : (push & ((level == 2'd0) | pop))) begin
       head_tag_reg <= full ? next_tag : rsp_tag;
       head_last_reg <= full ? next_last : rsp_last;
+      head_keep_reg <= full ? next_keep : rsp_keep;
     end
     if (push & (level == 2'd1) & ~pop) begin
       next_tag <= rsp_tag;
       next_last <= rsp_last;
+      next_keep <= rsp_keep;
     end
   end
 
@@ -102,5 +108,6 @@ module wfp_slice_rsp (
   assign head_data = read_pointer ? entry1_data : entry0_data;
   assign head_tag = head_tag_reg;
   assign head_last = head_last_reg;
+  assign head_keep = head_keep_reg;
 
 endmodule

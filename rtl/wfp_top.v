@@ -199,7 +199,9 @@ module wfp_top (
   wire [1023:0] rsp_head_data;
   wire [31:0]   rsp_head_tag;
   wire [3:0]    rsp_head_last;
+  wire [3:0]    rsp_head_keep;
   wire [3:0]    rsp_head_pop;
+  wire [3:0]    rsp_keep;
 
   wfp_slice_rsp u_slice_rsp0 (
     .clk        (clk),
@@ -210,10 +212,12 @@ module wfp_top (
     .rsp_data   (slc0_rsp_data),
     .rsp_tag    (slc0_rsp_tag),
     .rsp_last   (slc0_rsp_last),
+    .rsp_keep   (rsp_keep[0]),
     .head_valid (rsp_head_valid[0]),
     .head_data  (rsp_head_data[255:0]),
     .head_tag   (rsp_head_tag[7:0]),
     .head_last  (rsp_head_last[0]),
+    .head_keep  (rsp_head_keep[0]),
     .head_pop   (rsp_head_pop[0])
   );
 
@@ -226,10 +230,12 @@ module wfp_top (
     .rsp_data   (slc1_rsp_data),
     .rsp_tag    (slc1_rsp_tag),
     .rsp_last   (slc1_rsp_last),
+    .rsp_keep   (rsp_keep[1]),
     .head_valid (rsp_head_valid[1]),
     .head_data  (rsp_head_data[511:256]),
     .head_tag   (rsp_head_tag[15:8]),
     .head_last  (rsp_head_last[1]),
+    .head_keep  (rsp_head_keep[1]),
     .head_pop   (rsp_head_pop[1])
   );
 
@@ -242,10 +248,12 @@ module wfp_top (
     .rsp_data   (slc2_rsp_data),
     .rsp_tag    (slc2_rsp_tag),
     .rsp_last   (slc2_rsp_last),
+    .rsp_keep   (rsp_keep[2]),
     .head_valid (rsp_head_valid[2]),
     .head_data  (rsp_head_data[767:512]),
     .head_tag   (rsp_head_tag[23:16]),
     .head_last  (rsp_head_last[2]),
+    .head_keep  (rsp_head_keep[2]),
     .head_pop   (rsp_head_pop[2])
   );
 
@@ -258,10 +266,12 @@ module wfp_top (
     .rsp_data   (slc3_rsp_data),
     .rsp_tag    (slc3_rsp_tag),
     .rsp_last   (slc3_rsp_last),
+    .rsp_keep   (rsp_keep[3]),
     .head_valid (rsp_head_valid[3]),
     .head_data  (rsp_head_data[1023:768]),
     .head_tag   (rsp_head_tag[31:24]),
     .head_last  (rsp_head_last[3]),
+    .head_keep  (rsp_head_keep[3]),
     .head_pop   (rsp_head_pop[3])
   );
 
@@ -283,29 +293,38 @@ module wfp_top (
   wire          err_protocol;
 
   wfp_xbar u_xbar (
-    .clk          (clk),
-    .rst_n        (fetch_rst_n),
-    .test_mode    (test_mode),
-    .head_valid   (rsp_head_valid),
-    .head_data    (rsp_head_data),
-    .head_tag     (rsp_head_tag),
-    .head_last    (rsp_head_last),
-    .head_pop     (rsp_head_pop),
-    .note_valid   (note_valid),
-    .note_tag     (note_tag),
-    .note_mask    (note_mask),
-    .done_valid   (done_valid),
-    .done_tag     (done_tag),
-    .ptr_valid    (ptr_valid),
-    .ptr_ready    (ptr_ready),
-    .ptr_tag      (ptr_tag),
-    .ptr_half     (ptr_half),
-    .ptr_data     (ptr_data),
-    .beat_valid   (beat_valid),
-    .beat_slot    (beat_slot),
-    .beat_half    (beat_half),
-    .beat_data    (beat_data),
-    .err_protocol (err_protocol)
+    .clk            (clk),
+    .rst_n          (fetch_rst_n),
+    .test_mode      (test_mode),
+    .head_valid     (rsp_head_valid),
+    .head_data      (rsp_head_data),
+    .head_tag       (rsp_head_tag),
+    .head_last      (rsp_head_last),
+    .head_keep      (rsp_head_keep),
+    .head_pop       (rsp_head_pop),
+    .req_taken      ({slc3_req_valid & slc3_req_ready, slc2_req_valid & slc2_req_ready,
+                     slc1_req_valid & slc1_req_ready, slc0_req_valid & slc0_req_ready}),
+    .req_taken_tag  ({slc3_req_tag, slc2_req_tag, slc1_req_tag, slc0_req_tag}),
+    .rsp_taken      ({slc3_rsp_valid & slc3_rsp_ready, slc2_rsp_valid & slc2_rsp_ready,
+                     slc1_rsp_valid & slc1_rsp_ready, slc0_rsp_valid & slc0_rsp_ready}),
+    .rsp_taken_tag  ({slc3_rsp_tag, slc2_rsp_tag, slc1_rsp_tag, slc0_rsp_tag}),
+    .rsp_taken_last ({slc3_rsp_last, slc2_rsp_last, slc1_rsp_last, slc0_rsp_last}),
+    .rsp_keep       (rsp_keep),
+    .note_valid     (note_valid),
+    .note_tag       (note_tag),
+    .note_mask      (note_mask),
+    .done_valid     (done_valid),
+    .done_tag       (done_tag),
+    .ptr_valid      (ptr_valid),
+    .ptr_ready      (ptr_ready),
+    .ptr_tag        (ptr_tag),
+    .ptr_half       (ptr_half),
+    .ptr_data       (ptr_data),
+    .beat_valid     (beat_valid),
+    .beat_slot      (beat_slot),
+    .beat_half      (beat_half),
+    .beat_data      (beat_data),
+    .err_protocol   (err_protocol)
   );
 
   // walker

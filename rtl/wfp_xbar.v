@@ -7,7 +7,15 @@ module wfp_xbar (
   input  wire [1023:0] head_data,
   input  wire [31:0]   head_tag,
   input  wire [3:0]    head_last,
+  input  wire [3:0]    head_keep,
   output wire [3:0]    head_pop,
+
+  input  wire [3:0]    req_taken,
+  input  wire [31:0]   req_taken_tag,
+  input  wire [3:0]    rsp_taken,
+  input  wire [31:0]   rsp_taken_tag,
+  input  wire [3:0]    rsp_taken_last,
+  output wire [3:0]    rsp_keep,
 
   input  wire [1:0]    note_valid,
   input  wire [15:0]   note_tag,
@@ -39,7 +47,7 @@ module wfp_xbar (
 
   // north-strip copy of the slot table
   reg  [511:0] dest_masks;
-  reg  [127:0] outstanding;
+  reg  [127:0] window;
 
   wire [1:0]   note_weight;
   wire         table_clk;
@@ -78,12 +86,11 @@ module wfp_xbar (
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_lookup
       wire [7:0] tag = head_tag[k*8 +: 8];
-      wire [6:0] table_index = {tag[7], tag[5:0]};
       wire [7:0] line_mask = dest_masks[tag[5:0]*8 +: 8];
       wire [3:0] granted;
       wire [3:0] remaining;
 
-      assign known[k] = ~tag[6] & outstanding[table_index];
+      assign known[k] = head_keep[k];
       assign is_pointer[k] = tag[7];
       assign dest[k*4 +: 4] = head_last[k] ? line_mask[7:4] : line_mask[3:0];
 
@@ -112,27 +119,38 @@ module wfp_xbar (
     end
   end
 
-  // outstanding tags, cleared from the registered line done to keep the clear off the
-  // arbitration path. a tag noted again in the cycle its done is seen stays set
+  // response windows: a tag's window opens when its request is taken at a slice port and closes
+  // when a beat with rsp_last and that tag is taken. a beat is kept only if it is taken inside the
+  // window, and the verdict travels with it through the slice buffer
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_keep
+      wire [7:0] tag = rsp_taken_tag[k*8 +: 8];
+
+      assign rsp_keep[k] = ~tag[6] & window[{tag[7], tag[5:0]}];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 128'd0;
+      window <= 128'd0;
     end else begin
       for (index = 0; index < 128; index = index + 1) begin
-        if ((note_valid[0] && {note_tag[7:6], note_tag[5:0]} == {index[6], 1'b0, index[5:0]}) ||
-            (note_valid[1] && {note_tag[15:14], note_tag[13:8]} == {index[6], 1'b0, index[5:0]})) begin
-          outstanding[index] <= 1'b1;
-        end else if ((done_valid[0] && {done_tag[7], done_tag[5:0]} == index[6:0]) ||
-                     (done_valid[1] && {done_tag[15], done_tag[13:8]} == index[6:0]) ||
-                     (done_valid[2] && {done_tag[23], done_tag[21:16]} == index[6:0]) ||
-                     (done_valid[3] && {done_tag[31], done_tag[29:24]} == index[6:0])) begin
-          outstanding[index] <= 1'b0;
+        if ((req_taken[0] && {req_taken_tag[7], req_taken_tag[5:0]} == index[6:0]) ||
+            (req_taken[1] && {req_taken_tag[15], req_taken_tag[13:8]} == index[6:0]) ||
+            (req_taken[2] && {req_taken_tag[23], req_taken_tag[21:16]} == index[6:0]) ||
+            (req_taken[3] && {req_taken_tag[31], req_taken_tag[29:24]} == index[6:0])) begin
+          window[index] <= 1'b1;
+        end else if ((rsp_taken[0] && rsp_taken_last[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
+                     (rsp_taken[1] && rsp_taken_last[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
+                     (rsp_taken[2] && rsp_taken_last[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
+                     (rsp_taken[3] && rsp_taken_last[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
+          window[index] <= 1'b0;
         end
       end
     end
   end
 
-  // line done and protocol error; a known tag has bit 6 clear
+  // line done and protocol error
   reg  [27:0]  done_tag_bits;
 
   always @(posedge clk) begin
