@@ -155,10 +155,10 @@ four elements are zero, the tile has ``tile_error`` set and
 The row-pointer table at ``cmd_ptr_addr`` holds ``n + 1`` little-endian
 16-bit byte offsets from ``cmd_tile_base``, where ``n`` is ``cmd_rows``.
 Row ``i`` occupies ``[base + ptr[i], base + ptr[i+1])``; its extent is
-``ptr[i+1] - ptr[i]``.  Rows are fetched up to 72 bytes (mask) or 40 bytes
-(2:4) from their start, and an extent beyond that is not an error.  Bytes
-that a row needs beyond its extent read as zero, and the row then has the
-row-length error.
+``ptr[i+1] - ptr[i]``.  Addresses are computed modulo 2^48.  Rows are
+fetched up to 72 bytes (mask) or 40 bytes (2:4) from their start, and an
+extent beyond that is not an error.  Bytes that a row needs beyond its
+extent read as zero, and the row then has the row-length error.
 
 A row is malformed when ``ptr[i+1] < ptr[i]``, or when ``ptr[i]`` is below
 ``ptr[m]`` for some earlier row ``m < i``.  A malformed row fetches
@@ -187,10 +187,10 @@ offset    name         type  fields
                              [8] bist_start, write 1 to start BIST, reads 0
 0x008     STATUS       RO    [0] idle: queue empty, every slot released, tile port drained.
                              [1] bist_busy.  [2] bist_done.  [3] bist_pass.
-                             [11:8] commands in the queue
+                             [11:8] commands accepted and not yet taken for decode
 0x00C     ERROR        W1C   [0] protocol: a response tag that was not outstanding.
                              [1] row_length.  [2] format.  [3] row_count
-0x010     TILES        RO    tiles delivered, modulo 2^32
+0x010     TILES        RO    tiles whose last beat was accepted, modulo 2^32
 0x014     COMMANDS     RO    commands accepted, modulo 2^32
 0x020     BIST_FAIL    RO    [25:0] one bit per macro, set when that macro failed
 0x024     BIST_FIRST   RO    [31] a failure was seen.  [20:16] first failing macro.
@@ -199,8 +199,10 @@ offset    name         type  fields
 
 Reads and writes of any other offset return zero with ``apb_pslverr`` high,
 and a write there has no effect.  Writes to RO registers are ignored without
-an error.  Error bits are set when the tile or the response that carries
-the error is accepted, and a set and a clear in one cycle leave the bit set.
+an error.  Bits that the table does not list read as zero, and writes to
+them are ignored.  Error bits are set when the tile's last beat is
+accepted, or when the response beat that carries the error leaves its slice
+buffer, and a set and a clear in one cycle leave the bit set.
 
 BIST
 ----
