@@ -360,9 +360,10 @@ writes ``CTRL.enable`` from bit 0 when ``apb_pstrb[0]`` is set, so a write of
 0x100 with all strobes leaves the command port closed after the run.  From
 the start to ``STATUS.bist_done`` takes 5,136 ``clk`` cycles, 4.57 us at
 1.125 GHz, and ``cmd_ready`` is low meanwhile.  The run ends by clearing the
-fetch state as a core reset does, while the registers and the results stay,
-so the engine may send commands again as soon as ``cmd_ready`` rises.  A
-core reset clears the results.
+fetch state as a core reset does, while the registers, ``ERROR``, ``TILES``
+and ``COMMANDS`` among them, and the results stay.  The engine may send
+commands again as soon as ``cmd_ready`` rises.  A core reset clears the
+results.
 
 ========== ========================================= ===== ============
 macro      instance                                  words address bits

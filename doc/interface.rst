@@ -37,10 +37,12 @@ reset             effect
                   low in the first cycle after the synchronized reset is
                   asserted, even in the middle of a transfer.  A pending APB
                   access ends with ``apb_pslverr`` high and ``apb_prdata``
-                  zero.  After ``rst_n`` rises, ``cmd_ready`` and every
-                  ``slc*_rsp_ready`` are first high at the fifth rising
-                  edge of ``clk`` after the edge that first samples
-                  ``rst_n`` high.
+                  zero.  So does an access pending at either of the first
+                  two rising edges of ``pclk`` that sample ``rst_n`` high,
+                  and a write then has no effect.  After ``rst_n`` rises,
+                  ``cmd_ready`` and every ``slc*_rsp_ready`` are first high
+                  at the fifth rising edge of ``clk`` after the edge that
+                  first samples ``rst_n`` high.
 ``presetn`` alone Clears the APB slave and the ``pclk`` half of the
                   register handshake.  Fetching, the registers and the BIST
                   state are not affected.  A write whose request had already
@@ -215,7 +217,8 @@ C- on all 26 macros at once, first with a solid background (0 then 1) and
 then with an alternating-bit background (``0101...`` then ``1010...``).
 When it ends, ``STATUS.bist_done`` is set, ``STATUS.bist_pass`` is set if no
 macro failed, and the fetch state is cleared as a core reset clears it,
-while the registers and BIST results stay.
+while the registers, ``ERROR``, ``TILES`` and ``COMMANDS`` among them, and
+the BIST results stay.
 
 Macros are numbered ``6p`` to ``6p+5`` for partition ``p``: the four line
 buffer macros (bits 63:0 to 255:192) first, then the two expanded-row
@@ -259,6 +262,9 @@ a BIST start during traffic           Refused with ``apb_pslverr``; traffic cont
 an APB access during a core reset     Ends with ``apb_pslverr`` and zero data.  A write may or may not
                                       have taken effect before the reset; after the reset the register
                                       holds its reset value.
+an APB access just after a core reset An access pending at either of the first two rising edges of
+                                      ``pclk`` that sample ``rst_n`` high ends with ``apb_pslverr`` and
+                                      zero data, and a write then has no effect.
 an APB reset during an access         The access is dropped by the APB side; a write that had reached
                                       the ``clk`` domain is done once.
 a response for a tag not outstanding  Dropped, ``ERROR.protocol`` set.
