@@ -378,8 +378,10 @@ Latency
 
 Latency runs from the acceptance of a tile's last line beat at a slice
 port (edge 0) to the acceptance of its last tile-port beat, with
-``tile_ready`` held high and no other traffic.  The limit is 28 cycles.  In
-the base case only one row still waits for the last beat.
+``tile_ready`` held high, no other traffic, and no beat of the tile waiting
+in a slice buffer for a partition, which takes one beat a cycle.  The limit
+is 28 cycles.  In the base case only one row still waits for the last
+beat.
 
 ========== ============================================================= ==========
 edge       event                                                         unit
@@ -419,9 +421,10 @@ Four rows of one partition can complete on one beat only when the eleven
 rows between the first and the last lie inside 32 bytes.  Such rows are
 shorter than their mask needs, so the tile has the row-length error.  By
 the same count the worst case of well-formed rows is 27 cycles, from 8-byte
-rows with empty masks.  The worst case uses the whole 28-cycle limit, so no
-stage may gain a cycle.  At ``W`` = 24 each waiting row costs 3 cycles,
-which takes even the consecutive-beat case past 28.
+rows with empty masks.  With no beat waiting for a partition, the worst
+case uses the whole 28-cycle limit, so no stage may gain a cycle.  At
+``W`` = 24 each waiting row costs 3 cycles, which takes even the
+consecutive-beat case past 28.
 
 The latency run (``test=latency``) measured 28 cycles on its worst tile,
 the sixteen 2-byte rows that all lie in beat 1 of one line, so that every
