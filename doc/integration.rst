@@ -179,25 +179,26 @@ port with no transition time.
 =========== ================ =============== ===============
 model       insertion, early insertion, late minimum period
 =========== ================ =============== ===============
-``slow``    432.9 ps         523.4 ps        790.9 ps
-``typical`` 330.5 ps         397.3 ps        550.0 ps
-``fast``    271.5 ps         333.3 ps        454.4 ps
+``slow``    457.9 ps         534.7 ps        797.8 ps
+``typical`` 344.4 ps         412.5 ps        560.1 ps
+``fast``    278.5 ps         342.9 ps        449.6 ps
 =========== ================ =============== ===============
 
 The models are the committed ``views/wfp_top_*.lib``, written from the
-final layout of run top-f.  The insertions are the first entries (zero
-transition) of the ``clk`` pin's ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, and the period is its ``minimum_period``.
+final layout of run top-j, which equals that of the release run top-k byte
+for byte.  The insertions are the first entries (zero transition) of the
+``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
+the period is its ``minimum_period``.
 
 =========================================== ===================== ======= ==========================
 figure                                      result                limit   source
 =========================================== ===================== ======= ==========================
-latest ``clk`` arrival at any flop or macro 542.2 ps at SS        595 ps  ``make check-clock-tree``,
-                                                                          top-f and s12
-``clk`` skew over all flops and macros      92.2 ps at SS, 75.9   100 ps  ``make check-clock-tree``,
-                                            ps at TT, 69.7 ps at          top-f and s12
+latest ``clk`` arrival at any flop or macro 564.5 ps at SS        595 ps  ``make check-clock-tree``,
+                                                                          top-k and s16
+``clk`` skew over all flops and macros      88.9 ps at SS, 81.3   100 ps  ``make check-clock-tree``,
+                                            ps at TT, 75.7 ps at          top-k and s16
                                             FF
-skew between the top's port registers       36.4 ps               44.4 ps sign-off, top-f
+skew between the top's port registers       40.8 ps               44.4 ps sign-off, top-k
 =========================================== ===================== ======= ==========================
 
 Each port budget counts from the mean clock arrival at the top's own port
@@ -486,11 +487,9 @@ file                       contents                                      built b
 ========================== ============================================= =======================================
 
 The GDS, netlists and SPEF stay in ``build/views`` and are not committed.
-The LEF and Liberty of both levels are also committed in ``views/``, the top's
-written from the final layout of run top-f and the partition's from the
-layout that run s12 signed off.  Sign-off's ``rebuilt`` check compares the
-committed files with the ones built from its layout, and it passed in runs
-top-f and s12.
+The LEF and Liberty of both levels are also committed in ``views/``.
+Sign-off's ``rebuilt`` check compares them with the files built from its
+layout, and it passed in the release runs top-k and s16.
 
 Limitations and open items
 --------------------------

@@ -5,9 +5,9 @@ Chip integration receives both levels of the port as hard blocks: the top
 ``wfp_top``, which holds four copies of the partition and the pointer
 macros, and the partition ``wfp_part`` on its own.  Each level's views are
 written from its final layout by ``make views`` into ``build/views/LEVEL``.
-The views committed in ``views/`` and the clock figures below come from the
-layouts of runs top-f and s12, the release runs at commit 685d069.  The
-partition's views are byte-equal to those of runs s8, s10 and s11.
+The views committed in ``views/`` are those of runs top-k and s16, the
+release runs at commit 63fdf29.  The partition's views are byte-equal to
+those of runs s8, s10 and s11.
 
 Files
 -----
@@ -84,24 +84,15 @@ clock).  It sets no case analysis either, so the arcs cover the paths of
 every mode, shift and BIST included.  The request address bits 5:0 of
 each slice port are constant and have no arcs.
 
-The top's model gives these clock figures for a rising edge at the
-``clk`` port with no transition time:
-
-=========== ================== ================== ===============
-model       insertion, early   insertion, late    minimum period
-=========== ================== ================== ===============
-``slow``    432.9 ps           523.4 ps           790.9 ps
-``typical`` 330.5 ps           397.3 ps           550.0 ps
-``fast``    271.5 ps           333.3 ps           454.4 ps
-=========== ================== ================== ===============
-
-The insertions are the first entries (zero transition) of the ``cell_rise``
-tables in the ``clk`` pin's ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs.  The minimum period is the pin's
-``minimum_period`` constraint.
+The top's model gives the clock insertion for a rising edge at the ``clk``
+port in the ``clk`` pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, whose first ``cell_rise`` entries are those
+of zero transition, and the pin's ``minimum_period`` constraint gives the
+minimum period.  "Valencia-WFP integration notes", section "Clock entry",
+lists them for each model.
 
 In the slow model the scan group's largest setup is that of ``scan_en``,
-1,152 ps at zero transition.
+1,018 ps at zero transition.
 ``scan_en`` and ``test_mode`` are static outside shift and are timed
 against the 10 ns shift clock, as the mode SDCs say.  The mode SDCs source
 the sign-off command's SDC helper for ``at_mean_arrival``, which the
