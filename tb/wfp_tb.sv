@@ -378,6 +378,7 @@ module wfp_tb;
     int          second_beat_cycles;
     int          requests_at_accept;
     int          stalls_at_accept;
+    int          round_trip;
   } line_request_t;
 
   line_request_t pending [4][$];
@@ -397,6 +398,15 @@ module wfp_tb;
   int pause_longest = 3;
   int long_pause_percent = 0;
   int request_stall_percent = 0;
+
+  // exact round trips, a slice's own or drawn for every line; none set leaves the drawn latency
+  int round_trip [4];
+  bit round_trip_drawn = 1'b0;
+  localparam int ROUND_TRIP_LOW = 2;
+  localparam int ROUND_TRIP_HIGH = 39;
+  int unsigned round_trip_state = 32'h9E37_79B9;
+  int round_trips_moved = 0;
+  int round_trips_late = 0;
 
   int weight_requests = 0;
   int pointer_requests = 0;
@@ -432,6 +442,7 @@ module wfp_tb;
       port_beats[k] = 0;
       port_stalls[k] = 0;
       line_stalls[k] = 0;
+      round_trip[k] = 0;
       current[k] = '0;
     end
     for (int t = 0; t < 256; t++) begin
@@ -473,12 +484,19 @@ module wfp_tb;
     return start;
   endfunction
 
+  // own generator, so the drawn round trips do not move with the cycles spent before them
+  function automatic int draw_round_trip();
+    round_trip_state ^= round_trip_state << 13;
+    round_trip_state ^= round_trip_state >> 17;
+    round_trip_state ^= round_trip_state << 5;
+    return ROUND_TRIP_LOW + int'(round_trip_state % (ROUND_TRIP_HIGH - ROUND_TRIP_LOW + 1));
+  endfunction
+
   task automatic accept_request(int k);
     line_request_t request;
     request.addr = req_addr[k];
     request.tag = req_tag[k];
     request.accepted = cycle;
-    request.due = cycle + random_range(latency_low[k], latency_high[k]) - 1;
     request.line = image_line(req_addr[k]);
     request.release_offset = 0;
     request.held = 1'b0;
@@ -489,8 +507,20 @@ module wfp_tb;
     request.second_beat_cycles = 0;
     request.requests_at_accept = 0;
     request.stalls_at_accept = port_stalls[k];
-    if (schedule_ports) begin
-      request.due = reserve_pick(k, request.due, cycle + latency_low[k] - 1);
+    request.round_trip = 0;
+    // a line picked at cycle p has its second beat accepted at p + 2. A line whose pick would meet
+    // another line's beats on the port is picked at the nearest free cycle before, never after.
+    if (round_trip_drawn || round_trip[k] > 0) begin
+      request.round_trip = round_trip_drawn ? draw_round_trip() : round_trip[k];
+      request.due = reserve_pick(k, cycle + request.round_trip - 2, cycle);
+      if (request.due != cycle + request.round_trip - 2) begin
+        round_trips_moved++;
+      end
+    end else begin
+      request.due = cycle + random_range(latency_low[k], latency_high[k]) - 1;
+      if (schedule_ports) begin
+        request.due = reserve_pick(k, request.due, cycle + latency_low[k] - 1);
+      end
     end
 
     if (req_addr[k][5:0] != 6'd0 || req_addr[k][7:6] != k[1:0]) begin
@@ -678,6 +708,9 @@ module wfp_tb;
                 round_trip_unblocked_longest = cycle - current[k].accepted
                                                - (port_stalls[k] - current[k].stalls_at_accept);
               end
+              if (current[k].round_trip > 0 && cycle - line_stalls[k] > current[k].due + 2) begin
+                round_trips_late++;
+              end
             end
           end
         end
@@ -764,6 +797,7 @@ module wfp_tb;
     request.second_beat_cycles = 0;
     request.requests_at_accept = 0;
     request.stalls_at_accept = port_stalls[k];
+    request.round_trip = 0;
     pending[k].push_back(request);
   endtask
 

@@ -119,6 +119,59 @@
   // sustained workload, back-to-back tiles
 
   localparam int FULL_RATE_CYCLES = 16;
+  localparam int RATE_TILES = 200;
+  localparam int RATE_FROM_TILE = 40;
+
+  longint tile_ends [$];
+
+  always @(posedge clk) begin
+    if (rst_n && tile_valid === 1'b1 && tile_ready === 1'b1 && tile_last === 1'b1) begin
+      tile_ends.push_back(cycle);
+    end
+  end
+
+  // every slice answers each line after exactly its own round trip, or after one drawn for the line
+  // when all four are 0; the rate is taken after the first 40 tiles
+  task automatic rate_segment(string name, int trip0, int trip1, int trip2, int trip3);
+    longint cycles;
+    int intervals;
+    round_trip = '{trip0, trip1, trip2, trip3};
+    round_trip_drawn = trip0 == 0;
+    round_trips_moved = 0;
+    round_trips_late = 0;
+    round_trip_unblocked_longest = 0;
+    tile_ends.delete();
+    play_segment(1);
+    wait_drained(20000);
+    round_trip = '{0, 0, 0, 0};
+    round_trip_drawn = 1'b0;
+
+    if (trip0 == 0) begin
+      $display("NOTE rate segment %s: round trips drawn from %0d to %0d cycles for every line", name,
+               ROUND_TRIP_LOW, ROUND_TRIP_HIGH);
+    end else begin
+      $display("NOTE rate segment %s: round trips %0d, %0d, %0d and %0d cycles on slices 0 to 3", name,
+               trip0, trip1, trip2, trip3);
+    end
+    $display("NOTE rate segment %s: %0d lines answered early to keep their port free, %0d waited for a port held by rsp_ready, longest round trip %0d cycles not counting those cycles",
+             name, round_trips_moved, round_trips_late, round_trip_unblocked_longest);
+    if (round_trip_unblocked_longest > 40) begin
+      fail($sformatf("rate segment %s: slice round trip of %0d cycles, beyond the 40 at which full rate is specified",
+                     name, round_trip_unblocked_longest));
+    end
+    if (tile_ends.size() != RATE_TILES) begin
+      fail($sformatf("rate segment %s: %0d tiles, expected %0d", name, tile_ends.size(), RATE_TILES));
+    end else begin
+      cycles = tile_ends[RATE_TILES - 1] - tile_ends[RATE_FROM_TILE - 1];
+      intervals = RATE_TILES - RATE_FROM_TILE;
+      $display("FIGURE rate_%s_x100 %0d", name, (100 * cycles + intervals / 2) / intervals);
+      if (cycles > FULL_RATE_CYCLES * intervals) begin
+        fail($sformatf("rate segment %s: tiles %0d to %0d took %0d cycles, beyond one tile every %0d cycles",
+                       name, RATE_FROM_TILE, RATE_TILES, cycles, FULL_RATE_CYCLES));
+      end
+    end
+    check_quiet_registers();
+  endtask
 
   task automatic test_workload();
     set_latency(4, WORKLOAD_LATENCY_HIGH);
@@ -141,6 +194,12 @@
                      round_trip_unblocked_longest));
     end
     check_quiet_registers();
+
+    // unequal round trips on the slices
+    rate_segment("40_40_20_20", 40, 40, 20, 20);
+    rate_segment("40_30_40_30", 40, 30, 40, 30);
+    rate_segment("10_40_40_40", 10, 40, 40, 40);
+    rate_segment("drawn_2_39", 0, 0, 0, 0);
   endtask
 
   // isolated tiles with adverse return orders
