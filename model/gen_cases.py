@@ -326,6 +326,13 @@ def directed_cases(lib, seed):
     index = lib.add("last_row_in_beat_0", base, table, 0, 16)
     lib.holds.append((index, first_line(index) + 13, 150, HOLD_SECOND_BEAT, 0))
 
+    # sixteen 72-byte rows from byte 24 of a line on slice 0. Row 0 ends with beat 0 of line 1, which
+    # therefore goes to partition 0 alone, and beat 1 of that line goes to partition 1 alone.
+    base = line_on_slice(lib.tile_cursor, 0) + 24
+    pointers = lib.place_rows(base, [lib.mask_row(64) for _ in range(16)])
+    table = table_at(lib.tile_base(), pointers)
+    lib.add("dense_row0_ends_beat_0", base, table, 0, 16)
+
     lib.random = saved
 
 
@@ -381,6 +388,10 @@ RUNS = {
         (3, 0, ["rows_0", "rows_17"]),
         (4, 0, ["after_errors_clean"] + [f"workload_{n}" for n in range(8)]),
         (5, 0, [f"workload_{n}" for n in range(8, 20)]),
+        (6, 0, ["dense_row0_ends_beat_0"]),
+        (7, 20, [f"ring_partition0_{n}" for n in range(RING_SLOTS + 1)]),
+        (8, 0, ["dense_row0_ends_beat_0", "latency_dense_first_line_last", "mask_density_64"]
+         + [f"workload_{n}" for n in range(20, 40)]),
     ],
     "stalls": [
         (0, 0, [f"workload_{n}" for n in range(16)]),

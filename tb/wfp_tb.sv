@@ -379,6 +379,10 @@ module wfp_tb;
     int          requests_at_accept;
     int          stalls_at_accept;
     int          round_trip;
+    bit          scripted;
+    int          beat_gap;
+    bit          single_beat;
+    logic [127:0] wait_tags;
   } line_request_t;
 
   line_request_t pending [4][$];
@@ -423,6 +427,26 @@ module wfp_tb;
   longint last_response_cycle = 0;
   int last_weight_slot = 0;
   int injected_done = 0;
+
+  // scripted line and its copy. The line at stray_address is returned once every line requested before
+  // it is back, and its copy follows stray_delay edges after the line's beat 0, or its beat 1 with
+  // stray_after_last. A copy gap of 0 sends beat 0 alone. No other line starts from the time the line
+  // could go until both are done, because a full slice buffer would move their beats off the planned edges.
+  bit          stray_armed = 1'b0;
+  logic [47:0] stray_address;
+  int          stray_gap;
+  bit          stray_after_last;
+  int          stray_delay;
+  int          stray_port;
+  int          stray_copy_gap;
+  int          stray_copy_line;
+  logic [7:0]  stray_tag;
+  int          stray_line_port;
+  int          stray_copy_port;
+  longint      stray_requested = -1;
+  longint      stray_reused = -1;
+  longint      stray_edges [4];
+  bit          stray_quiet = 1'b0;
 
   int  hold_entry = -1;
   int  hold_wanted = 0;
@@ -507,6 +531,10 @@ module wfp_tb;
     request.second_beat_cycles = 0;
     request.requests_at_accept = 0;
     request.stalls_at_accept = port_stalls[k];
+    request.scripted = 1'b0;
+    request.beat_gap = 0;
+    request.single_beat = 1'b0;
+    request.wait_tags = '0;
     request.round_trip = 0;
     // a line picked at cycle p has its second beat accepted at p + 2. A line whose pick would meet
     // another line's beats on the port is picked at the nearest free cycle before, never after.
@@ -535,6 +563,18 @@ module wfp_tb;
     end
     if (tag_busy[req_tag[k]]) begin
       fail($sformatf("slice %0d request tag %h is still outstanding", k, req_tag[k]));
+    end
+
+    if (stray_armed && !req_tag[k][7] && req_addr[k] == stray_address) begin
+      stray_armed = 1'b0;
+      request.scripted = 1'b1;
+      request.beat_gap = stray_gap;
+      request.wait_tags = busy_tags();
+      stray_tag = req_tag[k];
+      stray_line_port = k;
+      stray_requested = cycle;
+    end else if (stray_requested >= 0 && stray_reused < 0 && req_tag[k] == stray_tag) begin
+      stray_reused = cycle;
     end
     tag_busy[req_tag[k]] = 1'b1;
 
@@ -612,15 +652,52 @@ module wfp_tb;
     end
   endtask
 
+  function automatic logic [127:0] busy_tags();
+    logic [127:0] tags;
+    for (int t = 0; t < 128; t++) begin
+      tags[t] = tag_busy[t];
+    end
+    return tags;
+  endfunction
+
+  function automatic bit others_presenting(int k);
+    for (int j = 0; j < 4; j++) begin
+      if (j != k && presenting[j]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a scripted copy goes first
   task automatic pick_line(int k);
     int chosen;
+    bit copy;
+    bit chosen_copy;
     chosen = -1;
+    chosen_copy = 1'b0;
     for (int i = 0; i < pending[k].size(); i++) begin
-      if (!pending[k][i].held && pending[k][i].due <= cycle) begin
-        if (chosen < 0 || pending[k][i].due < pending[k][chosen].due) begin
-          chosen = i;
+      copy = pending[k][i].scripted && pending[k][i].fake;
+      if (pending[k][i].held || pending[k][i].due > cycle || (stray_quiet && !pending[k][i].scripted)) begin
+        continue;
+      end
+      if (pending[k][i].scripted && !copy) begin
+        if ((pending[k][i].wait_tags & busy_tags()) != '0) begin
+          continue;
+        end
+        stray_quiet = 1'b1;
+        if (others_presenting(k)) begin
+          continue;
         end
       end
+      if (chosen < 0 || (copy && !chosen_copy)
+          || (copy == chosen_copy && pending[k][i].due < pending[k][chosen].due)) begin
+        chosen = i;
+        chosen_copy = copy;
+      end
+    end
+    if (chosen_copy) begin
+      stray_copy_port = k;
     end
     if (chosen >= 0) begin
       current[k] = pending[k][chosen];
@@ -645,8 +722,17 @@ module wfp_tb;
       release_holds();
     end
 
+    // the copy is queued before any port picks at this edge
+    for (int k = 0; k < 4; k++) begin
+      if (rst_n && rsp_valid[k] && rsp_ready[k] && presenting[k] && current[k].scripted && !current[k].fake
+          && beat[k] == int'(stray_after_last)) begin
+        queue_stray_copy();
+      end
+    end
+
     for (int k = 0; k < 4; k++) begin
       if (!rst_n) begin
+        stray_quiet = 1'b0;
         if (reset_acted && rsp_ready[k] === 1'b1) begin
           fail($sformatf("slc%0d_rsp_ready high while rst_n is low", k));
         end
@@ -670,14 +756,27 @@ module wfp_tb;
         if (rsp_valid[k] && rsp_ready[k]) begin
           port_beats[k]++;
           last_response_cycle = cycle;
-          if (beat[k] == 0) begin
+          if (current[k].scripted) begin
+            stray_edges[2 * int'(current[k].fake) + beat[k]] = cycle;
+            if (stray_edges[1] >= 0 && stray_edges[stray_copy_gap > 0 ? 3 : 2] >= 0) begin
+              stray_quiet = 1'b0;
+            end
+          end
+          if (beat[k] == 0 && current[k].single_beat) begin
+            presenting[k] = 1'b0;
+            injected_done++;
+          end else if (beat[k] == 0) begin
             first_beat_cycle[k] = cycle;
             beat[k] = 1;
-            if (chance(pause_percent)) begin
-              pause_left[k] = random_range(1, pause_longest);
-            end
-            if (chance(long_pause_percent)) begin
-              pause_left[k] = random_range(80, 160);
+            if (current[k].beat_gap > 0) begin
+              pause_left[k] = current[k].beat_gap - 1;
+            end else begin
+              if (chance(pause_percent)) begin
+                pause_left[k] = random_range(1, pause_longest);
+              end
+              if (chance(long_pause_percent)) begin
+                pause_left[k] = random_range(80, 160);
+              end
             end
             if (current[k].second_beat_hold >= 0) begin
               second_beat_held[k] = 1'b1;
@@ -798,7 +897,28 @@ module wfp_tb;
     request.requests_at_accept = 0;
     request.stalls_at_accept = port_stalls[k];
     request.round_trip = 0;
+    request.scripted = 1'b0;
+    request.beat_gap = 0;
+    request.single_beat = 1'b0;
+    request.wait_tags = '0;
     pending[k].push_back(request);
+  endtask
+
+  task automatic queue_stray_copy();
+    line_request_t request;
+    request = '0;
+    request.addr = stray_address;
+    request.tag = stray_tag;
+    request.accepted = cycle;
+    request.due = cycle + stray_delay - 1;
+    request.line = stray_copy_line;
+    request.fake = 1'b1;
+    request.second_beat_hold = -1;
+    request.stalls_at_accept = port_stalls[stray_port];
+    request.scripted = 1'b1;
+    request.beat_gap = stray_copy_gap;
+    request.single_beat = stray_copy_gap == 0;
+    pending[stray_port].push_back(request);
   endtask
 
   function automatic bit slices_empty();

@@ -300,6 +300,85 @@
     apb_expect(REG_ERROR, {28'h0, error_expected}, 32'h0000_000F, what);
   endtask
 
+  // copies of a line's beats at chosen edges
+  localparam int STRAY_SEGMENT = 6;
+  localparam int STRAY_FOLLOW_SEGMENT = 7;
+
+  function automatic int segment_entry(int segment);
+    for (int s = 0; s < step_count; s++) begin
+      if (step_segment(s) == segment) begin
+        return step_entry(s);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic stray_case(int number, string what, int port, bit after_last, int delay, int gap,
+                            int copy_gap, bit same_data, bit protocol_expected);
+    int entry;
+    int line;
+    int errors_before;
+    longint copy_edge;
+    longint copy_end;
+
+    // line 1 of the tile, on slice 1, whose beat 0 goes to partition 0 alone
+    entry = segment_entry(STRAY_SEGMENT);
+    if (entry < 0) begin
+      fatal("no command in the stray response segment");
+    end
+    stray_address = {entry_base(entry)[47:6], 6'd0} + 48'd64;
+    line = image_line(stray_address);
+    stray_gap = gap;
+    stray_after_last = after_last;
+    stray_delay = delay;
+    stray_port = port;
+    stray_copy_gap = copy_gap;
+    stray_copy_line = same_data ? line : line + 1;
+    stray_requested = -1;
+    stray_reused = -1;
+    stray_line_port = -1;
+    stray_copy_port = -1;
+    for (int i = 0; i < 4; i++) begin
+      stray_edges[i] = -1;
+    end
+    errors_before = errors;
+    $display("NOTE stray case %0d: %s", number, what);
+    stray_armed = 1'b1;
+    play_segment(STRAY_SEGMENT);
+    wait_drained(10000);
+
+    // placement
+    copy_edge = (after_last ? stray_edges[1] : stray_edges[0]) + delay;
+    copy_end = copy_gap > 0 ? stray_edges[3] : stray_edges[2];
+    $display("NOTE stray case %0d: line %0d tag %h, request at edge %0d, beats on slice %0d at %0d and %0d, copy on slice %0d at %0d and %0d",
+             number, line, stray_tag, stray_requested, stray_line_port, stray_edges[0], stray_edges[1],
+             stray_copy_port, stray_edges[2], stray_edges[3]);
+    if (stray_requested < 0 || stray_line_port != 1 || stray_copy_port != port
+        || stray_edges[1] != stray_edges[0] + gap || stray_edges[2] != copy_edge
+        || (copy_gap > 0 && stray_edges[3] != stray_edges[2] + copy_gap)) begin
+      fail($sformatf("stray case %0d: beats not at the planned edges", number));
+    end
+    if (stray_reused >= 0 && stray_reused <= copy_end) begin
+      fail($sformatf("stray case %0d: tag %h requested again at edge %0d, before the copy ended", number,
+                     stray_tag, stray_reused));
+    end
+
+    if (protocol_expected) begin
+      error_expected |= 4'h1;
+    end
+    check_error_register($sformatf("ERROR after stray case %0d", number));
+    clear_errors(4'h1);
+
+    // one-row commands spaced out, so that partition 0 sets up each row before its line returns and
+    // reads back any beat that a copy left valid in a released slot
+    play_segment(STRAY_FOLLOW_SEGMENT);
+    play_segment(STRAY_FOLLOW_SEGMENT + 1);
+    wait_drained(40000);
+    check_error_register($sformatf("ERROR after the lines that follow stray case %0d", number));
+    $display("NOTE stray case %0d: tag %h next requested at edge %0d, %0d errors in the case and the lines after it",
+             number, stray_tag, stray_reused, errors - errors_before);
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     logic [7:0] tag;
@@ -409,6 +488,15 @@
 
     play_segment(5);
     wait_drained(10000);
+    check_quiet_registers();
+
+    set_latency(6, 12);
+    stray_case(1, "beats 0 and 1 of a copy on slice 1, one and four edges after the line's beat 1",
+               1, 1'b1, 1, 2, 3, 1'b0, 1'b1);
+    stray_case(2, "beats 0 and 1 of a copy on slice 3, one and four edges after the line's beat 1",
+               3, 1'b1, 1, 2, 3, 1'b0, 1'b1);
+    stray_case(3, "a copy of beat 0 on slice 2 ten edges after it, beat 1 held to edge 20",
+               2, 1'b0, 10, 20, 0, 1'b1, 1'b0);
     check_quiet_registers();
   endtask
 
