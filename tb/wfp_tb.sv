@@ -48,10 +48,12 @@ module wfp_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  real pclk_half_ns = 5.0;
+
   // pclk starts at an odd offset so its edges drift against clk
   initial begin
     #3.217;
-    forever #5.0 pclk = ~pclk;
+    forever #(pclk_half_ns) pclk = ~pclk;
   end
 
   // ports

@@ -733,6 +733,68 @@
     end
   endtask
 
+  // bist start cut by an apb reset
+
+  localparam real BIST_CUT_NS [6] = '{1.0, 2.0, 3.0, 4.0, 6.0, 9.0};
+  localparam int BIST_CUT_POLLS = 60;
+
+  task automatic bist_start_cut(real offset_ns);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] control;
+    bit slverr;
+    bit aborted;
+    bit ran;
+    bit reopened;
+    int polls;
+    string outcome;
+    reset_all();
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL before a BIST start cut by an apb reset");
+    cmd_ready_closed.delete();
+
+    fork
+      apb_transfer(1'b1, REG_CTRL, 32'h100, 4'hF, value, slverr, aborted);
+      begin
+        @(posedge apb_penable);
+        #(offset_ns);
+        presetn = 1'b0;
+        #40.0;
+        presetn = 1'b1;
+      end
+    join
+    repeat (4) @(posedge pclk);
+
+    // wait out a BIST that was started
+    polls = 0;
+    apb_read(REG_STATUS, status);
+    while (status[1] && polls < BIST_CUT_POLLS) begin
+      repeat (20) @(posedge pclk);
+      apb_read(REG_STATUS, status);
+      polls++;
+    end
+    repeat (200) @(posedge clk);
+    apb_read(REG_STATUS, status);
+    apb_read(REG_CTRL, control);
+
+    ran = status[2];
+    reopened = cmd_ready_closed.size() != 0 || cmd_ready !== 1'b0;
+    if (status[1]) begin
+      outcome = "BIST still busy";
+    end else if (ran) begin
+      outcome = $sformatf("BIST ran (pass %b), CTRL %h, cmd_ready %0s after it", status[3], control,
+                          reopened ? "high" : "low");
+    end else begin
+      outcome = $sformatf("no BIST, CTRL %h", control);
+    end
+    $display("NOTE BIST start cut by presetn %0.1f ns into the access phase, pclk %0.1f ns: %s", offset_ns,
+             2.0 * pclk_half_ns, outcome);
+    if (status[1] || (ran && (!status[3] || control !== 32'h0 || reopened))
+        || (!ran && control !== 32'h1)) begin
+      fail($sformatf("BIST start cut by presetn %0.1f ns into the access phase, pclk %0.1f ns: %s", offset_ns,
+                     2.0 * pclk_half_ns, outcome));
+    end
+  endtask
+
   // apb reset alone, in traffic and during an access
 
   task automatic test_apb_reset();
@@ -779,6 +841,15 @@
     end
     apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the apb reset");
     check_quiet_registers();
+
+    // a BIST start of 0x100 is done once with CTRL.enable written from bit 0, or not at all
+    for (int pass = 0; pass < 2; pass++) begin
+      pclk_half_ns = pass == 0 ? 5.0 : 5.5;
+      foreach (BIST_CUT_NS[i]) begin
+        bist_start_cut(BIST_CUT_NS[i]);
+      end
+    end
+    pclk_half_ns = 5.0;
   endtask
 
   // bist refused in traffic, then run when idle with traffic after it
