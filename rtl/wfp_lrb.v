@@ -7,6 +7,7 @@ module wfp_lrb (
   input  wire         write_half,
   input  wire [255:0] write_data,
   input  wire [63:0]  release_slots,
+  input  wire [63:0]  count_slots,
   output reg  [127:0] line_valid,
 
   input  wire         read_enable,
@@ -20,13 +21,15 @@ module wfp_lrb (
   input  wire [255:0] bist_wdata
 );
 
+  // a slot's valid bits also clear when a row counts it, before any beat of its line can arrive, so
+  // that nothing written into a free slot is read by the slot's next line
   wire [127:0] written = write_valid ? 128'd1 << {write_slot, write_half} : 128'd0;
   wire [127:0] cleared;
 
   genvar s;
   generate
     for (s = 0; s < 64; s = s + 1) begin : g_slot
-      assign cleared[2*s +: 2] = {2{release_slots[s]}};
+      assign cleared[2*s +: 2] = {2{release_slots[s] | count_slots[s]}};
     end
   endgenerate
 

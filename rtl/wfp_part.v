@@ -158,7 +158,7 @@ module wfp_part (
   wire [5:0]  finish_slot;
   wire [1:0]  finish_lines;
   wire [63:0] release_slots;
-  wire [63:0] slots_in_use;
+  wire [63:0] count_slots;
   wire        slots_busy;
 
   wfp_slot_count u_slots (
@@ -171,7 +171,7 @@ module wfp_part (
     .remove_slot   (finish_slot),
     .remove_lines  (finish_lines),
     .release_slots (release_slots),
-    .in_use        (slots_in_use),
+    .count_slots   (count_slots),
     .busy          (slots_busy)
   );
 
@@ -185,18 +185,15 @@ module wfp_part (
   wire [27:0]  bist_line_addr;
   wire [255:0] bist_line_wdata;
 
-  // a beat for a slot that no row here counts is stray, and is kept out of the line buffer so that
-  // no later line in the slot can read it
-  wire beat_usable = beat_valid_q & slots_in_use[beat_slot_q];
-
   wfp_lrb u_lrb (
     .clk           (root_clk),
     .rst_n         (rst_n_q),
-    .write_valid   (beat_usable),
+    .write_valid   (beat_valid_q),
     .write_slot    (beat_slot_q),
     .write_half    (beat_half_q),
     .write_data    (beat_data_q),
     .release_slots (release_slots),
+    .count_slots   (count_slots),
     .line_valid    (line_valid),
     .read_enable   (line_read),
     .read_addr     (line_read_addr),

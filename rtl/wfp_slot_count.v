@@ -10,7 +10,7 @@ module wfp_slot_count (
   input  wire [1:0]  remove_lines,
 
   output wire [63:0] release_slots,
-  output wire [63:0] in_use,
+  output wire [63:0] count_slots,
   output wire        busy
 );
 
@@ -57,10 +57,10 @@ module wfp_slot_count (
       end
 
       assign release_slots[s] = remove_set[s] & ~add_set[s] & (count[s] == 4'd1);
-      assign in_use[s] = count[s] != 4'd0;
     end
   endgenerate
 
+  assign count_slots = add_set;
   assign busy = add_q;
 
 endmodule

@@ -120,19 +120,38 @@ module wfp_xbar (
   end
 
   // response windows: a tag's window opens when its request is taken at a slice port and closes
-  // when a beat with rsp_last and that tag is taken. a beat is kept only if it is taken inside the
-  // window, and the verdict travels with it through the slice buffer
+  // when a beat with rsp_last and that tag is taken. inside it the first beat of each half is kept
+  // and any other is dropped, so every destination gets each beat of a line once. the verdict is
+  // made as the beat is taken and travels with it through the slice buffer
+  reg  [127:0] first_taken;
+  wire [3:0]   first_kept;
+
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_keep
       wire [7:0] tag = rsp_taken_tag[k*8 +: 8];
+      wire [6:0] entry = {tag[7], tag[5:0]};
+      reg        repeated;
+      integer    other;
 
-      assign rsp_keep[k] = ~tag[6] & window[{tag[7], tag[5:0]}];
+      // a beat taken in the same cycle on a lower port with the same tag and half goes first
+      always @* begin
+        repeated = 1'b0;
+        for (other = 0; other < k; other = other + 1) begin
+          if (rsp_taken[other] && rsp_taken_tag[other*8 +: 8] == tag && rsp_taken_last[other] == rsp_taken_last[k]) begin
+            repeated = 1'b1;
+          end
+        end
+      end
+
+      assign rsp_keep[k] = ~tag[6] & window[entry] & ~repeated & (rsp_taken_last[k] | ~first_taken[entry]);
+      assign first_kept[k] = rsp_taken[k] & rsp_keep[k] & ~rsp_taken_last[k];
     end
   endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
       window <= 128'd0;
+      first_taken <= 128'd0;
     end else begin
       for (index = 0; index < 128; index = index + 1) begin
         if ((req_taken[0] && {req_taken_tag[7], req_taken_tag[5:0]} == index[6:0]) ||
@@ -140,11 +159,20 @@ module wfp_xbar (
             (req_taken[2] && {req_taken_tag[23], req_taken_tag[21:16]} == index[6:0]) ||
             (req_taken[3] && {req_taken_tag[31], req_taken_tag[29:24]} == index[6:0])) begin
           window[index] <= 1'b1;
-        end else if ((rsp_taken[0] && rsp_taken_last[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
-                     (rsp_taken[1] && rsp_taken_last[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
-                     (rsp_taken[2] && rsp_taken_last[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
-                     (rsp_taken[3] && rsp_taken_last[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
-          window[index] <= 1'b0;
+          first_taken[index] <= 1'b0;
+        end else begin
+          if ((rsp_taken[0] && rsp_taken_last[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
+              (rsp_taken[1] && rsp_taken_last[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
+              (rsp_taken[2] && rsp_taken_last[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
+              (rsp_taken[3] && rsp_taken_last[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
+            window[index] <= 1'b0;
+          end
+          if ((first_kept[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
+              (first_kept[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
+              (first_kept[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
+              (first_kept[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
+            first_taken[index] <= 1'b1;
+          end
         end
       end
     end
