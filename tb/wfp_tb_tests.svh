@@ -496,7 +496,7 @@
     stray_case(2, "beats 0 and 1 of a copy on slice 3, one and four edges after the line's beat 1",
                3, 1'b1, 1, 2, 3, 1'b0, 1'b1);
     stray_case(3, "a copy of beat 0 on slice 2 ten edges after it, beat 1 held to edge 20",
-               2, 1'b0, 10, 20, 0, 1'b1, 1'b0);
+               2, 1'b0, 10, 20, 0, 1'b1, 1'b1);
     check_quiet_registers();
   endtask
 
