@@ -12,10 +12,10 @@ CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/wfp_top/6_final.v) build/wfp_t
 
 .PHONY: checks check-scan check-scan-part check-scan-top check-reset check-reset-top check-reset-part \
   check-figures check-flat-timing check-clock-tree check-clock-tree-part check-timing-model check-ir check-power \
-  check-bist check-proofs
+  check-bist check-proofs check-rate
 
 checks: check-scan check-reset check-figures check-flat-timing check-clock-tree check-timing-model check-ir check-power \
-  check-bist check-proofs
+  check-bist check-proofs check-rate
 
 # a missing input fails the check by name, rather than as a make rule that is not found
 define need_files
@@ -595,3 +595,11 @@ probe-hold-ff: $(PROBE_SEQ_LIBS) scripts/hold_probe.tcl scripts/hold_probe.py
 	$(call probe_session,opensta,$(OPENSTA))
 	$(call probe_session,openroad,$(OPENROAD),$(PROBE_LEFS))
 	python3 scripts/hold_probe.py --port '$(PROBE_PORT)' --logs $(foreach timer,layout opensta openroad,$(timer)=$(PROBE_DIR)/$(timer).log)
+
+# full rate with unequal slice round trips, on the RTL bench; it is not one of sign-off's bench runs
+RATE_DIR := $(CHECKS_DIR)/rate
+
+check-rate: $(BENCH_BIN)
+	@mkdir -p $(RATE_DIR)
+	@$(call bench_runs,$(CHECK_TIMEOUT) $(BENCH_BIN),$(RATE_DIR),test=rate,) \
+	  || { echo "CHECK FAIL: rate with unequal round trips, see $(RATE_DIR)/rate.log"; exit 1; }

@@ -357,10 +357,8 @@ def rate_cases(lib, seed):
 
 
 RUNS = {
-    "workload": [
-        (0, 0, [f"workload_{n}" for n in range(40)]),
-        (1, 0, [f"rate_{n}" for n in range(RATE_TILES)]),
-    ],
+    "workload": [(0, 0, [f"workload_{n}" for n in range(40)])],
+    "rate": [(0, 0, [f"rate_{n}" for n in range(RATE_TILES)])],
     "latency": [(0, 0, [
         "latency_first_line_last", "latency_partition1_burst", "latency_pair_first_line_last",
         "latency_dense_first_line_last", "latency_last_line_last",

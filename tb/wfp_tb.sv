@@ -1366,6 +1366,7 @@ module wfp_tb;
     end
     case (test_name)
       "workload": test_workload();
+      "rate": test_rate();
       "latency": test_latency();
       "quarter_load": test_quarter_load();
       "idle": test_idle();

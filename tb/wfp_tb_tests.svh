@@ -141,7 +141,7 @@
     round_trips_late = 0;
     round_trip_unblocked_longest = 0;
     tile_ends.delete();
-    play_segment(1);
+    play_segment(0);
     wait_drained(20000);
     round_trip = '{0, 0, 0, 0};
     round_trip_drawn = 1'b0;
@@ -194,8 +194,13 @@
                      round_trip_unblocked_longest));
     end
     check_quiet_registers();
+  endtask
 
-    // unequal round trips on the slices
+  // unequal round trips on the slices; not one of sign-off's runs, make check-rate runs it
+  task automatic test_rate();
+    set_latency(4, WORKLOAD_LATENCY_HIGH);
+    schedule_ports = 1'b1;
+    reset_all();
     rate_segment("40_40_20_20", 40, 40, 20, 20);
     rate_segment("40_30_40_30", 40, 30, 40, 30);
     rate_segment("10_40_40_40", 10, 40, 40, 40);
