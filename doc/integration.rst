@@ -454,9 +454,9 @@ high at the fifth rising edge of ``clk`` after the edge that first samples
 ``rst_n`` high.  A core reset is also a reset of the slices' response state
 for this port.  While ``rst_n`` is low, each slice must drop all responses
 still owed to the port and must not return one, after the reset, to a request
-accepted before it.  The port drops a response whose tag is not outstanding
-and sets ``ERROR.protocol``, but it cannot tell an old response from a new
-one that reuses its tag.  An APB reset alone leaves fetching, the registers
+accepted before it.  The port drops a response beat outside its tag's
+window and sets ``ERROR.protocol``, but it cannot tell an old response from
+a new one that reuses its tag.  An APB reset alone leaves fetching, the registers
 and BIST running.
 
 Deliverables

@@ -52,8 +52,8 @@ reset             effect
 
 The slices must drop their response state for this port while ``rst_n`` is
 low: a response to a request accepted before the reset is never returned
-after it.  A response whose tag is not outstanding is dropped (its ready is
-still given) and sets ``ERROR.protocol``.
+after it.  A response beat outside its tag's window (see "Slice ports") is
+dropped (its ready is still given) and sets ``ERROR.protocol``.
 
 Command port (south)
 --------------------
@@ -125,10 +125,21 @@ tag[7]   tag[6:0]     line
          table}       buffer slot, ``half`` the first or second line of the table
 ======== ============ ====================================================
 
+Each tag has a response window.  It opens at the rising edge of ``clk`` that
+accepts a request with the tag, and it closes at the edge that accepts a
+beat with ``slc{k}_rsp_last`` high and the tag, on any slice port.  Inside
+the window the first beat without ``rsp_last`` is taken as the line's beat
+0 and the first beat with it as beat 1.  Every other beat is dropped (its
+ready is still given) and sets ``ERROR.protocol``: a beat outside the
+window, a second beat 0 inside it, and of two beats of one tag and kind
+accepted at one edge the one on the higher port.  A tag is not reused until
+both beats of its line have been accepted.
+
 Full rate (one tile every 16 cycles at 75% density) holds while every
 slice's round trip, from request accepted to the second beat, is at most 40
-cycles.  A longer round trip lowers the rate in proportion.  A tag is not
-reused until both beats of its line have been accepted.
+cycles.  A longer round trip lowers the rate in proportion.  The design
+meets this while the four slices' round trips are equal, and it misses it
+by up to 8% when they differ (plan, "Throughput").
 
 Row formats
 -----------
@@ -190,7 +201,7 @@ offset    name         type  fields
 0x008     STATUS       RO    [0] idle: queue empty, every slot released, tile port drained.
                              [1] bist_busy.  [2] bist_done.  [3] bist_pass.
                              [11:8] commands accepted and not yet taken for decode
-0x00C     ERROR        W1C   [0] protocol: a response tag that was not outstanding.
+0x00C     ERROR        W1C   [0] protocol: a response beat that was dropped.
                              [1] row_length.  [2] format.  [3] row_count
 0x010     TILES        RO    tiles whose last beat was accepted, modulo 2^32
 0x014     COMMANDS     RO    commands accepted, modulo 2^32
@@ -267,7 +278,8 @@ an APB access just after a core reset An access pending at either of the first t
                                       zero data, and a write then has no effect.
 an APB reset during an access         The access is dropped by the APB side; a write that had reached
                                       the ``clk`` domain is done once.
-a response for a tag not outstanding  Dropped, ``ERROR.protocol`` set.
+a response beat outside its window,   Dropped, ``ERROR.protocol`` set.  No later line reads it.
+or a repeated beat inside it
 ===================================== =================================================================
 
 Port timing

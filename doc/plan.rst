@@ -192,9 +192,16 @@ loaded into a crossbar output register at ``m + 1``, and is captured in the
 partition pin register at ``m + 2``.  Each partition output has its own
 round-robin arbiter over the four slice inputs, so four beats pass in one
 cycle when their destinations differ.  A multicast beat stays at the head
-of its buffer until its last destination is granted.  A tag is outstanding
-from its note until the second beat of its line leaves the buffer, and a
-beat whose tag is not outstanding is dropped with a protocol error.
+of its buffer until its last destination is granted.
+
+Each tag's response window opens when its request is taken at a slice port
+and closes when a beat with ``rsp_last`` and the tag is taken.  The verdict
+on a beat is made from the pins as the beat enters its slice buffer, from
+the window and a bit that marks the window's beat 0 as taken, and it travels
+with the beat.  A beat taken after its line's last beat is therefore dropped
+whatever the buffers still hold, and a copy of a beat already taken is
+dropped too, so each destination is sent each beat of a line once.  A
+dropped beat leaves its buffer at once and sets the protocol error.
 
 The merge starts a tile when all four partitions have announced it, its
 information from the walker is queued and fewer than two started tiles are
@@ -225,7 +232,10 @@ them in the order in which their bytes become complete.  It keeps a use
 count per slot, incremented for every descriptor that uses the slot and
 decremented when such a row has taken all its bytes.  When the count
 returns to zero the partition clears the slot's two valid bits and
-releases the slot on ``rel_mask``.  The count is complete before the first
+releases the slot on ``rel_mask``.  The valid bits also clear whenever a
+descriptor is counted in the slot, which comes before any beat of the
+slot's next line can arrive, so a beat written into a free slot is never
+read back.  The count is complete before the first
 beat of the line can arrive, because the walker sends every descriptor
 that uses a line before it requests the line.  A per-row "last user" flag
 fixed in row order is not enough, because a later row can finish first and
@@ -360,8 +370,29 @@ second beat leaving the crossbar, 8 to release and 3 to renumbering.  A
 tile needs ``15 x 57 / 64 = 13.4`` cycles of ring, which matches the 13.3 to
 14.0 cycles per command measured there.  Each further cycle of round trip
 adds ``15 / 64`` of a cycle per tile, so the ring alone sustains 16 cycles a
-tile up to a round trip of about 51 cycles.  The interface guarantees full
-rate up to 40 cycles, which keeps the rest as margin for late releases.
+tile up to a round trip of about 51 cycles.  With equal round trips of up
+to 40 cycles this keeps the rest as margin for late releases.
+
+Round trips that differ between slices are not covered by that budget.  A
+slot is released only when every row that uses it has all its bytes in a
+row register, and a partition fills its four row registers in descriptor
+order.  The four registers therefore reorder at most one tile's rows of a
+partition.  When the slices answer up to 38 cycles apart, a row whose line
+comes from a slow slice holds its register while the rows behind it, whose
+lines from fast slices have arrived, wait in the descriptor queue with
+their slots held.  Full rate needs a mean hold of at most ``64 x 16 / 15 =
+68`` cycles, and the mean hold from numbering to reclaim was 71 cycles with
+round trips of 40, 40, 20 and 20 on slices 0 to 3, against 61 with equal
+ones (``runs/rate.rst``).  Meeting the budget for any round trips up to 40
+cycles takes a reorder window of about ``38 / 16 x 4``, ten rows a
+partition, so more row registers or rows that take a register out of
+descriptor order.  Either adds cells to the partition, whose outline the
+54% starting utilization and the die-area goal fix to within 4 um2 of
+cells.  The design therefore misses full rate with unequal round trips:
+``make check-rate`` (``test=rate``, 200 tiles of 56-byte rows, rate over
+the last 160) measured 17.26 cycles a tile with round trips of 40, 40, 20
+and 20, 14.78 with 40, 30, 40 and 30, 16.16 with 10, 40, 40 and 40, and
+16.15 with a round trip drawn from 2 to 39 cycles for every line.
 
 The sustained run (``test=workload``) streams 40 tiles with every slice
 round trip drawn up to 40 cycles.  With an eight-entry descriptor queue in
@@ -521,7 +552,9 @@ holds the read data and error in ``clk`` registers and raises ``ack``.  The
 slave sees ``ack`` through its own synchronizer, lowers ``req`` and
 registers ``apb_prdata``, ``apb_pslverr`` and ``apb_pready`` for one cycle.
 ``ack`` falls only after ``req`` has been seen low, and the next request
-waits for ``ack`` low.  Each payload is stable at least two cycles of the
+waits for ``ack`` low.  A BIST start keeps the ``CTRL.enable`` strobe and
+bit from the cycle that takes the request and applies them at the grant,
+because an APB reset may clear the payload registers in between.  Each payload is stable at least two cycles of the
 receiving clock before it is sampled, so the payload paths are bounded by
 one ``clk`` period and need no synchronizer.  An access takes five or six
 ``pclk`` cycles including the setup phase.
