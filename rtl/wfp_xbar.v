@@ -124,7 +124,6 @@ module wfp_xbar (
   // and any other is dropped, so every destination gets each beat of a line once. the verdict is
   // made as the beat is taken and travels with it through the slice buffer
   reg  [127:0] first_taken;
-  wire [3:0]   first_kept;
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_keep
@@ -144,10 +143,10 @@ module wfp_xbar (
       end
 
       assign rsp_keep[k] = ~tag[6] & window[entry] & ~repeated & (rsp_taken_last[k] | ~first_taken[entry]);
-      assign first_kept[k] = rsp_taken[k] & rsp_keep[k] & ~rsp_taken_last[k];
     end
   endgenerate
 
+  // a beat 0 marks its tag whether or not it was kept, which leaves the verdict off this path
   always @(posedge clk) begin
     if (!rst_n) begin
       window <= 128'd0;
@@ -167,10 +166,10 @@ module wfp_xbar (
               (rsp_taken[3] && rsp_taken_last[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
             window[index] <= 1'b0;
           end
-          if ((first_kept[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
-              (first_kept[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
-              (first_kept[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
-              (first_kept[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
+          if ((rsp_taken[0] && !rsp_taken_last[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
+              (rsp_taken[1] && !rsp_taken_last[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
+              (rsp_taken[2] && !rsp_taken_last[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
+              (rsp_taken[3] && !rsp_taken_last[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
             first_taken[index] <= 1'b1;
           end
         end
