@@ -8,7 +8,7 @@ module wfp_slice_rsp (
   input  wire [255:0] rsp_data,
   input  wire [7:0]   rsp_tag,
   input  wire         rsp_last,
-  input  wire         rsp_keep,
+  input  wire         seen_keep,
 
   output wire         head_valid,
   output wire [255:0] head_data,
@@ -28,9 +28,11 @@ module wfp_slice_rsp (
   reg  [7:0]   head_tag_reg;
   reg          head_last_reg;
   reg          head_keep_reg;
+  reg          head_judged;
   reg  [7:0]   next_tag;
   reg          next_last;
   reg          next_keep;
+  reg          next_judged;
 
   wire         push;
   wire         pop;
@@ -95,19 +97,37 @@ module wfp_slice_rsp (
     if (full ? pop : (push & ((level == 2'd0) | pop))) begin
       head_tag_reg <= full ? next_tag : rsp_tag;
       head_last_reg <= full ? next_last : rsp_last;
-      head_keep_reg <= full ? next_keep : rsp_keep;
     end
     if (push & (level == 2'd1) & ~pop) begin
       next_tag <= rsp_tag;
       next_last <= rsp_last;
-      next_keep <= rsp_keep;
     end
+  end
+
+  // the crossbar judges a beat in the cycle after it is taken, so an entry written at the last edge
+  // takes its verdict from seen_keep now and keeps it at the next edge
+  wire head_keep_now = head_judged ? head_keep_reg : seen_keep;
+  wire next_keep_now = next_judged ? next_keep : seen_keep;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_judged <= 1'b1;
+      next_judged <= 1'b1;
+    end else begin
+      head_judged <= ~(~full & push & ((level == 2'd0) | pop));
+      next_judged <= ~(push & (level == 2'd1) & ~pop);
+    end
+  end
+
+  always @(posedge clk) begin
+    head_keep_reg <= (full & pop) ? next_keep_now : head_keep_now;
+    next_keep <= next_keep_now;
   end
 
   assign head_valid = (level != 2'd0);
   assign head_data = read_pointer ? entry1_data : entry0_data;
   assign head_tag = head_tag_reg;
   assign head_last = head_last_reg;
-  assign head_keep = head_keep_reg;
+  assign head_keep = head_keep_now;
 
 endmodule

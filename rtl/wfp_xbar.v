@@ -121,13 +121,35 @@ module wfp_xbar (
 
   // response windows: a tag's window opens when its request is taken at a slice port and closes
   // when a beat with rsp_last and that tag is taken. inside it the first beat of each half is kept
-  // and any other is dropped, so every destination gets each beat of a line once. the verdict is
-  // made as the beat is taken and travels with it through the slice buffer
+  // and any other is dropped, so every destination gets each beat of a line once. the ports'
+  // requests and beats are registered first and judged a cycle later against the windows as they
+  // stood before, and the verdict goes to the slice buffer that holds the beat
   reg  [127:0] first_taken;
+  reg  [3:0]   req_seen;
+  reg  [31:0]  req_seen_tag;
+  reg  [3:0]   rsp_seen;
+  reg  [31:0]  rsp_seen_tag;
+  reg  [3:0]   rsp_seen_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      req_seen <= 4'd0;
+      rsp_seen <= 4'd0;
+    end else begin
+      req_seen <= req_taken;
+      rsp_seen <= rsp_taken;
+    end
+  end
+
+  always @(posedge clk) begin
+    req_seen_tag <= req_taken_tag;
+    rsp_seen_tag <= rsp_taken_tag;
+    rsp_seen_last <= rsp_taken_last;
+  end
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_keep
-      wire [7:0] tag = rsp_taken_tag[k*8 +: 8];
+      wire [7:0] tag = rsp_seen_tag[k*8 +: 8];
       wire [6:0] entry = {tag[7], tag[5:0]};
       reg        repeated;
       integer    other;
@@ -136,40 +158,41 @@ module wfp_xbar (
       always @* begin
         repeated = 1'b0;
         for (other = 0; other < k; other = other + 1) begin
-          if (rsp_taken[other] && rsp_taken_tag[other*8 +: 8] == tag && rsp_taken_last[other] == rsp_taken_last[k]) begin
+          if (rsp_seen[other] && rsp_seen_tag[other*8 +: 8] == tag && rsp_seen_last[other] == rsp_seen_last[k]) begin
             repeated = 1'b1;
           end
         end
       end
 
-      assign rsp_keep[k] = ~tag[6] & window[entry] & ~repeated & (rsp_taken_last[k] | ~first_taken[entry]);
+      assign rsp_keep[k] = ~tag[6] & window[entry] & ~repeated & (rsp_seen_last[k] | ~first_taken[entry]);
     end
   endgenerate
 
-  // a beat 0 marks its tag whether or not it was kept, which leaves the verdict off this path
+  // a beat 0 marks its tag whether or not it was kept: a mark made while the window is closed is
+  // cleared when it opens, and one made inside it belongs to the first beat 0 there anyway
   always @(posedge clk) begin
     if (!rst_n) begin
       window <= 128'd0;
       first_taken <= 128'd0;
     end else begin
       for (index = 0; index < 128; index = index + 1) begin
-        if ((req_taken[0] && {req_taken_tag[7], req_taken_tag[5:0]} == index[6:0]) ||
-            (req_taken[1] && {req_taken_tag[15], req_taken_tag[13:8]} == index[6:0]) ||
-            (req_taken[2] && {req_taken_tag[23], req_taken_tag[21:16]} == index[6:0]) ||
-            (req_taken[3] && {req_taken_tag[31], req_taken_tag[29:24]} == index[6:0])) begin
+        if ((req_seen[0] && {req_seen_tag[7], req_seen_tag[5:0]} == index[6:0]) ||
+            (req_seen[1] && {req_seen_tag[15], req_seen_tag[13:8]} == index[6:0]) ||
+            (req_seen[2] && {req_seen_tag[23], req_seen_tag[21:16]} == index[6:0]) ||
+            (req_seen[3] && {req_seen_tag[31], req_seen_tag[29:24]} == index[6:0])) begin
           window[index] <= 1'b1;
           first_taken[index] <= 1'b0;
         end else begin
-          if ((rsp_taken[0] && rsp_taken_last[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
-              (rsp_taken[1] && rsp_taken_last[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
-              (rsp_taken[2] && rsp_taken_last[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
-              (rsp_taken[3] && rsp_taken_last[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
+          if ((rsp_seen[0] && rsp_seen_last[0] && {rsp_seen_tag[7], rsp_seen_tag[5:0]} == index[6:0]) ||
+              (rsp_seen[1] && rsp_seen_last[1] && {rsp_seen_tag[15], rsp_seen_tag[13:8]} == index[6:0]) ||
+              (rsp_seen[2] && rsp_seen_last[2] && {rsp_seen_tag[23], rsp_seen_tag[21:16]} == index[6:0]) ||
+              (rsp_seen[3] && rsp_seen_last[3] && {rsp_seen_tag[31], rsp_seen_tag[29:24]} == index[6:0])) begin
             window[index] <= 1'b0;
           end
-          if ((rsp_taken[0] && !rsp_taken_last[0] && {rsp_taken_tag[7], rsp_taken_tag[5:0]} == index[6:0]) ||
-              (rsp_taken[1] && !rsp_taken_last[1] && {rsp_taken_tag[15], rsp_taken_tag[13:8]} == index[6:0]) ||
-              (rsp_taken[2] && !rsp_taken_last[2] && {rsp_taken_tag[23], rsp_taken_tag[21:16]} == index[6:0]) ||
-              (rsp_taken[3] && !rsp_taken_last[3] && {rsp_taken_tag[31], rsp_taken_tag[29:24]} == index[6:0])) begin
+          if ((rsp_seen[0] && !rsp_seen_last[0] && {rsp_seen_tag[7], rsp_seen_tag[5:0]} == index[6:0]) ||
+              (rsp_seen[1] && !rsp_seen_last[1] && {rsp_seen_tag[15], rsp_seen_tag[13:8]} == index[6:0]) ||
+              (rsp_seen[2] && !rsp_seen_last[2] && {rsp_seen_tag[23], rsp_seen_tag[21:16]} == index[6:0]) ||
+              (rsp_seen[3] && !rsp_seen_last[3] && {rsp_seen_tag[31], rsp_seen_tag[29:24]} == index[6:0])) begin
             first_taken[index] <= 1'b1;
           end
         end
