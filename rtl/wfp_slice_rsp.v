@@ -8,6 +8,9 @@ module wfp_slice_rsp (
   input  wire [255:0] rsp_data,
   input  wire [7:0]   rsp_tag,
   input  wire         rsp_last,
+  output wire         seen_valid,
+  output wire [7:0]   seen_tag,
+  output wire         seen_last,
   input  wire         seen_keep,
 
   output wire         head_valid,
@@ -104,8 +107,8 @@ module wfp_slice_rsp (
     end
   end
 
-  // the crossbar judges a beat in the cycle after it is taken, so an entry written at the last edge
-  // takes its verdict from seen_keep now and keeps it at the next edge
+  // the crossbar judges a beat in the cycle after it is taken, so the entry written at the last edge
+  // takes its verdict from seen_keep now and keeps it from the next edge
   wire head_keep_now = head_judged ? head_keep_reg : seen_keep;
   wire next_keep_now = next_judged ? next_keep : seen_keep;
 
@@ -129,5 +132,10 @@ module wfp_slice_rsp (
   assign head_tag = head_tag_reg;
   assign head_last = head_last_reg;
   assign head_keep = head_keep_now;
+
+  // the beat taken at the last edge, for the crossbar to judge
+  assign seen_valid = ~head_judged | ~next_judged;
+  assign seen_tag = head_judged ? next_tag : head_tag_reg;
+  assign seen_last = head_judged ? next_last : head_last_reg;
 
 endmodule

@@ -202,6 +202,9 @@ module wfp_top (
   wire [3:0]    rsp_head_keep;
   wire [3:0]    rsp_head_pop;
   wire [3:0]    rsp_keep;
+  wire [3:0]    rsp_seen;
+  wire [31:0]   rsp_seen_tag;
+  wire [3:0]    rsp_seen_last;
 
   wfp_slice_rsp u_slice_rsp0 (
     .clk        (clk),
@@ -212,6 +215,9 @@ module wfp_top (
     .rsp_data   (slc0_rsp_data),
     .rsp_tag    (slc0_rsp_tag),
     .rsp_last   (slc0_rsp_last),
+    .seen_valid (rsp_seen[0]),
+    .seen_tag   (rsp_seen_tag[7:0]),
+    .seen_last  (rsp_seen_last[0]),
     .seen_keep  (rsp_keep[0]),
     .head_valid (rsp_head_valid[0]),
     .head_data  (rsp_head_data[255:0]),
@@ -230,6 +236,9 @@ module wfp_top (
     .rsp_data   (slc1_rsp_data),
     .rsp_tag    (slc1_rsp_tag),
     .rsp_last   (slc1_rsp_last),
+    .seen_valid (rsp_seen[1]),
+    .seen_tag   (rsp_seen_tag[15:8]),
+    .seen_last  (rsp_seen_last[1]),
     .seen_keep  (rsp_keep[1]),
     .head_valid (rsp_head_valid[1]),
     .head_data  (rsp_head_data[511:256]),
@@ -248,6 +257,9 @@ module wfp_top (
     .rsp_data   (slc2_rsp_data),
     .rsp_tag    (slc2_rsp_tag),
     .rsp_last   (slc2_rsp_last),
+    .seen_valid (rsp_seen[2]),
+    .seen_tag   (rsp_seen_tag[23:16]),
+    .seen_last  (rsp_seen_last[2]),
     .seen_keep  (rsp_keep[2]),
     .head_valid (rsp_head_valid[2]),
     .head_data  (rsp_head_data[767:512]),
@@ -266,6 +278,9 @@ module wfp_top (
     .rsp_data   (slc3_rsp_data),
     .rsp_tag    (slc3_rsp_tag),
     .rsp_last   (slc3_rsp_last),
+    .seen_valid (rsp_seen[3]),
+    .seen_tag   (rsp_seen_tag[31:24]),
+    .seen_last  (rsp_seen_last[3]),
     .seen_keep  (rsp_keep[3]),
     .head_valid (rsp_head_valid[3]),
     .head_data  (rsp_head_data[1023:768]),
@@ -305,10 +320,9 @@ module wfp_top (
     .req_taken      ({slc3_req_valid & slc3_req_ready, slc2_req_valid & slc2_req_ready,
                      slc1_req_valid & slc1_req_ready, slc0_req_valid & slc0_req_ready}),
     .req_taken_tag  ({slc3_req_tag, slc2_req_tag, slc1_req_tag, slc0_req_tag}),
-    .rsp_taken      ({slc3_rsp_valid & slc3_rsp_ready, slc2_rsp_valid & slc2_rsp_ready,
-                     slc1_rsp_valid & slc1_rsp_ready, slc0_rsp_valid & slc0_rsp_ready}),
-    .rsp_taken_tag  ({slc3_rsp_tag, slc2_rsp_tag, slc1_rsp_tag, slc0_rsp_tag}),
-    .rsp_taken_last ({slc3_rsp_last, slc2_rsp_last, slc1_rsp_last, slc0_rsp_last}),
+    .rsp_seen       (rsp_seen),
+    .rsp_seen_tag   (rsp_seen_tag),
+    .rsp_seen_last  (rsp_seen_last),
     .rsp_keep       (rsp_keep),
     .note_valid     (note_valid),
     .note_tag       (note_tag),

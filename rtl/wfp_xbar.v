@@ -12,9 +12,9 @@ module wfp_xbar (
 
   input  wire [3:0]    req_taken,
   input  wire [31:0]   req_taken_tag,
-  input  wire [3:0]    rsp_taken,
-  input  wire [31:0]   rsp_taken_tag,
-  input  wire [3:0]    rsp_taken_last,
+  input  wire [3:0]    rsp_seen,
+  input  wire [31:0]   rsp_seen_tag,
+  input  wire [3:0]    rsp_seen_last,
   output wire [3:0]    rsp_keep,
 
   input  wire [1:0]    note_valid,
@@ -121,30 +121,23 @@ module wfp_xbar (
 
   // response windows: a tag's window opens when its request is taken at a slice port and closes
   // when a beat with rsp_last and that tag is taken. inside it the first beat of each half is kept
-  // and any other is dropped, so every destination gets each beat of a line once. the ports'
-  // requests and beats are registered first and judged a cycle later against the windows as they
-  // stood before, and the verdict goes to the slice buffer that holds the beat
+  // and any other is dropped, so every destination gets each beat of a line once. requests are
+  // registered here and beats in the slice buffers, and each is judged a cycle after it is taken,
+  // against the windows as they stood before its edge
   reg  [127:0] first_taken;
   reg  [3:0]   req_seen;
   reg  [31:0]  req_seen_tag;
-  reg  [3:0]   rsp_seen;
-  reg  [31:0]  rsp_seen_tag;
-  reg  [3:0]   rsp_seen_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       req_seen <= 4'd0;
-      rsp_seen <= 4'd0;
     end else begin
       req_seen <= req_taken;
-      rsp_seen <= rsp_taken;
     end
   end
 
   always @(posedge clk) begin
     req_seen_tag <= req_taken_tag;
-    rsp_seen_tag <= rsp_taken_tag;
-    rsp_seen_last <= rsp_taken_last;
   end
 
   generate
