@@ -10,6 +10,9 @@ BENCH_FILES := tb/wfp_tb.sv $(wildcard rtl/*.v) $(wildcard tb/models/*.v)
 #
 # The last run's write-disturb cells in the second row macro of every partition flip only when 1 is written over 1.
 # At an even bit March C- writes 1 only over 0, in both backgrounds, so BIST must not flag those macros.
+#
+# The bist run ends with a second BIST on two stuck-at-1 cells of one row macro, at one odd bit. March C- reads that
+# bit low in its last pass, so the engine sees the higher address last and must still report the lower one.
 BENCH_RUNS := \
   test=workload \
   test=latency \
@@ -20,7 +23,7 @@ BENCH_RUNS := \
   test=stalls \
   test=core_reset \
   test=apb_reset \
-  test=bist \
+  test=bist,bist_macro=11,mem_fault=u_part1.u_erb.g_macro[1],mem_fault_addr=20,mem_fault_bit=77,mem_fault_value=1,mem_fault1=u_part1.u_erb.g_macro[1],mem_fault1_addr=45,mem_fault1_bit=77,mem_fault1_value=1 \
   test=bist_fault,bist_macro=3,bist_fail=00810108,mem_fault=u_part0.u_lrb.g_macro[3],mem_fault_addr=37,mem_fault_bit=5,mem_fault_value=1,mem_fault1=u_part1.u_lrb.g_macro[2],mem_fault1_addr=90,mem_fault1_bit=63,mem_fault1_value=0,mem_fault2=u_part2.u_erb.g_macro[0],mem_fault2_addr=0,mem_fault2_bit=255,mem_fault2_value=1,mem_fault3=u_part3.u_erb.g_macro[1],mem_fault3_addr=37,mem_fault3_bit=200,mem_fault3_value=1 \
   test=bist_fault,bist_macro=21,bist_fail=02E00000,mem_fault=u_part3.u_lrb.g_macro[3],mem_fault_addr=100,mem_fault_bit=5,mem_fault_value=1,mem_fault1=u_part3.u_erb.g_macro[0],mem_fault1_addr=63,mem_fault1_bit=0,mem_fault1_value=1,mem_fault2=u_part3.u_erb.g_macro[1],mem_fault2_addr=37,mem_fault2_bit=200,mem_fault2_value=1,mem_fault3=u_ptr_odd,mem_fault3_addr=173,mem_fault3_bit=9,mem_fault3_value=0 \
   test=bist_fault,bist_macro=1,bist_fail=00010042,mem_fault=u_part0.u_lrb.g_macro[1],mem_fault_addr=37,mem_fault_bit=20,mem_fault_value=0,mem_fault_aggressor=3,mem_fault1=u_part1.u_lrb.g_macro[0],mem_fault1_addr=100,mem_fault1_bit=21,mem_fault1_aggressor=3,mem_fault1_kind=disturb,mem_fault2=u_part2.u_erb.g_macro[0],mem_fault2_addr=0,mem_fault2_bit=255,mem_fault2_value=1,mem_fault3=u_erb.g_macro[1],mem_fault3_addr=50,mem_fault3_bit=130,mem_fault3_value=1,mem_fault3_kind=disturb

@@ -857,7 +857,35 @@
     pclk_half_ns = 5.0;
   endtask
 
-  // bist refused in traffic, then run when idle with traffic after it
+  // BIST on an idle port with the run's faulty cells, +bist_macro the lowest failing macro and +bist_fail every
+  // failing macro when there is more than one. BIST_FIRST must give +mem_fault_addr, the lowest of the faulty
+  // addresses in that macro, where March C- meets its first mismatch. With counted set, every macro counts its
+  // accesses during BIST.
+  task automatic run_faulty_bist(bit counted);
+    logic [31:0] status;
+    logic [31:0] failing;
+    int macro;
+    int address;
+    if (!$value$plusargs("bist_macro=%d", macro) || !$value$plusargs("mem_fault_addr=%d", address)) begin
+      fatal($sformatf("test %s needs +bist_macro and +mem_fault_addr", test_name));
+    end
+    if (!$value$plusargs("bist_fail=%h", failing)) begin
+      failing = 32'h1 << macro;
+    end
+    cmd_ready_closed.delete();
+    wfp_tb_watch::bist_counted = counted;
+    apb_write(REG_CTRL, 32'h101);
+    wait_bist_done(status);
+    wfp_tb_watch::bist_counted = 1'b0;
+    check_bist_window();
+    if (status[3:1] != 3'b010) begin
+      fail($sformatf("STATUS %h after BIST with a fault: expected done and not pass", status));
+    end
+    apb_expect(REG_BIST_FAIL, failing, 32'h03FF_FFFF, "BIST_FAIL");
+    apb_expect(REG_BIST_FIRST, {1'b1, 10'h0, 5'(macro), 8'h0, 8'(address)}, 32'h801F_00FF, "BIST_FIRST");
+  endtask
+
+  // bist refused in traffic, then run when idle with traffic after it, then run again with faulty cells
 
   task automatic test_bist();
     logic [31:0] value;
@@ -869,6 +897,7 @@
     int accepted;
     int waited;
     set_latency(4, 30);
+    wfp_tb_watch::faults_held = 1'b1;
     reset_all();
 
     tile_hold = 1'b1;
@@ -938,35 +967,18 @@
     wait_segment(20000);
     wait_drained(20000);
     check_quiet_registers();
+
+    // the faulty cells lie in one macro, whose engine must keep the first failing address through later mismatches
+    wfp_tb_watch::faults_held = 1'b0;
+    run_faulty_bist(1'b0);
   endtask
 
-  // bist with faulty cells, +bist_macro the lowest failing macro and +bist_fail every failing macro
-  // when there is more than one
+  // bist with faulty cells, every macro's accesses counted
 
   task automatic test_bist_fault();
-    logic [31:0] status;
-    logic [31:0] failing;
-    int macro;
-    int address;
-    if (!$value$plusargs("bist_macro=%d", macro) || !$value$plusargs("mem_fault_addr=%d", address)) begin
-      fatal("bist_fault needs +bist_macro and +mem_fault_addr");
-    end
-    if (!$value$plusargs("bist_fail=%h", failing)) begin
-      failing = 32'h1 << macro;
-    end
     set_latency(4, 30);
     reset_all();
-    cmd_ready_closed.delete();
-    wfp_tb_watch::bist_counted = 1'b1;
-    apb_write(REG_CTRL, 32'h101);
-    wait_bist_done(status);
-    wfp_tb_watch::bist_counted = 1'b0;
-    check_bist_window();
-    if (status[3:1] != 3'b010) begin
-      fail($sformatf("STATUS %h after BIST with a fault: expected done and not pass", status));
-    end
-    apb_expect(REG_BIST_FAIL, failing, 32'h03FF_FFFF, "BIST_FAIL");
-    apb_expect(REG_BIST_FIRST, {1'b1, 10'h0, 5'(macro), 8'h0, 8'(address)}, 32'h801F_00FF, "BIST_FIRST");
+    run_faulty_bist(1'b1);
 
     core_reset_assert();
     repeat (10) @(negedge clk);

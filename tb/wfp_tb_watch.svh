@@ -5,6 +5,7 @@
 package wfp_tb_watch;
   bit port_quiet;
   bit bist_counted;
+  bit faults_held;
 endpackage
 
 `endif

@@ -18,7 +18,7 @@ module fakeram7_256x32 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
         for (int k = 0; k < FAULTS; k++) begin
-          if (faulty[k] && fault_aggressor[k] < 0 && addr_in == fault_addr[k][7:0]) begin
+          if (fault_acts(k) && fault_aggressor[k] < 0 && addr_in == fault_addr[k][7:0]) begin
             if (!fault_disturb[k]) begin
               mem[addr_in][fault_bit[k]] <= fault_value[k][0];
             end else if (wd_in[fault_bit[k]] == fault_value[k][0]
@@ -26,7 +26,8 @@ module fakeram7_256x32 (
               mem[addr_in][fault_bit[k]] <= ~wd_in[fault_bit[k]];
             end
           end
-          if (faulty[k] && fault_aggressor[k] >= 0 && addr_in == fault_aggressor[k][7:0] && wd_in[fault_bit[k]]) begin
+          if (fault_acts(k) && fault_aggressor[k] >= 0 && addr_in == fault_aggressor[k][7:0]
+              && wd_in[fault_bit[k]]) begin
             if (fault_disturb[k]) begin
               mem[fault_addr[k][7:0]][fault_bit[k]] <= ~mem[fault_addr[k][7:0]][fault_bit[k]];
             end else if (!mem[addr_in][fault_bit[k]]) begin

@@ -20,7 +20,7 @@ module fakeregfile_128x64 (
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       for (int k = 0; k < FAULTS; k++) begin
-        if (faulty[k] && fault_aggressor[k] < 0 && waddr_in == fault_addr[k][6:0]) begin
+        if (fault_acts(k) && fault_aggressor[k] < 0 && waddr_in == fault_addr[k][6:0]) begin
           if (!fault_disturb[k]) begin
             mem[waddr_in][fault_bit[k]] <= fault_value[k][0];
           end else if (wmask_in[fault_bit[k]] && wdata_in[fault_bit[k]] == fault_value[k][0]
@@ -28,7 +28,7 @@ module fakeregfile_128x64 (
             mem[waddr_in][fault_bit[k]] <= ~wdata_in[fault_bit[k]];
           end
         end
-        if (faulty[k] && fault_aggressor[k] >= 0 && waddr_in == fault_aggressor[k][6:0]
+        if (fault_acts(k) && fault_aggressor[k] >= 0 && waddr_in == fault_aggressor[k][6:0]
             && wmask_in[fault_bit[k]] && wdata_in[fault_bit[k]]) begin
           if (fault_disturb[k]) begin
             mem[fault_addr[k][6:0]][fault_bit[k]] <= ~mem[fault_addr[k][6:0]][fault_bit[k]];

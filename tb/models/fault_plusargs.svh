@@ -14,6 +14,11 @@ bit    fault_disturb [FAULTS];
 
 `include "tb/models/instance_key.svh"
 
+// the bench holds every fault off while a run needs clean macros, as for a BIST that must pass ahead of a faulty one
+function automatic bit fault_acts(int k);
+  return faulty[k] && !wfp_tb_watch::faults_held;
+endfunction
+
 initial begin
   for (int k = 0; k < FAULTS; k++) begin
     string name;
