@@ -81,7 +81,7 @@ by their plusargs (``test=NAME``).
        ``pslverr``.  ``cmd_ready`` is low during BIST, and the end of BIST
        clears the fetch state.
      - ``test=bist`` (start refused in mid-traffic, clean pass, traffic
-       after it), ``test=bist_fault``
+       after it, two faulty cells in one macro), ``test=bist_fault``
    * - DR9
      - A short core reset clears the ``clk`` half of an APB handshake
        between two ``pclk`` edges, and the write is done twice.

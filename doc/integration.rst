@@ -384,7 +384,8 @@ For example, with faults in macros 3, 8, 16 and 23, the first at address 37,
 
 The bench shows the sequence in ``test=bist`` (refused in traffic, refused
 while a tile is held at the tile port, refused while running, then run when
-idle) and in two ``test=bist_fault`` runs with faults in four macros each
+idle, then run again with two faulty cells in one macro) and in two
+``test=bist_fault`` runs with faults in four macros each
 (``tb/wfp_tb_tests.svh``).  Sign-off's gate-level simulation runs all bench
 runs, these three among them, on the synthesized and on the final netlist,
 from three random start states and from all ones.  In run top-f that check

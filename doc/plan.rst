@@ -1026,10 +1026,12 @@ The engines were checked against the project's macro models with a
 stuck-at cell at the first, last and a middle address and at the lowest,
 highest and a middle bit, for both values on all three macro types.  Each
 run reported exactly the faulty macro and address.  The bench covers BIST
-with ``test=bist`` and two ``test=bist_fault`` runs.  In one of the top's
-fault runs the lowest failing macro is in partition 3, and in the
-matching run of the partition's bench it is in partition 0, so that each
-bench reads the address that its own draw can change.
+with ``test=bist`` and two ``test=bist_fault`` runs.  ``test=bist`` ends
+with two stuck cells in one macro, whose first failing address
+``BIST_FIRST`` must give.  In one of the top's fault runs the lowest
+failing macro is in partition 3, and in the matching run of the
+partition's bench it is in partition 0, so that each bench reads the
+address that its own draw can change.
 In every fault run each macro must see exactly the reads and writes of
 March C-.  ``make check-bist`` runs the bench's four BIST runs on the final
 netlists of both levels together, in the power bench's build of them,
