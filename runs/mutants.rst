@@ -5,7 +5,9 @@ Sign-off's mutant check plants one mutant at a time in the RTL and runs the
 bench on it.  The whole runs top-b and s9 left three survivors in the top's
 'all' draw and one in the partition's.  Each now has a test that catches
 it, or a proof that it changes no output.  Three control survivors fall
-to the same tests.
+to the same tests.  Of the four control survivors that the top's draw
+still left after them, one now has a test.  The other three are misses,
+since no stimulus within the interface reaches an output through them.
 
 ============= ====== ======================================================= ============================
 draw          number mutant                                                  answer
@@ -20,6 +22,12 @@ top, control  99     read check of ``u_part1.u_bist.g_line[0]`` never armed  fau
 top, control  100    ``u_part3.beat_valid_q`` stuck at 1 in the root gate's  no macro clock while idle
                      enable
 part, control 104    ``allocate | read_return`` stuck at 1 in ``u_erb.busy`` no macro clock while idle
+top, control  95     ``u_part2.rst_n_q`` stuck at 1 in the reset of          miss
+                     ``u_slots.count``
+top, control  96     ``u_part1.u_assembly.need[14]`` stuck at 1 in ``live``  miss
+top, control  106    ``announced_any`` left out of ``u_merge.merge_idle``    miss
+top, control  107    ``u_part1.u_bist.g_row[1]`` takes later mismatches as   run ``bist_11``
+                     its first failing address
 ============= ====== ======================================================= ============================
 
 Tests
@@ -40,6 +48,9 @@ the package ``wfp_tb_watch``.
 - Every macro counts its reads and writes while ``test=bist_fault`` runs
   BIST on an idle port.  March C- makes 10 reads and 10 writes of each
   word, so any other count fails the run.
+- A fault that the run's plusargs name acts only while the bench does not
+  hold it off (``faults_held``).  ``test=bist`` holds its faults off until
+  its clean BIST and the traffic after it are done.
 
 The first form of the gate check was a watcher bound into every
 ``ICGx1_ASAP7_75t_L``.  It judged each gate on every edge, open exactly
@@ -64,6 +75,18 @@ partition and the odd pointer buffer, where the old pair left partition 3's
 address unread.  Partition 1's coupled fault sits in its first line macro,
 whose read check no run could fail before.  ``make bench`` runs all
 three.
+
+Control mutant 107 needs two failing addresses in partition 1's second
+row macro (macro 11), with no lower macro failing.  The fault runs
+already hold four faults each, so ``test=bist`` now ends with a second
+BIST on two stuck-at-1 cells of that macro, at bit 77 of addresses 20 and
+45.  March C- meets address 20 first.  Its last pass reads odd bits low,
+so it meets address 45 last, and ``BIST_FIRST`` must still give 20.  The
+clean BIST before it must pass, hence the hold on the faults.  Row macro
+addresses above 7 are never used in traffic.  Both benches take the run,
+which ``make bench`` names ``bist_11``.  The second BIST adds about 5,200
+cycles to the run.  The 13 runs of ``make bench`` took 2.2 s in all at
+30eb6f9 and 2.4 to 2.6 s at 6ce80f9, three passes each.
 
 The fault models take four faults a run.  With five, Verilator 5.046 read
 every unset ``_aggressor`` as 0 instead of -1, which turned stuck-at
@@ -119,6 +142,36 @@ top 99        ``bist_fault_1``                ``BIST_FAIL: read 00010002, expect
 The three ``bist_fault`` runs have no idle window: BIST counts its
 accesses there instead.
 
+The four control survivors of the top were written by hand in the same
+way (106 in ``wfp_merge`` itself, which has one instance), at commit
+30eb6f9 and again with the new bench at 6ce80f9.  Each copy follows the
+netlist that sign-off writes for its mutant check, and not only the
+mutant's name.  For 95 only slot 52's update of ``count`` ignores
+``rst_n_q``, and a reset edge that adds to or removes from slot 52 makes
+the update instead of the clear.
+
+============= ========== =============================== ======================================================
+mutant        commit     runs failed                     first message
+============= ========== =============================== ======================================================
+none          30eb6f9    none, all 13 pass
+top 95        30eb6f9    none
+top 96        30eb6f9    none
+top 106       30eb6f9    none
+top 107       30eb6f9    none
+none          6ce80f9    none, all 13 pass
+top 95        6ce80f9    none
+top 96        6ce80f9    none
+top 106       6ce80f9    none
+top 107       6ce80f9    ``bist_11``                     ``BIST_FIRST: read 800b002d, expected 800b0014`` at
+                                                         11,433 ns
+============= ========== =============================== ======================================================
+
+A first copy of 95 took the reset away from every slot.  ``core_reset``
+caught it at 30eb6f9 (``STATUS when idle: read 00000000, expected
+00000001`` at 453 ns, then 4 tiles still expected after 20,000 cycles),
+because stale counts keep partition 2 from releasing its slots.  That is
+the test that the mutant's name suggests, and the bench already has it.
+
 Sign-off runs
 -------------
 
@@ -129,9 +182,12 @@ each with ``--only bench,mutants -j 4`` and a folder of its own.
 level                        bench        'all' draw      control draw    time of the mutant check
 ============================ ============ =============== =============== =========================
 ``wfp_part``, before (s9)    passed       29 of 30        19 of 20
-``wfp_part``, now            15 of 15     30 of 30        20 of 20        214 s
+``wfp_part``, ab0a3e1        15 of 15     30 of 30        20 of 20        214 s
 ``wfp_top``, before (top-b)  passed       27 of 30        14 of 20
-``wfp_top``, now             16 of 16     29 of 30        16 of 20        672 s
+``wfp_top``, ab0a3e1         16 of 16     29 of 30        16 of 20        672 s
+``wfp_top``, 30eb6f9         not run      29 of 30        16 of 20        594 s
+``wfp_top``, 6ce80f9         16 of 16     29 of 30        17 of 20        597 s
+``wfp_part``, 6ce80f9        15 of 15     30 of 30        20 of 20        144 s
 ============================ ============ =============== =============== =========================
 
 In the partition, mutant 8 fell to ``bist_fault_1`` and control mutant
@@ -148,22 +204,68 @@ Sign-off's design and bench checks also passed at ab0a3e1
 16 of 16 items).  The design check had failed the first form of the bench
 on its four ``bind`` statements.
 
-Open
-----
+At 30eb6f9 the top's mutant check was run alone (``--only mutants -j
+4``).  At 6ce80f9 both levels ran ``--only design,bench,mutants -j 4``,
+and both design checks passed 14 of 14 items.  Control mutant 107 fell to
+the bist run there too::
 
-Four control mutants of the top still survive.  They were not worked on,
-and the draw passes its bar of 14 without them.
+   107,control,caught,"test=bist,bist_macro=11,mem_fault=u_part1.u_erb.g_macro_1_,...
 
-====== ================================================================ ==============================================
-number mutant                                                           what a test would need
-====== ================================================================ ==============================================
-95     ``u_part2.rst_n_q`` stuck at 1 in the reset of ``u_slots.count`` a core reset that leaves partition 2 with
-                                                                        lines counted, then a tile that reuses those
-                                                                        slots
-96     ``u_part1.u_assembly.need[14]`` stuck at 1 in ``live``           a beat for lane 14 of partition 1 that the
-                                                                        row does not need
-106    ``announced_any`` left out of ``u_merge.merge_idle``             a BIST start while a tile is announced and
-                                                                        nothing else is pending
-107    ``u_part1.u_bist.g_row[1]`` keeps the last failing address       two failing addresses in partition 1's second
-                                                                        row macro, with it the lowest failing macro
-====== ================================================================ ==============================================
+Its ``runs/107.log.cmd`` gave the message of the table above, and the same
+command with no mutant chosen gave BENCH PASS.  Sign-off now names
+``test=workload`` as the first failing run of many mutants that it named
+``test=latency`` at 30eb6f9.  Neither run changed, so only the order in
+which sign-off tried them did.
+
+Misses
+------
+
+No test or proof answers control mutants 95, 96 and 106, and the draw
+passes its bar of 14 without them.  Probes added to a scratch copy of the
+bench counted, over all 13 runs, the cycles in which each mutant would act
+on its own signal.  They are not part of the bench.
+
+Mutant 95 needs a reset edge of partition 2 on which slot 52 moves, with
+no reset edge after it.  A core reset that lasts the three cycles of the
+interface holds ``rst_n_q`` low for at least six edges (two synchronizer
+stages, the fetch register and the partition's pin register), and
+``add_q`` and ``finish_valid``, which move the counts, are cleared on the
+first of them.  The only shorter reset is the one-edge clear at the end of
+BIST, which starts only when ``STATUS.idle`` is 1, so no count moves then.
+The probe measured six edges for the shortest core reset of ``core_reset``
+and one for the clear in ``bist``, and found no reset edge with slot 52
+moving.  A proof of ``wfp_slot_count`` or ``wfp_part`` alone must fail,
+since a free ``rst_n`` may be low for one edge.  A proof of the whole port
+was not attempted.
+
+Mutant 96 lets lane 2 of row register 3 take a beat that its row does not
+need.  That lane's bytes never reach an output.  The mask is read from
+bytes 0 to 38, and the expander zeroes every byte past the row's end,
+which lies below byte 64 when lane 2 is not needed.  The lane's ``have``
+bit is read only together with ``need``.  The mutant reaches further only
+when the beat comes in a cycle in which a line buffer read returns.  The
+lane is then marked pending and read once more, which can load a later
+beat up to two cycles late.  Only the latency limit would see that, and
+the unneeded beat never comes in ``test=latency``.  If a new row takes the
+register in the cycle of that read, the stale line lands in its lane 2,
+and the tile is wrong when that row needs lane 2 and its beat is still to
+come.  In the 13 runs the unneeded beat came twice, in ``formats``, never
+with a read returning.  With the mutant, 200 seeds each of ``formats``,
+``workload``, ``quarter_load``, ``stalls`` and ``errors`` and 1,200 more
+of ``formats`` gave eleven reads issued as the register was taken again,
+none for a row that needs lane 2.  No run failed that passes on the
+RTL.  Some seeds fail ``workload`` (124 of 200, full rate) and ``stalls``
+(3 of 200, full queue) on the unchanged RTL as well.  A test would need
+cycle-exact control of slice returns around a register's reuse, which the
+slice model does not give.
+
+Mutant 106 leaves ``announced_any`` out of ``merge_idle``.  The walker
+queues a tile's information with the command's first pair of descriptors,
+before any partition can announce the tile, and a start takes the
+information and one announcement of every partition together.  A partition
+with an announced tile therefore always leaves information in the queue,
+and ``info_count`` alone holds ``merge_idle`` low. ``STATUS.idle`` also
+waits for every accepted command's tile.  The probe saw ``merge_idle``
+differ in no cycle.  A proof must hold across the walker, the four
+partitions and the merge, and was not attempted. Sign-off's own proof did
+not decide the mutant.
