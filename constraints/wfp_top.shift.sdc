@@ -8,8 +8,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# the tester drives clk and pclk from one source in shift, and the chains pass from clk flops to pclk flops
-# through scan muxes alone, so the two clocks are timed together here, hold included
+# The tester drives clk and pclk from one source in shift, so the two clocks are timed together here, hold included.
+# Where a chain passes from a clk flop to a pclk flop, and from a pclk flop to scan_out, it goes through a lock-up
+# latch on clk, and the slack of those latch paths bounds the skew that the two clock pins may have.
 
 # rst_n and presetn are asserted asynchronously into the reset synchronizers, and in test mode they pass the bypass
 # to the synchronous resets, so they are bounded by one shift period and take no hold check

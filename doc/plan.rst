@@ -985,8 +985,13 @@ walked from east to west toward ``scan_out`` on the west edge, and in t1
 each held 1,898 flops.  A chain is therefore 5,416 flops long (5,418 for
 chains 3 and 7), and one load takes 54.2 us at 100 MHz.  The ``pclk``
 flops are kept at the end of their segment, so each chain crosses between
-the clocks once, and no segment ends on the first stage of a
-synchronizer.  The partitions have no synchronizers.
+the clocks once.  Where a segment holds ``pclk`` flops, its last ``clk``
+flop feeds the first ``pclk`` flop through a lock-up latch open while
+``clk`` is low, and its last ``pclk`` flop feeds ``scan_out`` through a
+lock-up latch open while ``clk`` is high.  The two clock pins may then be
+skewed in shift by as much as "Valencia-WFP integration notes" allows
+under "Scan".  No segment ends on the first stage of a synchronizer,
+and no lock-up latch follows one.  The partitions have no synchronizers.
 
 BIST
 ~~~~

@@ -23,6 +23,8 @@ PORT_SIDES = [
 ]
 # cells allowed in the channels: the clock trunk and repeaters
 CHANNEL_CELLS = r'(BUF|INV|HB|CKINV|TAPCELL)'
+# latches where a chain passes between clk and pclk and before scan_out
+LOCKUP_LATCH = re.compile(r'(DLL|DHL)x1_ASAP7_75t_\w+$')
 # fill and decap of a routed layout, counted nowhere
 FILL_CELLS = r'(DECAP|FILLER)'
 # a pin's origin lies within this of its edge, and clk within this of the vertical channel's centre line
@@ -230,12 +232,13 @@ def check_chains(components, nets, settings, failures):
         net = net_of.get(('PIN', port))
         count = 0
         last = None
+        latch = None
         expected = 'u_part%d' % (1 if chain < 4 else 3)
         while True:
             if net is None:
                 fail(failures, 'chain %d is broken behind %s' % (chain, last or port))
                 break
-            source = driver(nets[net], ('Y', 'QN', 'scan_out[%d]' % (chain % 4)))
+            source = driver(nets[net], ('Y', 'QN', 'Q', 'scan_out[%d]' % (chain % 4)))
             if source is None:
                 fail(failures, 'chain %d has no driver on net %s' % (chain, net))
                 break
@@ -246,11 +249,19 @@ def check_chains(components, nets, settings, failures):
                     fail(failures, 'chain %d starts at %s, not %s' % (chain, inst, expected))
                 break
             if pin == 'QN':
-                if last is None and any(re.fullmatch(pattern, inst) for pattern in first_stages):
-                    fail(failures, 'chain %d ends on the synchronizer stage %s' % (chain, inst))
+                # a lock-up latch takes the flop's output straight, as the port does
+                if (last is None or latch) and any(re.fullmatch(pattern, inst) for pattern in first_stages):
+                    fail(failures, 'chain %d has the synchronizer stage %s before %s' % (chain, inst, latch or port))
                 count += 1
                 last = inst
+                latch = None
                 net = net_of.get((inst, 'SI'))
+            elif pin == 'Q' and LOCKUP_LATCH.match(master):
+                latch = inst
+                net = net_of.get((inst, 'D'))
+            elif pin == 'Q':
+                fail(failures, 'chain %d passes %s, which is no lock-up latch' % (chain, inst))
+                break
             else:
                 net = net_of.get((inst, 'A'))
         lengths.append(count)

@@ -80,14 +80,15 @@ modes = ["func", "bist"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
-# the two top scan segments that end on pclk flops cross from them to their scan_out. This entry stands ahead of the
-# apb payload's, which would otherwise take these scan paths.
+# The two top scan segments that end on pclk flops reach their scan_out through a lock-up latch on clk, whose data
+# input takes the last pclk flop's output with no scan mux between. This entry stands ahead of the apb payload's,
+# which would otherwise take these paths.
 [[crossing]]
 scheme = "other"
 from = ["u_apb_slave.*"]
-to = ["scan_out"]
+to = ["scan_out_lockup_*"]
 modes = ["func", "bist"]
-reason = "scan paths, which a flop takes only with scan_en high; scan_en is held low in func and bist"
+reason = "the latch drives scan_out alone, which is read only in shift, where clk and pclk come from one source and are timed as one clock; in func and bist its value is not used"
 
 # apb handshake: each direction is one level, held until the other side answers, through a two-flop synchronizer
 [[crossing]]
@@ -127,12 +128,18 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "the synchronizers are bypassed in test mode, and the tester holds both resets steady while it shifts"
 
-# scan flops are swapped in after the floorplan and stitched after the first placement
+# scan flops are swapped in after the floorplan, and stitched with their lock-up latches after the first placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan, and stitched with lock-up latches where a chain passes from clk to pclk and from pclk to scan_out, after the first placement"
+
+# the lock-up latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_out_lockup_*"]
+reason = "lock-up latches of the scan chains, which hold a shifted bit for half a period where a chain passes from a clk flop to a pclk flop and from a pclk flop to scan_out, so that the two clock pins may be skewed in shift"
 
 
 # slice requests carry 64-byte line addresses, so bits 5:0 of every request address are zero
