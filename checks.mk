@@ -62,19 +62,27 @@ $(SCAN_DIR)/wfp_top/scan_shift: scripts/scan_shift_tb.sv $(CHECK_TOP_NETLIST) $(
 	$(SIM_BENCH) --top-module scan_shift_tb --Mdir $(@D) -o scan_shift +define+WFP_TOP $(filter-out $(CHECK_MODEL_INCLUDES),$^) \
 	  > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
-# $(call scan_shift,LEVEL)
+# pclk may reach the top's pin this much later or earlier than clk in shift, as the integration notes derive under
+# "Scan", and the top's chains are shifted again at each
+SCAN_PCLK_LATE_PS := 4000
+SCAN_PCLK_EARLY_PS := 4000
+
+# $(call scan_shift,LEVEL,RUN,PLUSARGS) shifts every chain once, and sets failed on a miss
 define scan_shift
-	$(CHECK_TIMEOUT) $(SCAN_DIR)/$(1)/scan_shift $$(cat $(SCAN_DIR)/$(1).args) +seed=1 > $(SCAN_DIR)/$(1).log 2>&1; \
-	  status=$$?; grep -e '^chain' -e '^SCAN' $(SCAN_DIR)/$(1).log; \
-	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$(1).log \
-	  || { echo "CHECK FAIL: scan shift of $(1), see $(SCAN_DIR)/$(1).log"; exit 1; }
+	$(CHECK_TIMEOUT) $(SCAN_DIR)/$(1)/scan_shift $$(cat $(SCAN_DIR)/$(1).args) +seed=1 $(3) > $(SCAN_DIR)/$(2).log 2>&1; \
+	  status=$$?; grep -e '^chain' -e '^SCAN' $(SCAN_DIR)/$(2).log; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$(2).log \
+	  || { echo "CHECK FAIL: scan shift of $(2), see $(SCAN_DIR)/$(2).log"; failed=1; }
 endef
 
 check-scan-part: $(SCAN_DIR)/wfp_part/scan_shift $(SCAN_DIR)/wfp_part.args
-	@$(call scan_shift,wfp_part)
+	@failed=0; $(call scan_shift,wfp_part,wfp_part); exit $$failed
 
 check-scan-top: $(SCAN_DIR)/wfp_top/scan_shift $(SCAN_DIR)/wfp_top.args
-	@$(call scan_shift,wfp_top)
+	@failed=0; $(call scan_shift,wfp_top,wfp_top); \
+	  $(call scan_shift,wfp_top,wfp_top_pclk_late,+pclk_skew_ps=$(SCAN_PCLK_LATE_PS)); \
+	  $(call scan_shift,wfp_top,wfp_top_pclk_early,+pclk_skew_ps=-$(SCAN_PCLK_EARLY_PS)); \
+	  exit $$failed
 
 check-scan: check-scan-part check-scan-top
 

@@ -7,6 +7,7 @@ import sys
 
 REPEATER = re.compile(r'(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$')
 INVERTER = re.compile(r'(INV|CKINV)\w*_ASAP7_75t_\w+$')
+LATCH = re.compile(r'(DHL|DLL)\w*_ASAP7_75t_\w+$')
 SCAN_INPUT = 'SI'
 SCAN_OUTPUT = 'QN'
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[{}(),.;=\[\]:]|\d+")
@@ -167,7 +168,8 @@ class Level:
         return net
 
     def next_stops(self, net):
-        """Scan inputs, partition scan inputs and output ports that a net reaches through repeaters, with parity."""
+        """Scan inputs, lock-up latches, partition scan inputs and output ports that a net reaches through repeaters,
+        with parity."""
         stops = []
         queue = [(self.find(net), 0)]
         seen = set()
@@ -184,6 +186,8 @@ class Level:
                     stops.append(('block', (name, master, pin), parity))
                 elif pin == SCAN_INPUT:
                     stops.append(('flop', name, parity))
+                elif LATCH.match(master) and pin == 'D':
+                    stops.append(('latch', (name, master), parity))
                 elif REPEATER.match(master) and pin == 'A' and (name, 'Y') in self.outputs:
                     inverting = 1 if INVERTER.match(master) else 0
                     queue.append((self.outputs[(name, 'Y')], parity ^ inverting))
@@ -191,7 +195,8 @@ class Level:
 
 
 def trace(levels, module_name, start_port, visited):
-    """Flops, parity, partition segments and the scan_out port of the chain that starts at start_port."""
+    """Flops, parity, partition segments, lock-up latches and the scan_out port of the chain that starts at
+    start_port."""
     level = levels[module_name]
     chained = visited.setdefault(module_name, set())
     net = start_port
@@ -199,7 +204,9 @@ def trace(levels, module_name, start_port, visited):
     own = 0
     parity = 0
     segments = []
+    latches = []
     seen = set()
+    last_flop = start_port
     while True:
         stops = level.next_stops(net)
         if len(stops) != 1:
@@ -210,7 +217,17 @@ def trace(levels, module_name, start_port, visited):
         kind, target, step_parity = stops[0]
         parity ^= step_parity
         if kind == 'port':
-            return flops, parity, segments, own, target
+            return flops, parity, segments, own, latches, target
+        if kind == 'latch':
+            name, master = target
+            if name in seen:
+                raise NetlistError('chain from %s loops at %s' % (start_port, name))
+            seen.add(name)
+            latches.append((name, master, last_flop))
+            net = level.outputs.get((name, 'Q'))
+            if net is None:
+                raise NetlistError('lock-up latch %s has no Q' % name)
+            continue
         if kind == 'flop':
             if target in seen:
                 raise NetlistError('chain from %s loops at %s' % (start_port, target))
@@ -218,6 +235,7 @@ def trace(levels, module_name, start_port, visited):
             chained.add(target)
             flops += 1
             own += 1
+            last_flop = target
             # the scan flop holds the complement of what it takes in
             parity ^= 1
             net = level.outputs.get((target, SCAN_OUTPUT))
@@ -225,10 +243,12 @@ def trace(levels, module_name, start_port, visited):
                 raise NetlistError('scan flop %s has no %s' % (target, SCAN_OUTPUT))
             continue
         instance, master, pin = target
-        inner_flops, inner_parity, inner_segments, _, exit_port = trace(levels, master, pin, visited)
+        inner_flops, inner_parity, inner_segments, _, inner_latches, exit_port = trace(levels, master, pin, visited)
         flops += inner_flops
         parity ^= inner_parity
         segments.append((instance, pin, exit_port, inner_flops))
+        latches += [('%s.%s' % (instance, name), kind, '%s.%s' % (instance, after)) for name, kind, after in inner_latches]
+        last_flop = instance
         net = level.outputs.get((instance, exit_port))
         if net is None:
             raise NetlistError('%s of %s drives nothing' % (exit_port, instance))
@@ -261,11 +281,13 @@ def main():
     failed = False
     plusargs = ['+chains=%d' % len(chains)]
     exits = set()
-    for index, (port, flops, parity, segments, own, exit_port) in enumerate(chains):
+    for index, (port, flops, parity, segments, own, latches, exit_port) in enumerate(chains):
         path = ', '.join('%s %s to %s (%d)' % (instance, pin, exit, count) for instance, pin, exit, count in segments)
         print('chain %d: %s to %s, %d flops%s, own segment %d, %s' % (
             index, port, exit_port, flops, (' through ' + path) if path else '', own,
             'inverting' if parity else 'not inverting'))
+        for name, master, after in latches:
+            print('chain %d: lock-up latch %s (%s) after %s' % (index, name, master, after))
         if exit_port != 'scan_out[%d]' % int(port[8:-1]) or exit_port in exits or flops == 0:
             print('chain %d: FAIL, ends at %s' % (index, exit_port))
             failed = True
