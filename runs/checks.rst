@@ -92,6 +92,10 @@ Faults seen to fail
      - the run with partition 3's faults expects failing macros ``02E00001`` in place of ``02E00000``
      - ``FAIL  bist_fault_21``, then ``CHECK FAIL: a BIST run fails on the final netlists``
      - ``make check-faults-bist``
+   * - check-rate
+     - none: the design itself misses 16 cycles a tile with unequal round trips
+     - ``FAIL  rate``, ``FIGURE rate_40_40_20_20_x100 1726``, then ``CHECK FAIL: rate with unequal round trips``
+     - ``make check-rate`` at fb165c2
 
 The ``check-bist`` fault was made after the release, on the release
 build (the sign-off netlists of runs top-f and s12) with the power bench
@@ -99,6 +103,12 @@ built again from the bench of that time.  On its good input the check
 passed all four BIST runs, and ``make check-faults-bist`` ended with
 ``check faults, BIST: PASS``.  Left without runs, the check fails with
 ``CHECK FAIL: the bench lists no BIST run``.
+
+``check-rate`` is not part of ``make check-faults``: it has no good input
+yet, because the design misses its target (``runs/rate.rst``).  When its
+segments first ran inside ``test=workload``, a bound of 14 cycles failed all
+four, and round trips of 80 cycles on every slice failed both the rate and
+the round-trip checks (21.90 cycles a tile).
 
 The slack faults were judged on the partition's own sessions (``func`` at
 SS, TT and FF), because the top has no flat timing logs yet.  The
