@@ -95,7 +95,7 @@ Faults seen to fail
    * - check-rate
      - none: the design itself misses 16 cycles a tile with unequal round trips
      - ``FAIL  rate``, ``FIGURE rate_40_40_20_20_x100 1726``, then ``CHECK FAIL: rate with unequal round trips``
-     - ``make check-rate`` at fb165c2
+     - ``make check-rate`` at 816b0f4
 
 The ``check-bist`` fault was made after the release, on the release
 build (the sign-off netlists of runs top-f and s12) with the power bench

@@ -86,7 +86,7 @@ clean BIST before it must pass, hence the hold on the faults.  Row macro
 addresses above 7 are never used in traffic.  Both benches take the run,
 which ``make bench`` names ``bist_11``.  The second BIST adds about 5,200
 cycles to the run.  The 13 runs of ``make bench`` took 2.2 s in all at
-30eb6f9 and 2.4 to 2.6 s at 6ce80f9, three passes each.
+30eb6f9 and 2.4 to 2.6 s at 30eb6f9+, three passes each.
 
 The fault models take four faults a run.  With five, Verilator 5.046 read
 every unset ``_aggressor`` as 0 instead of -1, which turned stuck-at
@@ -144,7 +144,8 @@ accesses there instead.
 
 The four control survivors of the top were written by hand in the same
 way (106 in ``wfp_merge`` itself, which has one instance), at commit
-30eb6f9 and again with the new bench at 6ce80f9.  Each copy follows the
+30eb6f9 and again with the new bench at 30eb6f9+, which is commit 30eb6f9 with
+the bench change of commit 9e0700e.  Each copy follows the
 netlist that sign-off writes for its mutant check, and not only the
 mutant's name.  For 95 only slot 52's update of ``count`` ignores
 ``rst_n_q``, and a reset edge that adds to or removes from slot 52 makes
@@ -158,11 +159,11 @@ top 95        30eb6f9    none
 top 96        30eb6f9    none
 top 106       30eb6f9    none
 top 107       30eb6f9    none
-none          6ce80f9    none, all 13 pass
-top 95        6ce80f9    none
-top 96        6ce80f9    none
-top 106       6ce80f9    none
-top 107       6ce80f9    ``bist_11``                     ``BIST_FIRST: read 800b002d, expected 800b0014`` at
+none          30eb6f9+   none, all 13 pass
+top 95        30eb6f9+   none
+top 96        30eb6f9+   none
+top 106       30eb6f9+   none
+top 107       30eb6f9+   ``bist_11``                     ``BIST_FIRST: read 800b002d, expected 800b0014`` at
                                                          11,433 ns
 ============= ========== =============================== ======================================================
 
@@ -186,8 +187,8 @@ level                        bench        'all' draw      control draw    time o
 ``wfp_top``, before (top-b)  passed       27 of 30        14 of 20
 ``wfp_top``, ab0a3e1         16 of 16     29 of 30        16 of 20        672 s
 ``wfp_top``, 30eb6f9         not run      29 of 30        16 of 20        594 s
-``wfp_top``, 6ce80f9         16 of 16     29 of 30        17 of 20        597 s
-``wfp_part``, 6ce80f9        15 of 15     30 of 30        20 of 20        144 s
+``wfp_top``, 30eb6f9+        16 of 16     29 of 30        17 of 20        597 s
+``wfp_part``, 30eb6f9+       15 of 15     30 of 30        20 of 20        144 s
 ============================ ============ =============== =============== =========================
 
 In the partition, mutant 8 fell to ``bist_fault_1`` and control mutant
@@ -205,7 +206,7 @@ Sign-off's design and bench checks also passed at ab0a3e1
 on its four ``bind`` statements.
 
 At 30eb6f9 the top's mutant check was run alone (``--only mutants -j
-4``).  At 6ce80f9 both levels ran ``--only design,bench,mutants -j 4``,
+4``).  At 30eb6f9+ both levels ran ``--only design,bench,mutants -j 4``,
 and both design checks passed 14 of 14 items.  Control mutant 107 fell to
 the bist run there too::
 

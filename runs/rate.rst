@@ -4,7 +4,7 @@ Rate with unequal slice round trips
 ``make check-rate`` plays 200 tiles of sixteen 56-byte mask rows, stored
 back to back, with every slice answering each line after an exact round
 trip of its own, and takes the rate over the last 160 tiles.  At commit
-fb165c2 it fails three of its four segments:
+816b0f4 it fails three of its four segments:
 
 ================================ ================ ========
 round trips, slices 0 to 3       cycles a tile    verdict
@@ -20,7 +20,7 @@ Cause
 
 A probe build of the same bench (counters on the walker's admission, the
 slot ring and partition 0's row registers, not committed) read the
-40, 40, 20, 20 segment at fb165c2.  The walker waited for a free slot in
+40, 40, 20, 20 segment at 816b0f4.  The walker waited for a free slot in
 1,810 of 3,638 cycles.  A slot was held 71.2 cycles on average from
 numbering to reclaim, against 60.9 cycles when the same tiles ran with all
 four round trips at 40 (14.55 cycles a tile).  The line's last beat left
@@ -44,7 +44,7 @@ same segments.  None meets 16 in every segment, and none was kept.
 change                                    40,40 40,30 10,40 drawn reason it falls short
                                           20,20 40,30 40,40
 ========================================= ===== ===== ===== ===== ==========================
-none (fb165c2)                            17.26 14.78 16.16 16.15
+none (816b0f4)                            17.26 14.78 16.16 16.15
 release a row's slots as soon as its      17.26 15.63 15.31 15.82 the registers stay full
 lanes hold every byte, not when the                               of rows waiting for data
 aligner takes it
