@@ -8,18 +8,18 @@ wfp_part,bench_stream_cycles,619
 wfp_part,bench_stream_intervals,39
 wfp_part,bench_workload_end_ns,794
 wfp_part,bench_workload_start_ns,88
-wfp_part,cell_area_um2,5259.25
+wfp_part,cell_area_um2,5243.71
 wfp_part,core_area_um2,15371.3
 wfp_part,die_area_um2,16461.2
 wfp_part,excepted_endpoints,0
 wfp_part,exceptions,8
-wfp_part,hold_slack_ns,0.011514
+wfp_part,hold_slack_ns,0.011411
 wfp_part,period_ns,0.888889
-wfp_part,power_mw,42.8482
-wfp_part,setup_slack_ns,0.054009
-wfp_part,synth_cells,25718
+wfp_part,power_mw,42.8934
+wfp_part,setup_slack_ns,0.049364
+wfp_part,synth_cells,25390
 wfp_part,timed_endpoints,47120
-wfp_part,wire_length_um,231625
+wfp_part,wire_length_um,234455
 wfp_top,bench_idle_end_ns,2423
 wfp_top,bench_idle_start_ns,203
 wfp_top,bench_latency_cycles,28
