@@ -64,8 +64,8 @@ $(SCAN_DIR)/wfp_top/scan_shift: scripts/scan_shift_tb.sv $(CHECK_TOP_NETLIST) $(
 
 # pclk may reach the top's pin this much later or earlier than clk in shift, as the integration notes derive under
 # "Scan", and the top's chains are shifted again at each
-SCAN_PCLK_LATE_PS := 4000
-SCAN_PCLK_EARLY_PS := 4000
+SCAN_PCLK_LATE_PS := 4600
+SCAN_PCLK_EARLY_PS := 4600
 
 # $(call scan_shift,LEVEL,RUN,PLUSARGS) shifts every chain once, and sets failed on a miss
 define scan_shift

@@ -416,18 +416,68 @@ chains  path
         segment of the top's own flops
 ======= ========================================================
 
+Each top segment takes its ``clk`` flops first and its ``pclk`` flops
+last.  Two segments hold ``pclk`` flops, those of chains 2 and 3, and each
+of them passes two lock-up latches:
+
+======================= ======== =============== ============================================
+latch                   cell     open while      between
+======================= ======== =============== ============================================
+``scan_lockup_c_0``     DLLx1    ``clk`` is low  the last ``clk`` flop and the first ``pclk``
+                                                 flop of the segment
+``scan_out_lockup_c``   DHLx1    ``clk`` is high the last ``pclk`` flop and ``scan_out[c]``
+======================= ======== =============== ============================================
+
+The first latch holds the bit of the last ``clk`` flop from the rising
+edge of ``clk`` to the falling one, so the first ``pclk`` flop takes the
+old bit however its edge falls within that half period.  The second keeps
+``scan_out[c]`` from changing before the rising edge of ``clk``, so every
+scan output is launched by ``clk`` and keeps its budget under
+"Port drivers, loads and budgets".  The latches are not flops and are not
+counted in the chain lengths below.
+
 The scan ports lie on the west edge, at the positions given under "Pins".
-``make check-scan`` shifted through all eight chains of run top-f, each of
-5,524 or 5,525 flops, and through the four chains of run s12's partition,
-each of 1,812 flops.  The kit's scan flop has only an inverted output, so a chain
-of an odd number of flops returns the complement of the bit shifted in.  A
+The kit's scan flop has only an inverted output, so a chain of an odd
+number of flops returns the complement of the bit shifted in.  The top's
+chains hold 5,524 or 5,525 flops, and the partition's 1,812 each, and a
 load takes 5,525 cycles, 55.25 us at 100 MHz.
 
-The ``shift`` constraints run ``clk`` and ``pclk`` at 10 ns and hold
-``scan_en`` and ``test_mode`` at 1.  Two of the top's segments end on
-``pclk`` flops, and the two clocks are timed as one in ``shift``, hold
-included, so the tester must pulse ``clk`` and ``pclk`` from one source on
-the same edge.
+The ``shift`` constraints run ``clk`` and ``pclk`` at 10 ns, hold
+``scan_en`` and ``test_mode`` at 1, and time the two clocks as one, from
+the same edge.  The tester must pulse both clocks at the shift period, in
+phase, and ``pclk`` may reach its pin up to 4.6 ns later or earlier than
+``clk`` reaches its own.
+
+A skew at the pins moves the slack of every path between the two clocks
+by the same amount, so each direction is bounded by the least slack that
+it uses up among the latch paths, at any corner, rounded down to 0.1 ns.
+The slacks below, in ps, are those of run top-l, a sign-off timing run of
+the layout of commit 8649f8f, in ``shift`` with both clocks on one edge.
+They include the constraints' clock uncertainty and 5% derates.  The latch
+on ``scan_out`` borrows time after the rising edge of ``clk`` while the
+``pclk`` flop's bit arrives, so its figure is the borrow still allowed.
+
+============================================ ======== ======== ======== ========== ===========
+path, worst of chains 2 and 3                SS       TT       FF       ``pclk``   uses up
+============================================ ======== ======== ======== ========== ===========
+``scan_lockup_c_0`` to first ``pclk`` flop   5,072.7  5,042.8  5,029.4  late       hold
+``scan_lockup_c_0`` to first ``pclk`` flop   4,677.5  4,773.7  4,822.8  early      setup
+last ``pclk`` flop to ``scan_out_lockup_c``  4,662.4  4,767.9  4,830.6  late       borrow left
+last ``pclk`` flop to ``scan_out_lockup_c``  5,069.4  5,037.6  5,019.6  early      hold
+``scan_out_lockup_c`` to ``scan_out[c]``     5,572.4  5,730.4  5,816.3  late       setup
+============================================ ======== ======== ======== ========== ===========
+
+``pclk`` late is bounded by the borrow left at SS, 4,662.4 ps, and
+``pclk`` early by the setup at SS, 4,677.5 ps, which gives 4.6 ns each
+way.  The other paths between the clocks end at the flops' functional
+inputs, which they do not take while ``scan_en`` is 1.
+
+``make check-scan`` shifts every chain of the top with both clocks on one
+edge, then again with ``pclk`` 4.6 ns late and 4.6 ns early, in a
+simulation without delays that strobes ``scan_out`` just before each
+rising edge of ``clk``.  All eight chains passed all three shifts on the
+final netlist of run top-l, and so did the four chains of the partition
+built at the same commit.
 
 Reset
 -----

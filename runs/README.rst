@@ -38,6 +38,7 @@ top-i  557f118    wfp_top, whole sign-off      32      +10.2      0          +2.
 top-j  06442cd    wfp_top, whole sign-off      32      +8.4       0          +3.1     6 (GR)        0        die 110,681
 s16    63fdf29    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-k  63fdf29    wfp_top, whole sign-off      32      +8.4       0          +3.1     6 (GR)        0        die 110,681
+top-l  8649f8f    wfp_top, sign-off timing     32      +7.6       0          +7.8     10 edges (GR) no       die 110,681
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -148,6 +149,13 @@ one of the project's checks passed, flat setup at SS at +8.5 ps, and
 minutes to build, 11 for the partition's sign-off, 54 for the top's and 50
 for the checks.
 
+Run top-l is ``signoff run --only timing`` of the top with lock-up
+latches on its scan chains, at commit 8649f8f (``top_l.rst``).  Its
+slack, electrical, corners and parasitics checks passed in every mode.  Its figures in the table are from
+that run's reports; the overflow is the route stage's count of gcell
+edges over capacity after its repairs.  No other check of sign-off was
+run on it.
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
@@ -160,4 +168,5 @@ clock tree's spread and the trials that bounded it), ``top_f_route.rst``
 (the global-route overflow of top-f read at its causes), ``top_i.rst``
 (the rails moved to M3 straps, the trials behind it, and top-i),
 ``top_j.rst`` (the flat setup miss read at its cause, the outputs' aim,
-and top-j).
+and top-j), ``top_l.rst`` (the lock-up latches, the skew that they allow
+between the clocks in shift, and top-l).
