@@ -38,7 +38,9 @@ top-i  557f118    wfp_top, whole sign-off      32      +10.2      0          +2.
 top-j  06442cd    wfp_top, whole sign-off      32      +8.4       0          +3.1     6 (GR)        0        die 110,681
 s16    63fdf29    wfp_part, whole sign-off     32      +54.0      0          +11.5    0             0        die 16,461
 top-k  63fdf29    wfp_top, whole sign-off      32      +8.4       0          +3.1     6 (GR)        0        die 110,681
-top-l  8649f8f    wfp_top, sign-off timing     32      +7.6       0          +7.8     10 edges (GR) no       die 110,681
+top-l  30eb6f9+   wfp_top, sign-off timing     32      +7.6       0          +7.8     10 edges (GR) no       die 110,681
+s17    f9d9be6    wfp_part, whole sign-off     32      +49.4      0          +11.4    0             0        die 16,461
+top-m  f9d9be6    wfp_top, whole sign-off      32      +19.3      0          +3.7     139 (GR)      0        die 106,118
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -150,11 +152,19 @@ minutes to build, 11 for the partition's sign-off, 54 for the top's and 50
 for the checks.
 
 Run top-l is ``signoff run --only timing`` of the top with lock-up
-latches on its scan chains, at commit 8649f8f (``top_l.rst``).  Its
+latches on its scan chains, on commit 30eb6f9 with the changes of
+commits 59afa35 and f9d9be6 (``top_l.rst``).  Its
 slack, electrical, corners and parasitics checks passed in every mode.  Its figures in the table are from
 that run's reports; the overflow is the route stage's count of gcell
 edges over capacity after its repairs.  No other check of sign-off was
 run on it.
+
+Runs s17 and top-m are ``signoff run --record`` on both levels built from
+an empty build folder at commit f9d9be6, with the response windows, the
+BIST start's enable bit and the scan lock-up latches (``top_m.rst``).  The
+partition passed.  The top failed its slew, IR drop and routing checks,
+with one short on M6, though the router left no marker; its other checks
+passed.  The figures are from their reports.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
@@ -169,4 +179,6 @@ clock tree's spread and the trials that bounded it), ``top_f_route.rst``
 (the rails moved to M3 straps, the trials behind it, and top-i),
 ``top_j.rst`` (the flat setup miss read at its cause, the outputs' aim,
 and top-j), ``top_l.rst`` (the lock-up latches, the skew that they allow
-between the clocks in shift, and top-l).
+between the clocks in shift, and top-l), ``rate.rst`` (the rate with
+unequal slice round trips, its cause and the changes tried), ``top_m.rst``
+(s17 and top-m, and the top's slew, drop and short).

@@ -14,7 +14,7 @@ pins.
 Change
 ------
 
-Commit 8649f8f: the top's stitching puts a DLLx1 on the last ``clk``
+Commit 59afa35: the top's stitching puts a DLLx1 on the last ``clk``
 flop's clock between the two flops, and a DHLx1 on ``clk`` between the last
 ``pclk`` flop and ``scan_out`` ("Valencia-WFP integration notes", "Scan").
 Each latch is created on its neighbouring flop's spot, and the placement
@@ -24,7 +24,7 @@ no scan mux between.  Sign-off lists the four latches under ``[[allow]]``, and t
 crossing from the APB slave to the scan outputs now ends on the
 ``scan_out`` latches.
 
-Commit 20db8d4: ``make check-scan`` shifts every chain of the top three
+Commit f9d9be6: ``make check-scan`` shifts every chain of the top three
 times, with the clocks on one edge and with ``pclk`` late and early by the
 allowed skew.  It strobes ``scan_out`` just before each rising edge of
 ``clk``, where the output budget ends.
@@ -57,7 +57,7 @@ final netlist before and after the change, with the partition's final
 netlist:
 
 ====================== ================================ =================================
-run                    before (commit 30eb6f9)          after (commit 8649f8f)
+run                    before (commit 30eb6f9)          after (30eb6f9+)
 ====================== ================================ =================================
 clocks on one edge     8 of 8 chains pass               8 of 8 chains pass
 ``pclk`` 4.6 ns late   chains 2 and 3 fail, 2,814 and    8 of 8 chains pass
@@ -77,8 +77,9 @@ the chain reads one flop short.
 Timing
 ------
 
-Run top-l is ``signoff run signoff/wfp_top.toml --only timing -j 4`` at
-commit 20db8d4, on the layout of commit 8649f8f.  The partition was built
+Run top-l is ``signoff run signoff/wfp_top.toml --only timing -j 4`` on
+30eb6f9+, which is commit 30eb6f9 with the changes of commits 59afa35 and
+f9d9be6 and nothing else.  The partition was built
 from an empty build folder at commit 30eb6f9, which these commits leave
 unchanged, and the top from its stitch stage on.  Every mode was timed
 at SS, TT and FF.  The checks slack (63 of 63 items), electrical, corners
