@@ -8,23 +8,16 @@ of the hardened partition ``wfp_part`` and 26 SRAM macros.  ``clk`` runs at
 1.125 GHz.  Its ports, registers and formats are specified in "Valencia-WFP
 interface", and its views in "Valencia-WFP views for integration".
 
-The layout described here is that of release 1.0, commit 685d069.  Both
-levels were built from an empty build folder and passed sign-off with the
-release bars in every mode, the top in run top-f and the partition in run
-s12.  The partition's layout is byte-equal to that of runs s8 and s10, so
-its figures from those runs still hold.  Each figure names the run that
-made it, or the project check that measured it on the netlists of runs
-top-f and s12.  The runs are listed in ``runs/README.rst``.
-
-Release 1.1, commit 63fdf29, replaces it: the top in run top-k and the
-partition in run s16 passed sign-off with the release bars, and
-``views/`` holds their views.  Its ports, pins, outline and supply pins
-are as below.  Its timing, drop and power differ; the table under
-*Timing* gives release 1.1, and the other figures below remain those of
-release 1.0 unless they name a later run.  Release 1.1's are all listed in
-``doc/release.rst``: setup +8.4 ps at SS and hold +3.1 ps at FF at
-sign-off, a static drop of VSS 1.75% and VDD 1.64%, and flat setup
-+8.5 ps and hold +3.2 ps.
+The layout described here is that of runs s17 and top-m, both levels
+built from an empty build folder at commit f9d9be6, whose views
+``views/`` holds.  It is not signed off: the partition passed sign-off,
+and the top failed its slew, static drop and routing checks
+(``runs/top_m.rst``).  The block's outline, partitions, macros, cell counts
+and clock figures below are those of top-m and s17.  The pin positions,
+drop, power and test figures name the earlier runs that made them, release
+1.0's top-f and s12 or release 1.1's top-k and s16, and where they differ
+from ``views/wfp_top.lef`` the abstract holds.  The runs are listed in
+``runs/README.rst``.
 
 Block
 -----
@@ -32,38 +25,38 @@ Block
 .. image:: images/wfp_top_route.png
    :width: 420
 
-The top as routed in run top-f.
+The top as routed in run top-m, and the partition in run s17.
 
 ========================== ==========================================================
 item                       as built
 ========================== ==========================================================
-``wfp_top`` die            322.272 x 343.44 um, 110,681 um2, core 107,824 um2 (top-f)
-``wfp_part`` die           129.168 x 127.44 um, 16,461 um2, core 15,371 um2 (s12)
-partitions                 2 x 2 array in the north-east, vertical channel 11.688 um,
-                           horizontal channel 10.8 um (top-f)
-north strip, 47.52 um high slice response buffers and crossbar
+``wfp_top`` die            314.928 x 336.96 um, 106,118 um2, core 103,321 um2
+``wfp_part`` die           129.168 x 127.44 um, 16,461 um2, core 15,371 um2
+partitions                 2 x 2 array in the north-east, vertical channel 11.664 um,
+                           horizontal channel 10.8 um
+north strip, 41.04 um high slice response buffers and crossbar
 south strip, 25.92 um high merge, and the command and tile ports
-west strip, 47.52 um wide  walker, command queue, APB slave and registers, BIST
+west strip, 40.176 um wide walker, command queue, APB slave and registers, BIST
                            controller, reset synchronizers and the two pointer macros
 SRAM macros                four ``fakeregfile_128x64`` and two ``fakeram7_64x256`` in
                            each partition, two ``fakeram7_256x32`` at the top
-cells, top level           42,505 after synthesis, cell area 10,721.6 um2, partitions
-                           not counted (top-f)
-cells, partition           25,718 after synthesis, cell area 5,259.25 um2 (s12)
+cells, top level           44,074 after synthesis, cell area 10,777 um2, partitions
+                           not counted
+cells, partition           25,390 after synthesis, cell area 5,243.7 um2
 ========================== ==========================================================
 
 ================================= =============== =========== ==========
 instance                          origin (um)     orientation place
 ================================= =============== =========== ==========
-``u_part0``                       49.68, 166.32   R0          north-west
-``u_part1``                       190.536, 166.32 MY          north-east
-``u_part2``                       49.68, 28.08    R0          south-west
-``u_part3``                       190.536, 28.08  MY          south-east
-``u_ptr_buffer.u_ptr_even.u_mem`` 38.88, 116.64   R0          west strip
-``u_ptr_buffer.u_ptr_odd.u_mem``  38.88, 162.0    R0          west strip
+``u_part0``                       42.336, 166.32  R0          north-west
+``u_part1``                       183.192, 166.32 MY          north-east
+``u_part2``                       42.336, 28.08   R0          south-west
+``u_part3``                       183.192, 28.08  MY          south-east
+``u_ptr_buffer.u_ptr_even.u_mem`` 31.536, 116.64  R0          west strip
+``u_ptr_buffer.u_ptr_odd.u_mem``  31.536, 162.0   R0          west strip
 ================================= =============== =========== ==========
 
-The origins are those of the final DEF of run top-f.  The east column is
+The origins are those of the final DEF of run top-m.  The east column is
 mirrored so that all four partition clock pins face the vertical channel.
 
 Timing
@@ -179,14 +172,13 @@ port with no transition time.
 =========== ================ =============== ===============
 model       insertion, early insertion, late minimum period
 =========== ================ =============== ===============
-``slow``    457.9 ps         534.7 ps        797.8 ps
-``typical`` 344.4 ps         412.5 ps        560.1 ps
-``fast``    278.5 ps         342.9 ps        449.6 ps
+``slow``    416.5 ps         501.7 ps        808.1 ps
+``typical`` 315.9 ps         375.8 ps        560.0 ps
+``fast``    258.3 ps         305.7 ps        439.7 ps
 =========== ================ =============== ===============
 
 The models are the committed ``views/wfp_top_*.lib``, written from the
-final layout of run top-j, which equals that of the release run top-k byte
-for byte.  The insertions are the first entries (zero transition) of the
+final layout of run top-m.  The insertions are the first entries (zero transition) of the
 ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 the period is its ``minimum_period``.
 
@@ -417,8 +409,9 @@ chains  path
 ======= ========================================================
 
 Each top segment takes its ``clk`` flops first and its ``pclk`` flops
-last.  Two segments hold ``pclk`` flops, those of chains 2 and 3, and each
-of them passes two lock-up latches:
+last.  Stitching cuts the segments by placement, and in the layout of run
+top-m only the segment of chain 3 holds ``pclk`` flops.  A segment that
+holds them passes two lock-up latches:
 
 ======================= ======== =============== ============================================
 latch                   cell     open while      between
@@ -439,8 +432,8 @@ counted in the chain lengths below.
 The scan ports lie on the west edge, at the positions given under "Pins".
 The kit's scan flop has only an inverted output, so a chain of an odd
 number of flops returns the complement of the bit shifted in.  The top's
-chains hold 5,524 or 5,525 flops, and the partition's 1,812 each, and a
-load takes 5,525 cycles, 55.25 us at 100 MHz.
+chains hold 5,546 or 5,547 flops, and the partition's 1,812 each, and a
+load takes 5,547 cycles, 55.47 us at 100 MHz.
 
 The ``shift`` constraints run ``clk`` and ``pclk`` at 10 ns, hold
 ``scan_en`` and ``test_mode`` at 1, and time the two clocks as one, from
@@ -451,24 +444,25 @@ phase, and ``pclk`` may reach its pin up to 4.6 ns later or earlier than
 A skew at the pins moves the slack of every path between the two clocks
 by the same amount, so each direction is bounded by the least slack that
 it uses up among the latch paths, at any corner, rounded down to 0.1 ns.
-The slacks below, in ps, are those of run top-l, a sign-off timing run of
-the layout of commit 8649f8f, in ``shift`` with both clocks on one edge.
-They include the constraints' clock uncertainty and 5% derates.  The latch
-on ``scan_out`` borrows time after the rising edge of ``clk`` while the
-``pclk`` flop's bit arrives, so its figure is the borrow still allowed.
+The slacks below, in ps, are those of run top-m in ``shift`` with both
+clocks on one edge, read with sign-off's own netlist, parasitics and
+effective constraints of each corner.  They include the constraints' clock
+uncertainty and 5% derates.  The latch on ``scan_out`` borrows time after
+the rising edge of ``clk`` while the ``pclk`` flop's bit arrives, so its
+figure is the borrow still allowed.
 
 ============================================ ======== ======== ======== ========== ===========
-path, worst of chains 2 and 3                SS       TT       FF       ``pclk``   uses up
+path, chain 3                                SS       TT       FF       ``pclk``   uses up
 ============================================ ======== ======== ======== ========== ===========
-``scan_lockup_c_0`` to first ``pclk`` flop   5,072.7  5,042.8  5,029.4  late       hold
-``scan_lockup_c_0`` to first ``pclk`` flop   4,677.5  4,773.7  4,822.8  early      setup
-last ``pclk`` flop to ``scan_out_lockup_c``  4,662.4  4,767.9  4,830.6  late       borrow left
-last ``pclk`` flop to ``scan_out_lockup_c``  5,069.4  5,037.6  5,019.6  early      hold
-``scan_out_lockup_c`` to ``scan_out[c]``     5,572.4  5,730.4  5,816.3  late       setup
+``scan_lockup_3_0`` to first ``pclk`` flop   5,095.1  5,060.8  5,044.7  late       hold
+``scan_lockup_3_0`` to first ``pclk`` flop   4,679.0  4,774.8  4,821.2  early      setup
+last ``pclk`` flop to ``scan_out_lockup_3``  4,664.7  4,770.8  4,834.8  late       borrow left
+last ``pclk`` flop to ``scan_out_lockup_3``  5,086.4  5,048.6  5,026.2  early      hold
+``scan_out_lockup_3`` to ``scan_out[3]``     5,801.8  5,861.8  5,894.9  late       setup
 ============================================ ======== ======== ======== ========== ===========
 
-``pclk`` late is bounded by the borrow left at SS, 4,662.4 ps, and
-``pclk`` early by the setup at SS, 4,677.5 ps, which gives 4.6 ns each
+``pclk`` late is bounded by the borrow left at SS, 4,664.7 ps, and
+``pclk`` early by the setup at SS, 4,679.0 ps, which gives 4.6 ns each
 way.  The other paths between the clocks end at the flops' functional
 inputs, which they do not take while ``scan_en`` is 1.
 
@@ -476,8 +470,8 @@ inputs, which they do not take while ``scan_en`` is 1.
 edge, then again with ``pclk`` 4.6 ns late and 4.6 ns early, in a
 simulation without delays that strobes ``scan_out`` just before each
 rising edge of ``clk``.  All eight chains passed all three shifts on the
-final netlist of run top-l, and so did the four chains of the partition
-built at the same commit.
+final netlist of run top-m, and so did the four chains of run s17's
+partition.
 
 Reset
 -----

@@ -670,7 +670,7 @@ M2 rails bring it to 0.23% (run s8).
 Top
 ~~~
 
-``wfp_top`` is 322.272 x 343.44 um.  The partitions form a 2 x 2 array in
+``wfp_top`` is 314.928 x 336.96 um in run top-m.  The partitions form a 2 x 2 array in
 its north-east corner with one plain channel each way.  ``u_part0`` is
 north-west, ``u_part1`` north-east, ``u_part2`` south-west and ``u_part3``
 south-east.  The west column is in R0 and the east column in MY, so all
@@ -696,17 +696,19 @@ per um each way, of which 40% are taken as free, 25.7 per um.
 strip  cells   cell area for cells  signals out  for wires  size with 1.08 um halo
                          (um)                    (um)       (um)
 ====== ======= ========= ========== ============ ========== =====================
-north  13,594  2,611 um2 19.3       2,309        44.9       47.52 high
-south  11,644  2,883 um2 21.4       1,183        23.0       25.92 high
-west   17,267  2,970 um2 20.3       1,826        46.1       47.52 wide
+north  15,876  2,907 um2 21.5       1,943        37.8       41.04 high
+south  11,668  2,885 um2 21.4       1,187        23.1       25.92 high
+west   16,530  2,910 um2 20.3       1,464        39.0       40.176 wide
 ====== ======= ========= ========== ============ ========== =====================
 
-The figures are those of the synthesis of run top-s3.  The west strip's
+The figures are those of the synthesis of run top-m.  The west strip's
 wire width includes the pointer macros and their halos, which close M1 to
 M4.  Heights are rounded up to 2.16 um and widths to 0.432 um.  The die is
-``2.16 + 47.52 + 2 x 129.168 + 11.664 + 0.432 + 2.16 = 322.272`` um wide
-and ``2.16 + 25.92 + 2 x 127.44 + 10.8 + 47.52 + 2.16 = 343.44`` um high,
-110,681 um2.  Strips sized for cells alone left a global-routing
+``2.16 + 40.176 + 2 x 129.168 + 11.664 + 0.432 + 2.16 = 314.928`` um wide
+and ``2.16 + 25.92 + 2 x 127.44 + 10.8 + 41.04 + 2.16 = 336.96`` um high,
+106,118 um2.  The synthesis of runs top-s3 to top-k counted 2,309 signals
+leaving the north strip and 1,826 leaving the west, for strips 47.52 um
+high and wide and a die of 322.272 x 343.44 um.  Strips sized for cells alone left a global-routing
 overflow of 195,000 tracks, nearly all along the north and south strips.
 Sized as above, t1 left 17,730 (0.9% of the die over capacity).
 
