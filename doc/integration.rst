@@ -185,12 +185,12 @@ the period is its ``minimum_period``.
 =========================================== ===================== ======= ==========================
 figure                                      result                limit   source
 =========================================== ===================== ======= ==========================
-latest ``clk`` arrival at any flop or macro 564.5 ps at SS        595 ps  ``make check-clock-tree``,
-                                                                          top-k and s16
-``clk`` skew over all flops and macros      88.9 ps at SS, 81.3   100 ps  ``make check-clock-tree``,
-                                            ps at TT, 75.7 ps at          top-k and s16
+latest ``clk`` arrival at any flop or macro 521.9 ps at SS        595 ps  ``make check-clock-tree``,
+                                                                          top-m and s17
+``clk`` skew over all flops and macros      78.7 ps at SS, 54.4   100 ps  ``make check-clock-tree``,
+                                            ps at TT, 43.7 ps at          top-m and s17
                                             FF
-skew between the top's port registers       40.8 ps               44.4 ps sign-off, top-k
+skew between the top's port registers       22.3 ps               44.4 ps sign-off, top-m
 =========================================== ===================== ======= ==========================
 
 Each port budget counts from the mean clock arrival at the top's own port
