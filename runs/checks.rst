@@ -167,6 +167,15 @@ good top netlist (``3_place``)    eight chains, pass                      the sa
 ``CHECK_PART_SYNTH``, so that it can be pointed at a copy like its other
 inputs.
 
+The floorplan checks' chain tracers followed only cells named BUF, INV and
+HB between a flop's QN and the next SI.  The placed partition of commit
+f9d9be6 passes one such QN through a ``CKINVDCx16`` that synthesis chose
+for the net's fanout, and ``check-floorplan-part`` stopped chain 0 after
+1,202 flops with 610 flops on no chain, though the scan shift simulation
+passed all four chains on the routed netlist.  Both tracers now follow
+CKINV and CKBUF cells too, and the same placement passes with four chains
+of 1,812 flops.
+
 Run on the final layouts
 ------------------------
 

@@ -220,7 +220,8 @@ def main():
     # scan chains, traced from each scan_in through SI and QN to its scan_out
     chain_count = int(settings['scan_chains'])
     first_stages = settings.get('first_stage_patterns', '').split()
-    # repair may put buffers or inverter pairs between a QN and the next SI, so chains are traced through them
+    # repair may put buffers or inverter pairs, clock inverters among them, between a QN and the next SI, so chains are
+    # traced through them
     qn_net = {}
     si_loads = {}
     port_of = {}
@@ -232,7 +233,7 @@ def main():
                 port_of.setdefault(net, []).append(pin)
                 continue
             master = components.get(instance, ('',))[0]
-            if re.match(r'(BUF|INV|HB)', master):
+            if re.match(r'(BUF|INV|HB|CKINV|CKBUF)', master):
                 if pin == 'Y':
                     repeater_out[instance] = net
                 elif pin == 'A':

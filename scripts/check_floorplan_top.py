@@ -213,7 +213,7 @@ def through_buffers(net, nets, net_of, components):
         if source is None:
             return None
         inst, pin = source
-        if pin != 'Y' or not re.match(r'(BUF|INV|HB)', components[inst][0]):
+        if pin != 'Y' or not re.match(r'(BUF|INV|HB|CKINV|CKBUF)', components[inst][0]):
             return source
         net = net_of.get((inst, 'A'))
     return None
