@@ -1,5 +1,5 @@
 Runs s17 and top-m: the response windows, the BIST start's enable bit and the scan lock-up latches
-=================================================================================================
+==================================================================================================
 
 Both levels were built from an empty build folder at commit f9d9be6 and
 judged with ``signoff run --record`` at commit 5536796, which adds only the
@@ -72,3 +72,22 @@ router markers                  0                0
 In ``shift`` the top's setup figure is 0 ps: the scan output latch borrows
 time, and its slack is read as the borrow left (integration notes,
 "Scan").
+
+Project checks
+--------------
+
+``make -k checks`` ran on the netlists of top-m and s17.  Scan shift (with
+``pclk`` 4 ns late and early as the check then stood, and by hand at
+4.6 ns), reset, floorplan figures, flat timing (+18.6 ps setup at SS, +3.8
+ps hold at FF), the clock tree, the added drop (2.88% VDD, 2.97% VSS), the
+power ratios (7.5% and 25.0% of 124.1 mW), BIST on both netlists and the
+mutant proof passed.  Two failed:
+
+::
+
+    FAIL: flat at SS: clock to output, late of scan_out[3] is 1031.7 ps in the model and 606.8 ps in flat timing, 424.9 ps apart, bar 30.3 ps
+    CHECK FAIL: rate with unequal round trips, see build/checks/rate/rate.log
+
+``scan_out[3]`` now leaves through the scan output's lock-up latch, and
+the top's timing model takes it through the latch's open phase.  The rate
+is read in ``rate.rst``.
