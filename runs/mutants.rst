@@ -142,6 +142,11 @@ top 99        ``bist_fault_1``                ``BIST_FAIL: read 00010002, expect
 The three ``bist_fault`` runs have no idle window: BIST counts its
 accesses there instead.
 
+Sign-off numbers a draw by its place in the RTL, so after later changes
+the merge mutant of the table is number 105 in the control draw of run
+top-m, whose survivors are 95, 96 and 105, with 9 in the 'all' draw, the
+walker decode mutant that ``make check-proofs`` proves.
+
 The four control survivors of the top were written by hand in the same
 way (106 in ``wfp_merge`` itself, which has one instance), at commit
 30eb6f9 and again with the new bench at 30eb6f9+, which is commit 30eb6f9 with
