@@ -53,9 +53,14 @@ if {$model eq ""} {
 read_sdc constraints/$top.views.sdc
 set_propagated_clock [all_clocks]
 
-# Each group's ports get a zero delay on its own clock, and the clocks are kept apart, so that a port's slack is
-# the model's figure read against the period: setup T - late slack, hold the negated early slack, clock to output
-# T - late slack late and the early slack early. Ports of no group stay untimed.
+# Each group's ports get a zero delay on its own clock, and paths between a group's ports and other clocks are cut,
+# so that a port's slack is the model's figure read against the period: setup T - late slack, hold the negated early
+# slack, clock to output T - late slack late and the early slack early. Ports of no group stay untimed.
+# The scan outputs keep the paths that other clocks launch. In shift, the one mode in which they carry data, clk and
+# pclk come from one source on one edge, and a chain whose last flops are pclk flops leaves through a lock-up latch
+# that clk opens: the bit passes the open latch, so its clock to output runs from the pclk flop. Cut, that path
+# left scan_out[3] with the latch's own clock to Q, 606.8 ps at SS in runs top-m and s17, where the model and the
+# uncut path read 1,031.7 and 1,036.5 ps.
 set groups {}
 foreach entry $::env(PORT_GROUPS) {
   lassign [split $entry =] group rest
@@ -74,11 +79,21 @@ foreach entry $::env(PORT_GROUPS) {
   }
   lappend groups $group $clock $inputs $outputs
 }
-foreach launch [all_clocks] {
-  foreach capture [all_clocks] {
-    if {$launch ne $capture} {
-      set_false_path -from $launch -to $capture
+foreach {group clock inputs outputs} $groups {
+  set others {}
+  foreach other [all_clocks] {
+    if {[get_full_name $other] ne $clock} {
+      lappend others $other
     }
+  }
+  if {![llength $others]} {
+    continue
+  }
+  if {[llength $inputs]} {
+    set_false_path -from $inputs -to $others
+  }
+  if {[llength $outputs] && $group ne "scan"} {
+    set_false_path -from $others -to $outputs
   }
 }
 
