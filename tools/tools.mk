@@ -14,6 +14,8 @@ SYNTHESIZE = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_BLACKBOX="$(4)" 
 # PNR_HOOKS: the router's own commands, which the top's layout scripts call where they exist
 PNR_HOOKS := tools/pnr_hooks.tcl
 PNR = env PNR_HOOKS=$(PNR_HOOKS) laypnr -no_splash -no_init -threads $(FLOW_THREADS) -exit
+# parasitics of a routed DEF for the ECO stage: the open extractor that sign-off runs, in a session of its own
+EXTRACTOR = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
 # the router's log lines that count a global route's edges over the adjusted capacity or short of tracks
 ROUTE_OVERFLOW_LINES := GRT-90(10|14)
 
