@@ -87,9 +87,9 @@ route-top: $(TOP_DIR)/5_route.odb
 # ECO on the routed database: slew, setup by sizes and hold on the extracted wires, with only the changed cells'
 # nets routed again
 $(eval $(call top_key,$(TOP_DIR)/5_1_eco.key,$(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_COMMON) \
-  flow/lib/routed.tcl flow/wfp_top/eco.tcl))
+  flow/lib/routed.tcl flow/lib/extract.tcl flow/wfp_top/eco.tcl))
 $(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/5_1_eco.def &: $(TOP_DIR)/5_1_eco.key
-	$(call top_stage,flow/wfp_top/eco.tcl,$(TOP_DIR)/5_route.odb,$(TOP_DIR)/5_1_eco,SDC=$(TOP_SDC))
+	$(call top_stage,flow/wfp_top/eco.tcl,$(TOP_DIR)/5_route.odb,$(TOP_DIR)/5_1_eco,SDC=$(TOP_SDC) EXTRACTOR="$(EXTRACTOR)")
 eco-top: $(TOP_DIR)/5_1_eco.odb
 
 # final database, DEF and netlist, and the GDS with the partition's own layout merged in

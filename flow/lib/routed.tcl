@@ -28,6 +28,7 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set_max_transition $bar [current_design]
+  occupancy_begin
   set library_cells [lsort -unique [lmap cell [get_lib_cells *] { get_name $cell }]]
   set total 0
   for {set round 0} {$round < 2} {incr round} {
@@ -116,7 +117,16 @@ proc repair_slew_drivers {stage bar buffer_cell buffer_name} {
             set y [expr {($y + $load_y / $loads) / 2.0}]
           }
         }
-        set place [expr {$found ? [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]] : {}}]
+        set place {}
+        if {$found} {
+          set spot [free_location [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [master_width $buffer_cell] $::repair_reach]
+          if {$spot eq ""} {
+            puts "$stage: no free gap within $::repair_reach um of the buffer's place for [get_full_name $output]"
+            set spot [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+          }
+          set place [list -location $spot]
+        }
         if {$kept} {
           unset_dont_touch [get_cells $instance]
         }
@@ -181,14 +191,45 @@ proc place_and_route_changed {stage before stage_out pass iterations} {
       lappend held $inst
     }
   }
+  set aimed [dict create]
+  foreach name $changed {
+    dict set aimed $name [[$block findInst $name] getOrigin]
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   puts "$stage: pass $pass, [llength $held] cells held while [llength $changed] were legalized"
+  report_legalizer_moves $stage $aimed
   unroute_cells $stage $changed
   global_route -end_incremental -congestion_report_file ${stage_out}_congestion_$pass.rpt
   return [route_changed $stage ${stage_out}_drc.rpt $iterations]
+}
+
+# How far legalization moved each new or changed cell from the place that its repair gave it. A move of more than
+# repair_move_limit um stops the flow: such a cell leaves its net far longer than the repair meant.
+proc report_legalizer_moves {stage aimed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set largest 0.0
+  set largest_name ""
+  set far {}
+  dict for {name origin} $aimed {
+    lassign $origin x0 y0
+    lassign [[$block findInst $name] getOrigin] x1 y1
+    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$move > $largest} {
+      set largest $move
+      set largest_name $name
+    }
+    if {$move > $::repair_move_limit} {
+      lappend far [format "%s %.1f um" $name $move]
+    }
+  }
+  puts [format "%s: largest legalizer move %.1f um (%s)" $stage $largest $largest_name]
+  if {[llength $far]} {
+    flow_fail "legalization moved [llength $far] repaired cells over $::repair_move_limit um: [join $far {, }]"
+  }
 }
 
 # Detailed routing of what lost its wires. A call that does not close leaves its violations in the report; the nets
@@ -260,4 +301,112 @@ proc congestion_edges {report} {
   set edges [regexp -all -line {^violation type:} [read $file]]
   close $file
   return $edges
+}
+
+# Parasitics of the routed database by the open extractor, the one that sign-off runs. The router's own extraction
+# read 280 ps of slew at five merge registers on one partition output, with the same wire capacitance within 3%,
+# where the open extractor read 348 ps, which failed the slew limit of 320 ps (run top-m). The database goes out as
+# a DEF, the extractor writes a SPEF in a session of its own (flow/lib/extract.tcl, by EXTRACTOR), and the SPEF is
+# read back. Both files are removed once read.
+proc read_open_parasitics {stage_out label} {
+  set def ${stage_out}_$label.def
+  set spef ${stage_out}_$label.spef
+  set log ${stage_out}_$label.extract.log
+  write_def $def
+  set failed [catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_MACROS=$::macro_masters \
+    EXTRACT_BLOCK_LEFS=$::env(PARTITION_LEF) {*}$::env(EXTRACTOR) flow/lib/extract.tcl > $log 2>@1} message]
+  if {$failed || ![file exists $spef]} {
+    flow_fail "extraction $label failed, see $log: $message"
+  }
+  read_spef $spef
+  file delete $def $spef
+  puts "parasitics: $label from the open extractor"
+}
+
+# Free sites near a place, for a buffer that a repair adds to a placed design. The legalizer puts a new cell at the
+# nearest free site, and where its region is full that can be far away: in run top-m a slew buffer went 65.8 um into
+# a channel, and its net then ran round a partition. So each buffer is aimed at a gap that is free, found here row by
+# row from the placed cells, and the gap is taken at once so that the next buffer finds another.
+proc occupancy_begin {} {
+  set block [ord::get_db_block]
+  set ::occupancy [dict create]
+  set ::occupancy_rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::occupancy_rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    set ::row_height [$box dy]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    occupancy_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+proc occupancy_take {x1 y1 x2 y2} {
+  dict for {y segments} $::occupancy_rows {
+    if {$y >= $y1 && $y < $y2} {
+      dict lappend ::occupancy $y [list $x1 $x2]
+    }
+  }
+}
+
+# The origin, in um, of the free gap of width um nearest to x y (um), within radius um; "" if there is none.
+proc free_location {x y width radius} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set width [expr {round($width * $dbu)}]
+  set reach [expr {round($radius * $dbu)}]
+  set best ""
+  set best_distance [expr {2 * $reach + 1}]
+  dict for {row_y segments} $::occupancy_rows {
+    set dy [expr {abs($row_y + $::row_height / 2 - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    set taken [lsort -integer -index 0 [expr {[dict exists $::occupancy $row_y] ? [dict get $::occupancy $row_y] : {}}]]
+    foreach segment $segments {
+      lassign $segment row_x1 row_x2 site
+      # gaps between the taken spans within this row segment
+      set cursor $row_x1
+      foreach span [concat $taken [list [list $row_x2 $row_x2]]] {
+        lassign $span start end
+        if {$end <= $cursor && $start < $row_x2} {
+          continue
+        }
+        set gap_end [expr {min($start, $row_x2)}]
+        if {$gap_end - $cursor >= $width} {
+          # the origin nearest x within the gap, on the site grid
+          set origin [expr {max($cursor, min($x - $width / 2, $gap_end - $width))}]
+          set origin [expr {$row_x1 + (($origin - $row_x1 + $site - 1) / $site) * $site}]
+          if {$origin + $width <= $gap_end} {
+            set distance [expr {abs($origin + $width / 2 - $x) + $dy}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $origin $row_y]
+            }
+          }
+        }
+        set cursor [expr {max($cursor, $end)}]
+        if {$cursor >= $row_x2} {
+          break
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best origin row_y
+  occupancy_take $origin $row_y [expr {$origin + $width}] [expr {$row_y + $::row_height}]
+  return [list [expr {double($origin) / $dbu}] [expr {double($row_y) / $dbu}]]
+}
+
+# The width in um of a library cell
+proc master_width {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

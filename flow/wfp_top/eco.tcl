@@ -11,11 +11,11 @@ set ::clock_tree_built 1
 
 # The port budgets count from the tree's mean arrival, so the constraints are read after extraction. Read before
 # it, in run top-a, they named a register 28 ps earlier than sign-off's, and one input path read 20 ps better.
-extract_parasitics -for_timing -ext_model_file [platform_file rcx_patterns.rules]
+set stage_out $::env(STAGE_OUT)
+read_open_parasitics $stage_out extracted
 read_sdc $::env(SDC)
 apply_top_settings
 set_propagated_clock [all_clocks]
-set stage_out $::env(STAGE_OUT)
 
 proc report_eco_slack {label} {
   foreach corner {slow fast} {
@@ -176,7 +176,7 @@ place_and_route_changed eco $before $stage_out 0 $eco_route_iterations
 # Nets routed again can come out longer, and a buffer is resized one step a round, so slew and the outputs' buffers
 # are checked again on the new wires until none is over the bar or under the aim, four times at most.
 for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
-  extract_parasitics -for_timing -ext_model_file [platform_file rcx_patterns.rules]
+  read_open_parasitics $stage_out pass$pass
   report_eco_slack "routed, pass [expr {$pass - 1}],"
   global_route -start_incremental
   set before [cell_states]
@@ -193,8 +193,8 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
 }
 close_routed_stage eco $stage_out check_tree_constraints
 
-# routed timing and slew, after the database is saved because extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file [platform_file rcx_patterns.rules]
+# routed timing and slew, after the database is saved
+read_open_parasitics $stage_out final
 set_max_transition 320 [current_design]
 report_check_types -max_slew -violators
 foreach corner {slow fast} {

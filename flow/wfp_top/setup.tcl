@@ -115,6 +115,10 @@ set eco_port_margin 35
 # the buffer sizes that the buffers on an output's path may take where it misses, each in its own threshold voltage
 set eco_port_buffer_kinds {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set eco_route_iterations 30
+# a buffer that a repair adds is aimed at a free gap within this many um of its place, and a repaired cell that
+# legalization still moves further than the limit stops the flow
+set repair_reach 20.0
+set repair_move_limit 10.0
 set fill_cells {}
 foreach vt {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -477,6 +481,7 @@ proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
   }
 
   set repeated 0
+  occupancy_begin
   foreach iterm $over {
     lassign [$iterm getAvgXY] found x y
     set above ""
@@ -490,13 +495,16 @@ proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
       continue
     }
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set spot [free_location [expr {double($x) / $dbu}] $above [master_width $buffer_cell] $::repair_reach]
+    if {$spot eq ""} {
+      set spot [list [expr {double($x) / $dbu}] $above]
+    }
     if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$iterm getNet] getName]] \
-           -location [list [expr {double($x) / $dbu}] $above] -buffer_name ${buffer_name}_buffer \
-           -net_name ${buffer_name}_net} repeater]} {
+           -location $spot -buffer_name ${buffer_name}_buffer -net_name ${buffer_name}_net} repeater]} {
       puts "$stage: $name left as it is: $repeater"
       continue
     }
-    puts "$stage: $name given a repeater at [format %.2f [expr {double($x) / $dbu}]] $above"
+    puts "$stage: $name given a repeater at [format {%.2f %.2f} {*}$spot]"
     incr repeated
 
     # a run along the strip of more than 80 um gets a second repeater half way
@@ -512,9 +520,13 @@ proc repeat_crossing_nets {stage bar buffer_cell buffer_name} {
     lassign [[$driver_inst findITerm [lindex [split [get_full_name $driver] /] end]] getAvgXY] found driver_x driver_y
     if {abs($driver_x - $x) > 80 * $dbu} {
       set run [format %.1f [expr {abs($driver_x - $x) / double($dbu)}]]
-      if {[catch {insert_buffer -buffer_cell $buffer_cell -net $feed \
-             -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] $above] -buffer_name ${buffer_name}_buffer \
-             -net_name ${buffer_name}_net} message]} {
+      set spot [free_location [expr {($driver_x + $x) / 2.0 / $dbu}] $above [master_width $buffer_cell] \
+        $::repair_reach]
+      if {$spot eq ""} {
+        set spot [list [expr {($driver_x + $x) / 2.0 / $dbu}] $above]
+      }
+      if {[catch {insert_buffer -buffer_cell $buffer_cell -net $feed -location $spot \
+             -buffer_name ${buffer_name}_buffer -net_name ${buffer_name}_net} message]} {
         puts "$stage: $name has no second repeater on its $run um run: $message"
         continue
       }
