@@ -16,7 +16,11 @@ set vertical_channel_width 11.664
 set horizontal_channel_width 10.8
 set block_halo 1.08
 set strip_utilization 0.50
-set track_share 0.4
+# The share of a strip's signal tracks that its leaving signals may take along it; the strip's own nets take the
+# rest. At 0.4 the north strip of run top-m came out 41.0 um for 1,943 leaving signals and its global route ran
+# over capacity on 113 gcell edges, all in that strip, where the response windows had added 11% to its cells; at
+# 47.5 um for 2,309 (release 1.1) it had 6. 0.33 gives top-m's netlist release 1.1's strips again.
+set track_share 0.33
 set strip_minimum 4.32
 set macro_orientations {R0 MY}
 set pin_layer_horizontal M4
