@@ -63,7 +63,7 @@ level        outline (um)          signal pins                  supply pins     
 ============ ===================== ============================ ============================= ====================
 ``wfp_part`` 129.168 x 127.44      645, on M4 (12) and M5 (633) VDD and VSS on M6 straps      M1 to M6 and the Vt
                                                                 0.288 um wide                 layers, whole block
-``wfp_top``  314.928 x 336.96      2,544, on M4 (109) and M5    VDD and VSS on M9 straps      M1 to M9 and the Vt
+``wfp_top``  320.976 x 347.76      2,544, on M4 (109) and M5    VDD and VSS on M9 straps      M1 to M9 and the Vt
                                    (2,435)                      2.0 um wide, 6.4 um apart     layers, whole block
                                                                 for each net
 ============ ===================== ============================ ============================= ====================
