@@ -131,9 +131,10 @@ check-floorplan-top: $(TOP_DIR)/3_place.def $(TOP_PART_LEF)
 # the abstract with the slow corner
 TOP_VIEW_DIR := $(TOP_DIR)/views
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_key,$(TOP_VIEW_DIR)/wfp_top_$(corner).key,$(TOP_DIR)/6_final.def \
-  constraints/wfp_top.views.sdc $(TOP_VIEWS)/wfp_part_$(corner).lib $(TOP_COMMON) flow/wfp_top/views.tcl)))
+  constraints/wfp_top.views.sdc $(TOP_VIEWS)/wfp_part_$(corner).lib $(TOP_COMMON) flow/lib/extract.tcl \
+  flow/wfp_top/views.tcl)))
 $(TOP_VIEW_DIR)/wfp_top_%.lib: $(TOP_VIEW_DIR)/wfp_top_%.key
-	$(call top_stage,flow/wfp_top/views.tcl,$(TOP_DIR)/6_final.odb,$(TOP_VIEW_DIR)/wfp_top_$*,MODE=$*)
+	$(call top_stage,flow/wfp_top/views.tcl,$(TOP_DIR)/6_final.odb,$(TOP_VIEW_DIR)/wfp_top_$*,MODE=$* EXTRACTOR="$(EXTRACTOR)")
 $(TOP_VIEW_DIR)/wfp_top.lef $(TOP_VIEW_DIR)/wfp_top_slow.spef: $(TOP_VIEW_DIR)/wfp_top_slow.lib
 $(TOP_VIEW_DIR)/wfp_top_%.spef: $(TOP_VIEW_DIR)/wfp_top_%.lib ;
 views-top: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/wfp_top_$(corner).lib)
