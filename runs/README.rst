@@ -41,6 +41,9 @@ top-k  63fdf29    wfp_top, whole sign-off      32      +8.4       0          +3.
 top-l  30eb6f9+   wfp_top, sign-off timing     32      +7.6       0          +7.8     10 edges (GR) no       die 110,681
 s17    f9d9be6    wfp_part, whole sign-off     32      +49.4      0          +11.4    0             0        die 16,461
 top-m  f9d9be6    wfp_top, whole sign-off      32      +19.3      0          +3.7     139 (GR)      0        die 106,118
+s18    6f4ee37    wfp_part, whole sign-off     32      +49.4      0          +11.4    0             0        die 16,461
+top-n  6f4ee37    wfp_top, whole sign-off      32      +13.2      0          +9.2     29 (GR)       0        die 111,623
+top-o  6f4ee37    wfp_top, whole sign-off      32      +13.2      0          +9.2     29 (GR)       0        die 111,623
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -166,6 +169,15 @@ partition passed.  The top failed its slew, IR drop and routing checks,
 with one short on M6, though the router left no marker; its other checks
 passed.  The figures are from their reports.
 
+Runs s18 and top-n are ``signoff run --record`` on both levels built from
+an empty build folder at commit 6f4ee37 and judged at commit 3d26a1d, with
+the ECO stage on sign-off's extractor, its buffers aimed at free gaps, and
+the top's strips sized at a track share of 33% (``top_n.rst``).  Both
+passed.  The partition's layout equals run s17's byte for byte.  Run top-o
+judged the same top again at commit 75d79e8, whose timing models are
+written on the open extractor's parasitics, and passed with the same
+figures.  The figures are from their reports.
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
@@ -181,4 +193,5 @@ clock tree's spread and the trials that bounded it), ``top_f_route.rst``
 and top-j), ``top_l.rst`` (the lock-up latches, the skew that they allow
 between the clocks in shift, and top-l), ``rate.rst`` (the rate with
 unequal slice round trips, its cause and the changes tried), ``top_m.rst``
-(s17 and top-m, and the top's slew, drop and short).
+(s17 and top-m, and the top's slew, drop and short), ``top_n.rst`` (the
+slew, drop and short read at their causes, and s18 and top-n).

@@ -279,3 +279,27 @@ good copy passes and each fault fails::
 
 The same faults stand in ``make check-faults``, which was not run whole
 again.
+
+The ECO stage's stops
+---------------------
+
+The top's ECO stage (``flow/wfp_top/eco.tcl``) stops the flow in two new
+places, each seen to stop once on a bad input, by hand scripts on the
+ECO database of run top-n (commit 3d26a1d):
+
+- ``report_legalizer_moves`` was given one cell whose place before
+  legalization was set 25 um west of where it stands.  It printed
+  ``FLOW FAIL: legalization moved 1 repaired cells over 10.0 um: _044426_
+  25.0 um`` and the session exited 1.  In the build of top-n itself the
+  largest move was 0.0 um.
+- ``read_open_parasitics`` was run with ``EXTRACTOR`` naming a script
+  that does not exist.  It printed ``FLOW FAIL: extraction bad failed``
+  with the extractor's log, and the session exited 1.  A run of the
+  extractor that writes no SPEF stops the same way.
+
+The free-gap search that the repairs now use (``free_location``) was run
+on the same database with its fill cells removed.  At four places, among
+them (40, 247) um in the west strip, beside the gate whose buffer top-m's
+legalizer had moved 65.8 um, it returned an origin within 1.5 um of the
+place asked for, and a second search at the same place returned another
+gap.
