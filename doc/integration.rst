@@ -8,15 +8,14 @@ of the hardened partition ``wfp_part`` and 26 SRAM macros.  ``clk`` runs at
 1.125 GHz.  Its ports, registers and formats are specified in "Valencia-WFP
 interface", and its views in "Valencia-WFP views for integration".
 
-The layout described here is that of runs s17 and top-m, both levels
-built from an empty build folder at commit f9d9be6, whose views
-``views/`` holds.  It is not signed off: the partition passed sign-off,
-and the top failed its slew, static drop and routing checks
-(``runs/top_m.rst``).  The block's outline, partitions, macros, cell counts
-and clock figures below are those of top-m and s17.  The pin positions,
-drop, power and test figures name the earlier runs that made them, release
-1.0's top-f and s12 or release 1.1's top-k and s16, and where they differ
-from ``views/wfp_top.lef`` the abstract holds.  The runs are listed in
+The layout described here is that of runs s18 and top-n, both levels
+built from an empty build folder at commit 6f4ee37, whose views
+``views/`` holds.  Both levels passed sign-off (``runs/top_n.rst``); the
+partition's layout equals that of run s17.  The block's outline,
+partitions, macros, cell counts and pin positions, and the clock, drop,
+power, scan and test figures below are those of top-n and s18 unless a
+figure names another run.  Where a figure differs
+from ``views/wfp_top.lef``, the abstract holds.  The runs are listed in
 ``runs/README.rst``.
 
 Block
@@ -25,22 +24,22 @@ Block
 .. image:: images/wfp_top_route.png
    :width: 420
 
-The top as routed in run top-m, and the partition in run s17.
+The top as routed in run top-n, and the partition in run s17 (equal to s18).
 
 ========================== ==========================================================
 item                       as built
 ========================== ==========================================================
-``wfp_top`` die            314.928 x 336.96 um, 106,118 um2, core 103,321 um2
+``wfp_top`` die            320.976 x 347.76 um, 111,623 um2, core 108,752 um2
 ``wfp_part`` die           129.168 x 127.44 um, 16,461 um2, core 15,371 um2
 partitions                 2 x 2 array in the north-east, vertical channel 11.664 um,
                            horizontal channel 10.8 um
-north strip, 41.04 um high slice response buffers and crossbar
-south strip, 25.92 um high merge, and the command and tile ports
-west strip, 40.176 um wide walker, command queue, APB slave and registers, BIST
+north strip, 47.52 um high slice response buffers and crossbar
+south strip, 30.24 um high merge, and the command and tile ports
+west strip, 46.224 um wide walker, command queue, APB slave and registers, BIST
                            controller, reset synchronizers and the two pointer macros
 SRAM macros                four ``fakeregfile_128x64`` and two ``fakeram7_64x256`` in
                            each partition, two ``fakeram7_256x32`` at the top
-cells, top level           44,074 after synthesis, cell area 10,777 um2, partitions
+cells, top level           44,074 after synthesis, cell area 10,765 um2, partitions
                            not counted
 cells, partition           25,390 after synthesis, cell area 5,243.7 um2
 ========================== ==========================================================
@@ -48,15 +47,15 @@ cells, partition           25,390 after synthesis, cell area 5,243.7 um2
 ================================= =============== =========== ==========
 instance                          origin (um)     orientation place
 ================================= =============== =========== ==========
-``u_part0``                       42.336, 166.32  R0          north-west
-``u_part1``                       183.192, 166.32 MY          north-east
-``u_part2``                       42.336, 28.08   R0          south-west
-``u_part3``                       183.192, 28.08  MY          south-east
-``u_ptr_buffer.u_ptr_even.u_mem`` 31.536, 116.64  R0          west strip
-``u_ptr_buffer.u_ptr_odd.u_mem``  31.536, 162.0   R0          west strip
+``u_part0``                       48.384, 170.64  R0          north-west
+``u_part1``                       189.24, 170.64  MY          north-east
+``u_part2``                       48.384, 32.4    R0          south-west
+``u_part3``                       189.24, 32.4    MY          south-east
+``u_ptr_buffer.u_ptr_even.u_mem`` 37.584, 120.96  R0          west strip
+``u_ptr_buffer.u_ptr_odd.u_mem``  37.584, 166.32  R0          west strip
 ================================= =============== =========== ==========
 
-The origins are those of the final DEF of run top-m.  The east column is
+The origins are those of the final DEF of run top-n.  The east column is
 mirrored so that all four partition clock pins face the vertical channel.
 
 Timing
@@ -78,15 +77,15 @@ FF (``fast``)    0.77 V, 0 C   ``_fast``
 ============================================ ===================== ====== ===========================
 figure                                       result                limit  source
 ============================================ ===================== ====== ===========================
-setup WNS at SS, ``wfp_top``                 +8.4 ps               0      sign-off, top-k
-hold WNS, ``wfp_top``, any corner or mode    +3.1 ps at FF         0      sign-off, top-k
-setup WNS at SS, ``wfp_part``                +54.0 ps              0      sign-off, s16
-hold WNS, ``wfp_part``, any corner           +11.5 ps              0      sign-off, s16
-worst slew, ``wfp_top``                      300.9 ps              320 ps sign-off, top-k
-setup at SS, flat across both levels         +8.5 ps               0      ``make check-flat-timing``,
-                                                                          top-k and s16
-hold, flat across both levels                +3.2 ps at FF         0      ``make check-flat-timing``,
-                                                                          top-k and s16
+setup WNS at SS, ``wfp_top``                 +13.2 ps              0      sign-off, top-n
+hold WNS, ``wfp_top``, any corner or mode    +9.2 ps at FF         0      sign-off, top-n
+setup WNS at SS, ``wfp_part``                +49.4 ps              0      sign-off, s18
+hold WNS, ``wfp_part``, any corner           +11.4 ps              0      sign-off, s18
+worst slew, ``wfp_top``                      289.9 ps              320 ps sign-off, top-n
+setup at SS, flat across both levels         +11.3 ps              0      ``make check-flat-timing``,
+                                                                          top-n and s18
+hold, flat across both levels                +9.3 ps at FF         0      ``make check-flat-timing``,
+                                                                          top-n and s18
 ============================================ ===================== ====== ===========================
 
 Flat timing reads the scan outputs' hold about 40 ps lower than sign-off
@@ -106,33 +105,33 @@ edge  pins  layer extent     spacing,     ports
                   (um)       least and
                              mean (um)
 ===== ===== ===== ========== ============ ============================================
-north 1,300 M5    x 49.788   0.192, 0.208 ``slc0_*`` to ``slc3_*``
-                  to 319.596
-south 1,135 M5    x 2.220 to 0.096, 0.251 ``cmd_*`` at x 2.220 to 42.540,
-                  287.244                 ``tile_data[511:0]`` at 49.836 to 127.212,
-                                          the tile controls at 164.748 to 165.132,
-                                          ``clk``, ``tile_data[1023:512]`` at 210.348
-                                          to 287.244
-west  109   M4    y 2.220 to 0.096, 3.139 ``apb_*``, ``pclk``, ``presetn``, ``rst_n``,
-                  341.196                 ``scan_*``, ``test_mode``
+north 1,300 M5    x 48.492   0.192, 0.208 ``slc0_*`` to ``slc3_*``
+                  to 318.300
+south 1,135 M5    x 2.220 to 0.096, 0.250 ``cmd_*`` at x 2.220 to 45.420,
+                  286.284                 ``tile_data[511:0]`` at 62.124 to 129.036,
+                                          the tile controls at 163.404 to 163.788,
+                                          ``clk``, ``tile_data[1023:512]`` at 221.004
+                                          to 286.284
+west  109   M4    y 2.220 to 0.096, 3.179 ``apb_*``, ``pclk``, ``presetn``, ``rst_n``,
+                  345.516                 ``scan_*``, ``test_mode``
 ===== ===== ===== ========== ============ ============================================
 
-The positions are read from the abstract of run top-f
-(``views/wfp_top.lef``), which equals that of run top-d.  The tile halves
-lie under the partition columns that fill them.  Partitions 0 and 2 fill
-bits 511:0 and partitions 1 and 3 bits 1023:512.
+The positions are read from the abstract of run top-n
+(``views/wfp_top.lef``).  The tile halves lie under the partition columns
+that fill them.  Partitions 0 and 2 fill bits 511:0 and partitions 1 and 3
+bits 1023:512.
 
 =================================== ===== ===== ====================
 port                                edge  layer position (um)
 =================================== ===== ===== ====================
-``clk``                             south M5    x 184.236
-``pclk``                            west  M4    y 274.092
-``presetn``                         west  M4    y 294.444
-``rst_n``                           west  M4    y 297.324
-``scan_en``                         west  M4    y 161.580
-``test_mode``                       west  M4    y 219.372
-``scan_in[3:0]``, ``scan_out[3:0]`` west  M4    y 230.220 to 231.276
-``scan_in[7:4]``, ``scan_out[7:4]`` west  M4    y 91.980 to 93.036
+``clk``                             south M5    x 182.892
+``pclk``                            west  M4    y 268.140
+``presetn``                         west  M4    y 276.204
+``rst_n``                           west  M4    y 289.164
+``scan_en``                         west  M4    y 165.516
+``test_mode``                       west  M4    y 220.620
+``scan_in[3:0]``, ``scan_out[3:0]`` west  M4    y 234.156 to 235.212
+``scan_in[7:4]``, ``scan_out[7:4]`` west  M4    y 95.916 to 96.972
 =================================== ===== ===== ====================
 
 Each slice has a quarter of the partition array's width on the north edge,
@@ -146,13 +145,13 @@ nearest a 0.208 um step, so neighbours stand 0.192 or 0.240 um apart.
 ===== ================== ================== ===================
 slice quarter, x (um)    request, x (um)    response, x (um)
 ===== ================== ================== ===================
-0     49.680 to 117.180  49.788 to 61.644   61.836 to 117.084
-1     117.180 to 184.680 117.276 to 129.132 129.324 to 184.572
-2     184.680 to 252.180 184.764 to 196.620 196.812 to 252.060
-3     252.180 to 319.680 252.300 to 264.108 264.348 to 319.596
+0     48.384 to 115.884  48.492 to 60.348   60.540 to 115.788
+1     115.884 to 183.384 115.980 to 127.836 128.028 to 183.276
+2     183.384 to 250.884 183.468 to 195.324 195.516 to 250.764
+3     250.884 to 318.384 251.004 to 262.812 263.052 to 318.300
 ===== ================== ================== ===================
 
-The slice positions are those of the top-f abstract.
+The slice positions are those of the top-n abstract.
 
 Clock entry
 -----------
@@ -172,25 +171,25 @@ port with no transition time.
 =========== ================ =============== ===============
 model       insertion, early insertion, late minimum period
 =========== ================ =============== ===============
-``slow``    416.5 ps         501.7 ps        808.1 ps
-``typical`` 315.9 ps         375.8 ps        560.0 ps
-``fast``    258.3 ps         305.7 ps        439.7 ps
+``slow``    415.8 ps         492.6 ps        808.4 ps
+``typical`` 311.4 ps         367.0 ps        562.7 ps
+``fast``    252.5 ps         300.9 ps        434.0 ps
 =========== ================ =============== ===============
 
 The models are the committed ``views/wfp_top_*.lib``, written from the
-final layout of run top-m.  The insertions are the first entries (zero transition) of the
+final layout of run top-n.  The insertions are the first entries (zero transition) of the
 ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
 the period is its ``minimum_period``.
 
 =========================================== ===================== ======= ==========================
 figure                                      result                limit   source
 =========================================== ===================== ======= ==========================
-latest ``clk`` arrival at any flop or macro 521.9 ps at SS        595 ps  ``make check-clock-tree``,
-                                                                          top-m and s17
-``clk`` skew over all flops and macros      78.7 ps at SS, 54.4   100 ps  ``make check-clock-tree``,
-                                            ps at TT, 43.7 ps at          top-m and s17
+latest ``clk`` arrival at any flop or macro 510.5 ps at SS        595 ps  ``make check-clock-tree``,
+                                                                          top-n and s18
+``clk`` skew over all flops and macros      76.0 ps at SS, 67.2   100 ps  ``make check-clock-tree``,
+                                            ps at TT, 60.7 ps at          top-n and s18
                                             FF
-skew between the top's port registers       22.3 ps               44.4 ps sign-off, top-m
+skew between the top's port registers       33.7 ps               44.4 ps sign-off, top-n
 =========================================== ===================== ======= ==========================
 
 Each port budget counts from the mean clock arrival at the top's own port
@@ -239,7 +238,7 @@ Supply and bumps
 
 The block has one supply pair, VDD and VSS.  Its supply pins are the M9
 straps, which run north to south over the whole height, from y = 2.151 to
-341.289 um.  VDD and VSS alternate, so each net has a strap every 6.4 um.
+345.609 um.  VDD and VSS alternate, so each net has a strap every 6.4 um.
 The VDD straps are centred at x = 6.96 + 6.4k um (k = 0 to 48) and the VSS
 straps at x = 3.76 + 6.4k um (k = 0 to 49).  M8 and M9 carry no signals, and
 the abstract obstructs M1 to M9 over the whole block, so no chip routing
@@ -260,15 +259,18 @@ a checkerboard, with pad centres at y = 45.64 + 50j um (j = 0 to 5) and near
 x = 34 + 50i um (i = 0 to 5).  The bump at the south-west corner is VDD.  Each
 16 um pad lands on the M9 straps of its own net, and sign-off feeds the rail
 there at the pad's centre and 6 um north and south of it, at the points
-listed in ``signoff/wfp_top.toml`` (117 for VDD, 126 for VSS).
+listed in ``signoff/wfp_top.toml`` (117 for VDD, 126 for VSS).  The array
+was placed on the die of release 1.1, 322.272 x 343.44 um.  On this die,
+320.976 x 347.76 um, every point still lies on a strap of its own net, and
+the array's centre lies about 3.2 um south and 1.5 um west of the die's.
 
 ====================================== ======================= ============= ==================
 figure                                 result                  limit         source
 ====================================== ======================= ============= ==================
-static drop at full load, ``wfp_top``  VDD 1.56%, VSS 1.75%    2.0% per rail sign-off, top-f
-static drop at full load, ``wfp_part`` 0.23% on the worse rail 0.4% per rail sign-off, s12
-both levels added, at 1.25 x full load VDD 2.24%, VSS 2.46%    3% per rail   ``make check-ir``,
-                                                                             top-f and s12
+static drop at full load, ``wfp_top``  VDD 1.54%, VSS 1.39%    2.0% per rail sign-off, top-n
+static drop at full load, ``wfp_part`` 0.23% on the worse rail 0.4% per rail sign-off, s18
+both levels added, at 1.25 x full load VDD 2.21%, VSS 2.02%    3% per rail   ``make check-ir``,
+                                                                             top-n and s18
 ====================================== ======================= ============= ==================
 
 The drops are static and in percent of the supply.  ``make check-ir`` adds
@@ -281,7 +283,7 @@ Power
 -----
 
 ``make check-power`` measured the block's power on the final netlists of runs
-top-f and s12, at TT with sign-off's extracted parasitics and ``clk`` at
+top-n and s18, at TT with sign-off's extracted parasitics and ``clk`` at
 1.125 GHz.  Each measurement is one bench run with seed 1, and its window is
 the one that the run prints.  Macros are counted at the power that "Valencia-WFP
 implementation plan", section "Power", gives them (2.0 mW for each 128x64,
@@ -302,21 +304,21 @@ quarter load ``test=quarter_load`` 88 to 1,569     one tile every 64 cycles, 24 
 ============ ============== ========= ========= ===================== =====
 measurement  standard cells macros    total     share of full load    limit
 ============ ============== ========= ========= ===================== =====
-full load    64.5 mW        58.4 mW   122.9 mW  reference
-idle         8.7 mW         0         8.7 mW    7.1%                  15%
-quarter load 30.3 mW        58.4 mW   88.7 mW   24.6%                 40%
+full load    65.0 mW        58.4 mW   123.4 mW  reference
+idle         8.9 mW         0         8.9 mW    7.2%                  15%
+quarter load 30.5 mW        58.4 mW   88.9 mW   24.7%                 40%
 ============ ============== ========= ========= ===================== =====
 
 The share is a measurement's standard-cell power over the full-load total of
-122.9 mW, standard cells and macros, as the specification defines it.  The
+123.4 mW, standard cells and macros, as the specification defines it.  The
 check ended with ``power ratios: PASS``.  Against the full-load
-standard-cell power of 64.5 mW alone, idle is 13.5% and quarter load 46.9%.
+standard-cell power of 65.0 mW alone, idle is 13.7% and quarter load 47.0%.
 Quarter load enables all macros, so with its macros counted it reaches
 72.1% of full load.  ``runs/power.rst`` gives the power of the top's own
 cells and of each partition.
 
-Sign-off's own power analysis of run top-f gives 198.3 mW at full load.  It
-counts each partition with the 42.8 mW of run s12 and takes activity from a
+Sign-off's own power analysis of run top-n gives 198.8 mW at full load.  It
+counts each partition with the 42.9 mW of run s18 and takes activity from a
 run without cell delays, so it is not comparable with the table above.  The
 static drop above was computed at that power.
 
@@ -380,13 +382,14 @@ idle, then run again with two faulty cells in one macro) and in two
 ``test=bist_fault`` runs with faults in four macros each
 (``tb/wfp_tb_tests.svh``).  Sign-off's gate-level simulation runs all bench
 runs, these three among them, on the synthesized and on the final netlist,
-from three random start states and from all ones.  In run top-f that check
+from three random start states and from all ones.  In run top-n that check
 passed all 24 of its items.  At the top level the partitions are simulated
-from their RTL, so run top-f covers the BIST controller and the pointer
+from their RTL, so run top-n covers the BIST controller and the pointer
 engines at gate level.  The partitions' engines were simulated at gate level
-in the same check of run s12, on the same bench, which also passed 24 of
-24 with the final partition netlist in all four places.  No run simulates
-BIST on the final netlists of both levels together.
+in the same check of run s18, on the same bench, which also passed 24 of
+24 with the final partition netlist in all four places.  ``make check-bist``
+runs the bench's four BIST runs on the final netlists of both levels
+together, and all four passed on those of top-n and s18.
 
 Scan
 ----
@@ -410,7 +413,7 @@ chains  path
 
 Each top segment takes its ``clk`` flops first and its ``pclk`` flops
 last.  Stitching cuts the segments by placement, and in the layout of run
-top-m only the segment of chain 3 holds ``pclk`` flops.  A segment that
+top-n only the segment of chain 3 holds ``pclk`` flops.  A segment that
 holds them passes two lock-up latches:
 
 ======================= ======== =============== ============================================
@@ -444,7 +447,7 @@ phase, and ``pclk`` may reach its pin up to 4.6 ns later or earlier than
 A skew at the pins moves the slack of every path between the two clocks
 by the same amount, so each direction is bounded by the least slack that
 it uses up among the latch paths, at any corner, rounded down to 0.1 ns.
-The slacks below, in ps, are those of run top-m in ``shift`` with both
+The slacks below, in ps, are those of run top-n in ``shift`` with both
 clocks on one edge, read with sign-off's own netlist, parasitics and
 effective constraints of each corner.  They include the constraints' clock
 uncertainty and 5% derates.  The latch on ``scan_out`` borrows time after
@@ -454,15 +457,15 @@ figure is the borrow still allowed.
 ============================================ ======== ======== ======== ========== ===========
 path, chain 3                                SS       TT       FF       ``pclk``   uses up
 ============================================ ======== ======== ======== ========== ===========
-``scan_lockup_3_0`` to first ``pclk`` flop   5,095.1  5,060.8  5,044.7  late       hold
-``scan_lockup_3_0`` to first ``pclk`` flop   4,679.0  4,774.8  4,821.2  early      setup
-last ``pclk`` flop to ``scan_out_lockup_3``  4,664.7  4,770.8  4,834.8  late       borrow left
-last ``pclk`` flop to ``scan_out_lockup_3``  5,086.4  5,048.6  5,026.2  early      hold
-``scan_out_lockup_3`` to ``scan_out[3]``     5,801.8  5,861.8  5,894.9  late       setup
+``scan_lockup_3_0`` to first ``pclk`` flop   5,092.1  5,066.5  5,055.1  late       hold
+``scan_lockup_3_0`` to first ``pclk`` flop   4,684.1  4,766.4  4,808.4  early      setup
+last ``pclk`` flop to ``scan_out_lockup_3``  4,604.2  4,739.2  4,818.8  late       borrow left
+last ``pclk`` flop to ``scan_out_lockup_3``  5,137.1  5,069.4  5,028.2  early      hold
+``scan_out_lockup_3`` to ``scan_out[3]``     5,818.2  5,863.1  5,888.6  late       setup
 ============================================ ======== ======== ======== ========== ===========
 
-``pclk`` late is bounded by the borrow left at SS, 4,664.7 ps, and
-``pclk`` early by the setup at SS, 4,679.0 ps, which gives 4.6 ns each
+``pclk`` late is bounded by the borrow left at SS, 4,604.2 ps, and
+``pclk`` early by the setup at SS, 4,684.1 ps, which gives 4.6 ns each
 way.  The other paths between the clocks end at the flops' functional
 inputs, which they do not take while ``scan_en`` is 1.
 
@@ -470,7 +473,7 @@ inputs, which they do not take while ``scan_en`` is 1.
 edge, then again with ``pclk`` 4.6 ns late and 4.6 ns early, in a
 simulation without delays that strobes ``scan_out`` just before each
 rising edge of ``clk``.  All eight chains passed all three shifts on the
-final netlist of run top-m, and so did the four chains of run s17's
+final netlist of run top-n, and so did the four chains of run s18's
 partition.
 
 Reset
@@ -534,13 +537,15 @@ file                       contents                                      built b
 The GDS, netlists and SPEF stay in ``build/views`` and are not committed.
 The LEF and Liberty of both levels are also committed in ``views/``.
 Sign-off's ``rebuilt`` check compares them with the files built from its
-layout, and it passed in the release runs top-k and s16.
+layout, and it passed in runs s18 and top-o.
 
 Limitations and open items
 --------------------------
 
-Every check of sign-off and of the project passed on the netlists of runs
-top-f and s12.  These limitations remain:
+Every check of sign-off passed on runs s18 and top-n, and every check of
+the project on their netlists but ``make check-rate``, the tile interval
+with unequal slice round trips, which stays open ("Valencia-WFP
+implementation plan", "Throughput").  These limitations remain:
 
 - The timers differ on output hold at ports whose budget counts from a
   reference register.  The flat check's timer takes that register's late
@@ -555,19 +560,21 @@ top-f and s12.  These limitations remain:
   Since run top-j the top's ECO aims the outputs' paths 45 ps past
   the bar for this.  A flat run of the chip should note which arrival its
   timer takes for the capture clock of these ports.
-- The top's global route leaves 58 tracks of overflow on 56 gcell edges
-  after its repairs, before detailed routing (top-f), and 6 tracks on 6
-  edges with the grid of run top-i.  The overflow lies at
-  the junction of the west and north strips and in the crossbar west of the
-  vertical channel's mouth.  Every such edge has free tracks, the detailed
-  router left no marker, and sign-off's routing and DRC checks passed.
-  ``runs/top_f_route.rst`` reads it at its causes.
-- The top's timing model differs from flat timing.  ``make
-  check-timing-model`` passed on runs top-f and s12 within its bar of 30 ps
-  or 5% on sign-off's extraction, and hold at a boundary register can be up
-  to 21.8 ps better in the model than in flat timing of the chip.  Keep at
-  least 25 ps of hold margin at the top's ports for that difference.  The
-  typical models are not compared.
+- The top's global route leaves 29 tracks of overflow on 29 gcell edges
+  after its repairs, before detailed routing (top-n).  The 27 edges of its
+  congestion report all lie in the north strip, 25 of them between x = 140
+  and 160 um, in the crossbar west of the vertical channel's mouth.  The detailed router left no marker, and
+  sign-off's routing and DRC checks passed.  ``runs/top_f_route.rst`` and
+  ``runs/top_n.rst`` read the overflow of earlier layouts at its causes.
+- The top's timing model differs a little from flat timing.  ``make
+  check-timing-model`` passed on the netlists of runs top-n and s18 and the
+  committed models within 5.8 ps of flat timing on sign-off's extraction,
+  and hold within 2.6 ps.  The models are written on the same extractor as
+  sign-off's; a chip whose own extraction reads the top's long wires
+  otherwise sees other figures, as the router's extraction did, which put
+  hold up to 27.4 ps lower in models of the same layout.  Keep hold margin
+  at the top's ports for that difference.  The typical models are not
+  compared.
 - The models' SDC gives no driving cell, load, derate, uncertainty or
   exception, and sets no case analysis, so integration brings its own and
   the arcs cover every mode.  The request address bits 5:0 of each slice
@@ -581,7 +588,7 @@ top-f and s12.  These limitations remain:
 - The kit has no LVS deck.  Sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no device, and at the top traced the partitions to
   their pins without checking inside them.
-- Sign-off's DRC deck ran on 231 of the top's 1,155 windows (top-f) and on
-  36 of the partition's 169 (s12).  Markers in rules that stock blocks also
-  break are not judged, 327,620 in 16 rules at the top and 27,687 in 11
+- Sign-off's DRC deck ran on 231 of the top's 1,155 windows (top-n) and on
+  36 of the partition's 169 (s18).  Markers in rules that stock blocks also
+  break are not judged, 280,002 in 18 rules at the top and 27,724 in 10
   rules in the partition.

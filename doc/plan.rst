@@ -670,7 +670,7 @@ M2 rails bring it to 0.23% (run s8).
 Top
 ~~~
 
-``wfp_top`` is 314.928 x 336.96 um in run top-m.  The partitions form a 2 x 2 array in
+``wfp_top`` is 320.976 x 347.76 um in run top-n.  The partitions form a 2 x 2 array in
 its north-east corner with one plain channel each way.  ``u_part0`` is
 north-west, ``u_part1`` north-east, ``u_part2`` south-west and ``u_part3``
 south-east.  The west column is in R0 and the east column in MY, so all
@@ -690,27 +690,35 @@ the core and APB and the two pointer macros.  Each strip is sized for its
 cells or for the wires that run along it, whichever needs more.  Cells are
 counted at their scan-flop size at 50% utilization.  For wires, half of the
 signals leaving a strip must run along it, and M2 to M7 give 64.2 tracks
-per um each way, of which 40% are taken as free, 25.7 per um.
+per um each way, of which 33% are taken as theirs, 21.2 per um; the
+strip's own nets take the rest.
 
 ====== ======= ========= ========== ============ ========== =====================
 strip  cells   cell area for cells  signals out  for wires  size with 1.08 um halo
                          (um)                    (um)       (um)
 ====== ======= ========= ========== ============ ========== =====================
-north  15,876  2,907 um2 21.5       1,943        37.8       41.04 high
-south  11,668  2,885 um2 21.4       1,187        23.1       25.92 high
-west   16,530  2,910 um2 20.3       1,464        39.0       40.176 wide
+north  15,876  2,907 um2 21.5       1,943        45.8       47.52 high
+south  11,668  2,885 um2 21.4       1,187        28.0       30.24 high
+west   16,530  2,910 um2 19.6       1,464        45.1       46.224 wide
 ====== ======= ========= ========== ============ ========== =====================
 
-The figures are those of the synthesis of run top-m.  The west strip's
-wire width includes the pointer macros and their halos, which close M1 to
-M4.  Heights are rounded up to 2.16 um and widths to 0.432 um.  The die is
-``2.16 + 40.176 + 2 x 129.168 + 11.664 + 0.432 + 2.16 = 314.928`` um wide
-and ``2.16 + 25.92 + 2 x 127.44 + 10.8 + 41.04 + 2.16 = 336.96`` um high,
-106,118 um2.  The synthesis of runs top-s3 to top-k counted 2,309 signals
-leaving the north strip and 1,826 leaving the west, for strips 47.52 um
-high and wide and a die of 322.272 x 343.44 um.  Strips sized for cells alone left a global-routing
-overflow of 195,000 tracks, nearly all along the north and south strips.
-Sized as above, t1 left 17,730 (0.9% of the die over capacity).
+The figures are those of the synthesis of runs top-m and top-n.  The west
+strip's wire width includes the pointer macros and their halos, which
+close M1 to M4.  Heights are rounded up to 2.16 um and widths to 0.432 um.
+The die is ``2.16 + 46.224 + 2 x 129.168 + 11.664 + 0.432 + 2.16 = 320.976``
+um wide and ``2.16 + 30.24 + 2 x 127.44 + 10.8 + 47.52 + 2.16 = 347.76`` um
+high, 111,623 um2, under the 111,800 um2 goal.  The share was 40% up to
+run top-m.  There the north strip came out 41.04 um high, and the route
+stage's global route ended 139 tracks over the adjusted capacity on 113
+gcell edges, every one of them in the north strip, whose cells the
+crossbar's response windows had grown by 11%.  The synthesis of runs
+top-s3 to top-k had counted 2,309 signals leaving the north strip and
+1,826 leaving the west, for strips 47.52 um high and wide, and its route
+stage ended 6 tracks over.  At 33% the route stage of top-n ends 29 tracks
+over on 29 edges (``runs/top_n.rst``).  Strips sized for cells alone left
+a global-routing overflow of 195,000 tracks, nearly all along the north and
+south strips.  Sized as above, t1 left 17,730 (0.9% of the die over
+capacity).
 
 No wire can cross a partition along a row, because M2, M4 and M6 are
 obstructed there and M8 carries only the grid.  Beats for the south row and
@@ -1154,32 +1162,37 @@ west 18,692, and 2,365 repeaters stood in the channels.  The whole design is
 Layout status
 -------------
 
-Release 1.0 is commit 685d069, signed off from an empty build folder with
-the release bars: the partition in run s12, on a layout byte-equal to
-run s8's, and the top in run top-f (``runs/top_e.rst``).
+Release 1.0 is commit 685d069 (runs s12 and top-f) and release 1.1 commit
+63fdf29 (runs s16 and top-k), each signed off from an empty build folder
+with the release bars.  The layout now in ``views/`` carries the mends of
+four defects found in release 1.1, and both levels passed sign-off on it:
+the partition in run s18, on a layout byte-equal to run s17's, and the top
+in runs top-n and top-o, one layout (``runs/top_n.rst``).
 
 ============================ ============================== ==============================
-figure                       s12, partition                 top-f, top
+figure                       s18, partition                 top-n, top
 ============================ ============================== ==============================
-die                          129.168 x 127.44 um, 16,461    322.272 x 343.44 um, 110,681
+die                          129.168 x 127.44 um, 16,461    320.976 x 347.76 um, 111,623
                              um2                            um2
-setup WNS, SS                +54.0 ps                       +24.8 ps
-hold, worst corner           +11.5 ps                       +3.2 ps at FF
+setup WNS, SS                +49.4 ps                       +13.2 ps
+hold, worst corner           +11.4 ps                       +9.2 ps at FF
 router markers               0                              0
-static drop, worst rail      0.23%                          1.75% (VSS)
-power at full load           42.8 mW                        198.3 mW
-flat clock skew, SS          92.2 ps over both levels
+static drop, worst rail      0.23%                          1.54% (VDD)
+power at full load           42.9 mW                        198.8 mW
+flat clock skew, SS          76.0 ps over both levels
 equivalence to RTL           proved, placed netlist         proved, routed netlist
 ============================ ============================== ==============================
 
 The die outlines above come from the 54% starting utilization of the
-partition and the strip and channel sizing of the top, and are the limits'
-die area goals since the RTL was frozen.
+partition and the strip and channel sizing of the top; the limits' die
+area goals, 16,500 and 111,800 um2, were set at the RTL freeze.
 
-The RTL is frozen at the state that top-b signed off.  Both levels signed
-off on it, in every mode, with the register comparison equal and 27 of 30
-of the top's mutants caught.  The last RTL change, the fetch unit's zero-based offsets (commit
-bf25ce5), came from the register comparison.  The runs since then have
-asked for layout work alone.  Of the top's mutants that survived then,
-16 and 26 are now caught by the bench, and 8 is proved to change no output
-(``runs/mutants.rst``).  None of them asked for an RTL change.
+The RTL was frozen at the state that top-b signed off, and the last change
+before release 1.0, the fetch unit's zero-based offsets (commit bf25ce5),
+came from the register comparison.  Since release 1.1 it has changed for
+three of the four defects: the crossbar's response windows, the line
+buffer's clear of a slot's valid bits when a row counts the slot, and the
+registers' BIST start that keeps its enable bit.  The fourth, the rate
+with unequal slice round trips, needs a reorder window that the
+partition's outline leaves no room for, and stays open ("Throughput").
+The top's mutants that survive are listed in ``runs/mutants.rst``.

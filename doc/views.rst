@@ -5,9 +5,10 @@ Chip integration receives both levels of the port as hard blocks: the top
 ``wfp_top``, which holds four copies of the partition and the pointer
 macros, and the partition ``wfp_part`` on its own.  Each level's views are
 written from its final layout by ``make views`` into ``build/views/LEVEL``.
-The views committed in ``views/`` are those of runs top-k and s16, the
-release runs at commit 63fdf29.  The partition's views are byte-equal to
-those of runs s8, s10 and s11.
+The views committed in ``views/`` are those of the layouts of runs top-n
+and s18, built at commit 6f4ee37; the top's are written on the open
+extractor's parasitics (commit e3ce576) and were judged by run top-o.
+The partition's views are those of run s17, which s18 rebuilt byte for byte.
 
 Files
 -----
@@ -115,44 +116,48 @@ parasitics, and within 30 ps or 5% of the figure on sign-off's extraction.
 group          figure                  SS model SS flat  SS largest  FF model FF flat  FF largest
                                                          difference                    difference
 ============== ======================= ======== ======== =========== ======== ======== ===========
-``slc*``       setup                   -111.1   -120.0   24.7        -95.0    -102.0   19.6
-``slc*``       hold                    392.6    401.9    -21.8       250.9    259.8    -18.8
-``slc*``       clock to output, late   841.7    839.3    -11.5       511.5    515.8    -13.9
-``slc*``       clock to output, early  619.1    622.4    -13.0       362.1    367.9    -13.9
-``cmd_*``,     setup                   -43.0    -49.1    18.3        -53.2    -58.7    11.6
+``slc*``       setup                   -98.7    -98.7    -0.0        -99.6    -99.6    -0.0
+``slc*``       hold                    373.8    373.8    0.0         241.4    241.4    -0.0
+``slc*``       clock to output, late   801.2    800.5    1.3         478.0    477.7    0.7
+``slc*``       clock to output, early  603.5    603.5    -0.2        364.2    364.2    -0.3
+``cmd_*``,     setup                   -25.5    -25.5    0.0         -59.0    -59.0    0.0
 ``tile_*``
-``cmd_*``,     hold                    405.6    410.3    -16.5       249.9    255.4    -12.1
+``cmd_*``,     hold                    359.5    359.5    0.0         233.7    233.7    0.0
 ``tile_*``
-``cmd_*``,     clock to output, late   843.3    845.3    7.9         520.5    526.0    -5.5
+``cmd_*``,     clock to output, late   811.5    810.4    1.2         484.6    483.9    0.7
 ``tile_*``
-``cmd_*``,     clock to output, early  594.3    590.4    7.3         346.4    345.9    -2.6
+``cmd_*``,     clock to output, early  564.2    564.2    0.0         328.0    328.0    0.0
 ``tile_*``
-``apb_*``      setup                   -115.4   -120.0   4.6         -107.7   -110.6   3.0
-``apb_*``      hold                    333.9    335.3    -2.4        219.3    221.0    -2.1
-``apb_*``      clock to output, late   733.0    728.9    4.1         411.7    411.3    0.7
-``apb_*``      clock to output, early  578.5    577.7    3.0         333.1    333.6    -1.1
-``scan_*``     setup                   1151.7   1120.3   31.4        518.9    506.5    12.4
-``scan_*``     hold                    288.7    300.2    -12.0       205.9    215.0    -9.1
-``scan_*``     clock to output, late   663.7    664.8    -7.1        387.0    389.5    -7.7
-``scan_*``     clock to output, early  585.2    592.6    -7.4        353.8    356.6    -8.2
+``apb_*``      setup                   -119.2   -125.0   5.8         -104.4   -107.6   3.2
+``apb_*``      hold                    318.0    318.0    0.7         209.3    209.3    0.1
+``apb_*``      clock to output, late   695.5    694.7    0.9         396.1    395.4    0.7
+``apb_*``      clock to output, early  559.2    559.2    0.0         323.7    323.7    0.0
+``scan_*``     setup                   951.1    946.0    5.2         433.1    433.2    -1.4
+``scan_*``     hold                    331.4    331.4    2.6         225.8    225.8    1.5
+``scan_*``     clock to output, late   1021.9   1020.9   1.1         682.7    682.1    0.6
+``scan_*``     clock to output, early  561.2    561.2    0.0         346.6    346.6    0.0
 ============== ======================= ======== ======== =========== ======== ======== ===========
 
-The table comes from ``make check-timing-model`` in the release run at
-commit 685d069, on the netlists of runs top-f and s12.  All figures are in
-ps.  Model and flat columns give the worst port of the group: the largest
-setup, hold and late clock-to-output, and the smallest early one.  Flat
-timing is on sign-off's extraction, and the difference is model minus flat
-at the one port where they part most.  ``apb_*`` ports are timed on
-``pclk``, the others on ``clk``.  On the views' own parasitics the model and
-flat timing agree within 2.0 ps at the worst port of every group.
+The table comes from ``make check-timing-model`` at commit 75d79e8, on the
+netlists of runs top-n and s18 and the top's models written on the open
+extractor's parasitics.  All figures are in ps.  Model and flat columns
+give the worst port of the group: the largest setup, hold and late
+clock-to-output, and the smallest early one.  Flat timing is on sign-off's
+extraction, and the difference is model minus flat at the one port where
+they part most.  ``apb_*`` ports are timed on ``pclk``, the others on
+``clk``.  On the views' own parasitics the model and flat timing agree
+within 5.8 ps at the worst port of every group.
 
-Against sign-off's extraction the model reads hold up to 21.8 ps lower and
-early clock-to-output up to 13.9 ps lower than flat timing.  Hold at a
-boundary register on the engine's or a slice's side is therefore up to
-about 22 ps better in the model than in flat timing of the chip, and
-integration should keep that much hold margin at the top's ports.  The
-scan group's setup differs most, by 31.4 ps at SS, which is 2.8% of the
-figure.  The check does not time the ``typical`` models.
+Since the models are written on the same extractor as sign-off's, the
+largest difference from flat timing is 5.8 ps, the setup of an ``apb_*``
+input at SS; hold differs by 2.6 ps at most.  Written on the router's own
+extraction, the models of the same layout had read the setup of
+``slc3_rsp_data[19]`` 33.4 ps from flat timing and hold up to 27.4 ps
+lower, and integration should still keep some hold margin at the top's
+ports for the difference between its own extraction and these models.
+The scan outputs are timed with the paths that ``pclk`` launches through
+the scan output latch, as in ``shift``.  The check does not time the
+``typical`` models.
 
 ``make check-faults`` runs the check on two bad fast models, which it
 fails: one with the hold arcs of every ``slc*`` input lowered by 40 ps,
