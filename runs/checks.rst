@@ -303,3 +303,15 @@ them (40, 247) um in the west strip, beside the gate whose buffer top-m's
 legalizer had moved 65.8 um, it returned an origin within 1.5 um of the
 place asked for, and a second search at the same place returned another
 gap.
+
+Run on top-n and s18
+--------------------
+
+``make check-faults`` ran whole at commit 75d79e8 on the inputs of runs
+top-n (with top-o's sign-off outputs, the same layout) and s18, in 38
+minutes, and ended in ``check faults: PASS``.  Every good input passed its
+check and every fault failed its own.  Among them, the timing-model check,
+which now keeps the ``pclk``-launched paths to the scan outputs, passed
+its good copy and failed the fast model with the ``slc*`` hold arcs
+lowered by 40 ps and the one with the ``tile_*`` clock-to-output raised by
+150 ps.
