@@ -384,6 +384,99 @@
              number, stray_tag, stray_reused, errors - errors_before);
   endtask
 
+  // beats whose tag differs from an owed line's in bit 6 alone
+  localparam int ALIASED_DELAY = 4;
+
+  bit         owed_watch = 1'b0;
+  bit         owed_pointer;
+  logic [7:0] owed_tag;
+  int         owed_port;
+  longint     owed_requested;
+  longint     owed_beats [2];
+  longint     aliased_beats [2];
+
+  always @(posedge clk) begin
+    if (rst_n && owed_watch) begin
+      for (int k = 0; k < 4; k++) begin
+        if (owed_requested >= 0 && rsp_valid[k] && rsp_ready[k]) begin
+          if (rsp_tag[k] == owed_tag && owed_beats[int'(rsp_last[k])] < 0) begin
+            owed_beats[int'(rsp_last[k])] = cycle;
+          end
+          if (rsp_tag[k] == (owed_tag | 8'h40) && aliased_beats[int'(rsp_last[k])] < 0) begin
+            aliased_beats[int'(rsp_last[k])] = cycle;
+          end
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (owed_requested < 0 && req_valid[k] && req_ready[k] && req_tag[k][7] == owed_pointer) begin
+          owed_tag = req_tag[k];
+          owed_port = k;
+          owed_requested = cycle;
+        end
+      end
+    end
+  end
+
+  // the first weight or table line of the command is owed for at least the drawn latency, and the
+  // aliased beats go on the next slice a few edges after its request, so both land inside its window
+  task automatic aliased_case(int number, string what, bit pointer, bit beat_zero_only);
+    int port;
+    int injected_before;
+    int waited;
+    longint aliased_end;
+
+    owed_pointer = pointer;
+    owed_requested = -1;
+    owed_beats = '{-1, -1};
+    aliased_beats = '{-1, -1};
+    injected_before = injected_done;
+    $display("NOTE aliased tag case %0d: %s", number, what);
+    owed_watch = 1'b1;
+    play_segment(STRAY_SEGMENT);
+
+    waited = 0;
+    while (owed_requested < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fatal($sformatf("aliased tag case %0d: no %s line requested", number, pointer ? "table" : "weight"));
+      end
+    end
+    repeat (ALIASED_DELAY) @(posedge clk);
+
+    port = (owed_port + 1) % 4;
+    inject_response(port, owed_tag | 8'h40);
+    pending[port][$].single_beat = beat_zero_only;
+
+    waited = 0;
+    while (injected_done == injected_before) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fatal($sformatf("aliased tag case %0d: beats of tag %h not taken", number, owed_tag | 8'h40));
+      end
+    end
+    $display("NOTE aliased tag case %0d: tag %h requested on slice %0d at edge %0d, tag %h on slice %0d at %0d and %0d",
+             number, owed_tag, owed_port, owed_requested, owed_tag | 8'h40, port, aliased_beats[0],
+             aliased_beats[1]);
+
+    wait_drained(10000);
+    owed_watch = 1'b0;
+    $display("NOTE aliased tag case %0d: beats of tag %h at %0d and %0d", number, owed_tag, owed_beats[0],
+             owed_beats[1]);
+
+    aliased_end = beat_zero_only ? aliased_beats[0] : aliased_beats[1];
+    if (aliased_beats[0] <= owed_requested || aliased_end < aliased_beats[0] || aliased_end >= owed_beats[0]
+        || (beat_zero_only && aliased_beats[1] >= 0)) begin
+      fail($sformatf("aliased tag case %0d: beats not inside the window of tag %h before its own", number,
+                     owed_tag));
+    end
+
+    error_expected |= 4'h1;
+    check_error_register($sformatf("ERROR after aliased tag case %0d", number));
+    clear_errors(4'h1);
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     logic [7:0] tag;
@@ -502,6 +595,14 @@
                3, 1'b1, 1, 2, 3, 1'b0, 1'b1);
     stray_case(3, "a copy of beat 0 on slice 2 ten edges after it, beat 1 held to edge 20",
                2, 1'b0, 10, 20, 0, 1'b1, 1'b1);
+    check_quiet_registers();
+
+    set_latency(30, 40);
+    pause_percent = 0;
+    aliased_case(1, "beat 0 of tag 40|x on the next slice while weight line x is owed", 1'b0, 1'b1);
+    aliased_case(2, "beats 0 and 1 of tag 40|x on the next slice while weight line x is owed", 1'b0, 1'b0);
+    aliased_case(3, "beat 0 of tag C0|x on the next slice while table line 80|x is owed", 1'b1, 1'b1);
+    aliased_case(4, "beats 0 and 1 of tag C0|x on the next slice while table line 80|x is owed", 1'b1, 1'b0);
     check_quiet_registers();
   endtask
 
