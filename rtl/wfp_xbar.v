@@ -161,31 +161,52 @@ module wfp_xbar (
     end
   endgenerate
 
-  // a beat 0 marks its tag whether or not it was kept: a mark made while the window is closed is
-  // cleared when it opens, and one made inside it belongs to the first beat 0 there anyway
+  // one decoded entry per port and event. a request opens the window of {tag[7], tag[5:0]}; a beat
+  // decodes to no entry when its tag has bit 6 set, since no request carries that bit, so such a beat
+  // changes no window and no mark. a beat 0 marks its tag whether or not it was kept: a mark made
+  // while the window is closed is cleared when it opens, and one made inside it belongs to the first
+  // beat 0 there anyway
+  wire [511:0] open_hit;
+  wire [511:0] close_hit;
+  wire [511:0] mark_hit;
+  wire [127:0] window_open;
+  wire [127:0] window_close;
+  wire [127:0] beat0_mark;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_window_decode
+      wire [7:0] req_tag = req_seen_tag[k*8 +: 8];
+      wire [7:0] rsp_tag = rsp_seen_tag[k*8 +: 8];
+      wire [6:0] req_entry = {req_tag[7], req_tag[5:0]};
+      wire [6:0] rsp_entry = {rsp_tag[7], rsp_tag[5:0]};
+      wire       rsp_in_range = rsp_seen[k] & ~rsp_tag[6];
+
+      for (o = 0; o < 128; o = o + 1) begin : g_entry
+        assign open_hit[k*128 + o] = req_seen[k] & (req_entry == o);
+        assign close_hit[k*128 + o] = rsp_in_range & rsp_seen_last[k] & (rsp_entry == o);
+        assign mark_hit[k*128 + o] = rsp_in_range & ~rsp_seen_last[k] & (rsp_entry == o);
+      end
+    end
+  endgenerate
+
+  assign window_open = open_hit[127:0] | open_hit[255:128] | open_hit[383:256] | open_hit[511:384];
+  assign window_close = close_hit[127:0] | close_hit[255:128] | close_hit[383:256] | close_hit[511:384];
+  assign beat0_mark = mark_hit[127:0] | mark_hit[255:128] | mark_hit[383:256] | mark_hit[511:384];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       window <= 128'd0;
       first_taken <= 128'd0;
     end else begin
       for (index = 0; index < 128; index = index + 1) begin
-        if ((req_seen[0] && {req_seen_tag[7], req_seen_tag[5:0]} == index[6:0]) ||
-            (req_seen[1] && {req_seen_tag[15], req_seen_tag[13:8]} == index[6:0]) ||
-            (req_seen[2] && {req_seen_tag[23], req_seen_tag[21:16]} == index[6:0]) ||
-            (req_seen[3] && {req_seen_tag[31], req_seen_tag[29:24]} == index[6:0])) begin
+        if (window_open[index]) begin
           window[index] <= 1'b1;
           first_taken[index] <= 1'b0;
         end else begin
-          if ((rsp_seen[0] && rsp_seen_last[0] && {rsp_seen_tag[7], rsp_seen_tag[5:0]} == index[6:0]) ||
-              (rsp_seen[1] && rsp_seen_last[1] && {rsp_seen_tag[15], rsp_seen_tag[13:8]} == index[6:0]) ||
-              (rsp_seen[2] && rsp_seen_last[2] && {rsp_seen_tag[23], rsp_seen_tag[21:16]} == index[6:0]) ||
-              (rsp_seen[3] && rsp_seen_last[3] && {rsp_seen_tag[31], rsp_seen_tag[29:24]} == index[6:0])) begin
+          if (window_close[index]) begin
             window[index] <= 1'b0;
           end
-          if ((rsp_seen[0] && !rsp_seen_last[0] && {rsp_seen_tag[7], rsp_seen_tag[5:0]} == index[6:0]) ||
-              (rsp_seen[1] && !rsp_seen_last[1] && {rsp_seen_tag[15], rsp_seen_tag[13:8]} == index[6:0]) ||
-              (rsp_seen[2] && !rsp_seen_last[2] && {rsp_seen_tag[23], rsp_seen_tag[21:16]} == index[6:0]) ||
-              (rsp_seen[3] && !rsp_seen_last[3] && {rsp_seen_tag[31], rsp_seen_tag[29:24]} == index[6:0])) begin
+          if (beat0_mark[index]) begin
             first_taken[index] <= 1'b1;
           end
         end
