@@ -604,10 +604,21 @@ probe-hold-ff: $(PROBE_SEQ_LIBS) scripts/hold_probe.tcl scripts/hold_probe.py
 	$(call probe_session,openroad,$(OPENROAD),$(PROBE_LEFS))
 	python3 scripts/hold_probe.py --port '$(PROBE_PORT)' --logs $(foreach timer,layout opensta openroad,$(timer)=$(PROBE_DIR)/$(timer).log)
 
-# full rate with unequal slice round trips, on the RTL bench; it is not one of sign-off's bench runs
+# full rate with unequal slice round trips, on the RTL bench; it is not one of sign-off's bench runs.
+# The interval depends on where the rows fall in lines and slices, so the run is repeated with the rows
+# starting at each of 32 offsets (8-byte steps over four lines) from the first line after the tables,
+# each with its own generated inputs.
 RATE_DIR := $(CHECKS_DIR)/rate
+RATE_ROW_STARTS := $(shell seq 64 8 312)
 
-check-rate: $(BENCH_BIN)
-	@mkdir -p $(RATE_DIR)
-	@$(call bench_runs,$(CHECK_TIMEOUT) $(BENCH_BIN),$(RATE_DIR),test=rate,) \
-	  || { echo "CHECK FAIL: rate with unequal round trips, see $(RATE_DIR)/rate.log"; exit 1; }
+check-rate: $(BENCH_BIN) model/gen_cases.py scripts/rate_layouts.py
+	@rm -rf $(RATE_DIR) && mkdir -p $(RATE_DIR)
+	@for start in $(RATE_ROW_STARTS); do \
+	  dir=$(RATE_DIR)/start_$$start; \
+	  python3 model/gen_cases.py --out $$dir/tests/cases --rate-row-start $$start > $$dir.gen.log 2>&1 \
+	    || mkdir -p $$dir; \
+	  ( cd $$dir && $(CHECK_TIMEOUT) $(abspath $(BENCH_BIN)) +test=rate +period_ns=$(BENCH_PERIOD_NS) > rate.log 2>&1 ); \
+	done
+	@python3 scripts/rate_layouts.py $(foreach start,$(RATE_ROW_STARTS),start_$(start)=$(RATE_DIR)/start_$(start)/rate.log) \
+	  | tee $(RATE_DIR)/summary.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "CHECK FAIL: rate with unequal round trips, see $(RATE_DIR)/summary.txt"; exit 1; }

@@ -17,6 +17,7 @@ END_WORD = (1 << 64) - 1
 DIRECTED_SEED_OFFSET = 1
 RATE_SEED_OFFSET = 2
 RATE_TILES = 200
+RATE_ROW_START = LINE_BYTES + 24
 
 HOLD_LINE = 0
 HOLD_SECOND_BEAT = 1
@@ -119,7 +120,7 @@ class Library:
         return FORMAT_FP8 if self.random.random() < 0.5 else 0
 
 
-def build(seed):
+def build(seed, rate_row_start=RATE_ROW_START):
     lib = Library(seed)
     r = lib.random
 
@@ -240,7 +241,7 @@ def build(seed):
     lib.simple_tile("after_errors_clean", mask_rows(), 0, base_offset=r.randrange(0, 64))
 
     directed_cases(lib, seed + DIRECTED_SEED_OFFSET)
-    rate_cases(lib, seed + RATE_SEED_OFFSET)
+    rate_cases(lib, seed + RATE_SEED_OFFSET, rate_row_start)
     return lib
 
 
@@ -336,7 +337,7 @@ def directed_cases(lib, seed):
     lib.random = saved
 
 
-def rate_cases(lib, seed):
+def rate_cases(lib, seed, row_start):
     # own generator and addresses above every other case, so the earlier entries and lines keep their contents
     saved = lib.random
     lib.random = random.Random(seed)
@@ -344,7 +345,7 @@ def rate_cases(lib, seed):
     # tables packed back to back, then the rows of every tile back to back from mid-line
     table = lib.tile_base(skip_lines=1)
     base = table + RATE_TILES * 2 * 17
-    base += (-base) % LINE_BYTES + LINE_BYTES + 24
+    base += (-base) % LINE_BYTES + row_start
     for n in range(RATE_TILES):
         rows = [lib.mask_row(48) for _ in range(16)]
         pointers = lib.place_rows(base, rows)
@@ -426,9 +427,11 @@ def main():
     parser = argparse.ArgumentParser(description="write the bench's test inputs")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=2718)
+    parser.add_argument("--rate-row-start", type=int, default=RATE_ROW_START,
+                        help="bytes from the first line boundary after the rate run's tables to its first row")
     args = parser.parse_args()
 
-    lib = build(args.seed)
+    lib = build(args.seed, args.rate_row_start)
     tiles = []
     weight_lines = set()
     pointer_lines = set()
