@@ -138,8 +138,9 @@ both beats of its line have been accepted.
 Full rate (one tile every 16 cycles at 75% density) holds while every
 slice's round trip, from request accepted to the second beat, is at most 40
 cycles.  A longer round trip lowers the rate in proportion.  The design
-meets this while the four slices' round trips are equal, and it misses it
-by up to 8% when they differ (plan, "Throughput").
+meets this while the four slices' round trips are equal.  When they differ
+it misses it, by an amount that depends on where the rows fall in lines
+and slices, and no bound is derived (plan, "Throughput").
 
 Row formats
 -----------

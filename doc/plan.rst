@@ -388,11 +388,25 @@ cycles takes a reorder window of about ``38 / 16 x 4``, ten rows a
 partition, so more row registers or rows that take a register out of
 descriptor order.  Either adds cells to the partition, whose outline the
 54% starting utilization and the die-area goal fix to within 4 um2 of
-cells.  The design therefore misses full rate with unequal round trips:
-``make check-rate`` (``test=rate``, 200 tiles of 56-byte rows, rate over
-the last 160) measured 17.26 cycles a tile with round trips of 40, 40, 20
-and 20, 14.78 with 40, 30, 40 and 30, 16.16 with 10, 40, 40 and 40, and
-16.15 with a round trip drawn from 2 to 39 cycles for every line.
+cells.  The design therefore misses full rate with unequal round trips.
+
+``make check-rate`` plays ``test=rate`` (200 tiles of sixteen 56-byte
+rows, rate over the last 160) with the rows starting at each of 32 offsets,
+in 8-byte steps over four lines, from the first line after the tables.  The
+offset moves the lines between slices and the rows between lines, and the
+interval with it.  At commit d145b90 it measured, in cycles a tile:
+
+============================= ============= =============
+round trips, slices 0 to 3    best offset   worst offset
+============================= ============= =============
+40, 40, 20, 20                15.27         17.42
+40, 30, 40, 30                14.49         15.99
+10, 40, 40, 40                15.05         16.16
+drawn from 2 to 39 per line   15.67         16.34
+============================= ============= =============
+
+These are the offsets measured, not a bound.  Other row lengths, tables
+or response orders can miss by more.
 
 The sustained run (``test=workload``) streams 40 tiles with every slice
 round trip drawn up to 40 cycles.  With an eight-entry descriptor queue in

@@ -60,3 +60,26 @@ The rates move by several percent with small changes of timing, so a
 change has to beat 16 by a margin in every segment before it counts.
 Meeting the budget needs a reorder window of about ten rows, which no
 change above gives within the partition's outline.  The item stays open.
+
+Row layouts
+-----------
+
+The interval depends on where the rows fall.  ``make check-rate`` now
+repeats the run with the rows starting at each of 32 offsets from the first
+line after the tables (64 to 312 bytes in 8-byte steps), each with inputs
+of its own from ``model/gen_cases.py --rate-row-start``.  The committed
+inputs start at 88 bytes, the offset of the table at the top.  At commit
+d145b90, in cycles a tile:
+
+============================= ============== ============== ===============
+round trips, slices 0 to 3    offset 88      best offset    worst offset
+============================= ============== ============== ===============
+40, 40, 20, 20                17.26          15.27 (144)    17.42 (104)
+40, 30, 40, 30                14.78          14.49 (80)     15.99 (128)
+10, 40, 40, 40                16.16          15.05 (176)    16.16 (88)
+drawn from 2 to 39 per line   16.15          15.67 (128)    16.34 (208)
+============================= ============== ============== ===============
+
+With round trips of 40, 40, 20 and 20, eleven of the 32 offsets take over
+17 cycles a tile.  The worst figure is a sample of these offsets, not a
+bound: no other row length, table placement or response order was run.
