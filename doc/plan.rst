@@ -195,7 +195,10 @@ cycle when their destinations differ.  A multicast beat stays at the head
 of its buffer until its last destination is granted.
 
 Each tag's response window opens when its request is taken at a slice port
-and closes when a beat with ``rsp_last`` and the tag is taken.  The verdict
+and closes when a beat with ``rsp_last`` and the tag is taken.  The windows
+are kept for the 128 tags that a request can carry, ``{tag[7], tag[5:0]}``.
+No request sets bit 6, so a beat with bit 6 set belongs to no window.  It is
+dropped and changes no window or mark.  The verdict
 on a beat is made from the pins as the beat enters its slice buffer, from
 the window and a bit that marks the window's beat 0 as taken, and it travels
 with the beat.  A beat taken after its line's last beat is therefore dropped
