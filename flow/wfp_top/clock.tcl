@@ -33,12 +33,35 @@ foreach {name y} [list trunk_foot $foot_y trunk_middle [expr {($foot_y + $crossi
   set trunk_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   puts [format "clock: %s at %.2f %.2f" [get_full_name $buffer] $trunk_x $y]
 }
+
+# The west strip's sinks hang on a trunk buffer of their own at the west end of the horizontal channel, so that
+# their tree starts beside them and its wire from the crossing runs along the channel. Left to the tree builder, a
+# later netlist had the west strip fed from the vertical channel by two wires of about 140 um across partitions 0
+# and 2, and at FF the registers behind them trailed the south strip's by 133 ps.
+set west_box [lindex [[$block findRegion west] getBoundaries] 0]
+set west_x [expr {[$west_box xMax] / double($dbu) - 2.0}]
+set west_loads {}
+foreach iterm [[$block findNet [get_full_name $trunk_net]] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  if {[strip_at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]] eq "west"} {
+    lappend west_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set west_buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $west_loads \
+  -location [list $west_x $crossing_y] -buffer_name trunk_west -net_name trunk_west]
+puts [format "clock: %s at %.2f %.2f, %d sinks of the west strip" [get_full_name $west_buffer] $west_x $crossing_y \
+  [llength $west_loads]]
 detailed_placement
 foreach buffer $trunk_buffers {
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
   set_dont_touch $buffer
   [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
 }
+set_dont_touch $west_buffer
+[$block findInst [get_full_name $west_buffer]] setPlacementStatus FIRM
 
 # tree below the crossing, to the four partition pins, the pointer macros and every register and gate of the top;
 # the partitions' insertion delay comes from their timing views
