@@ -171,15 +171,16 @@ port with no transition time.
 =========== ================ =============== ===============
 model       insertion, early insertion, late minimum period
 =========== ================ =============== ===============
-``slow``    415.8 ps         492.6 ps        808.4 ps
-``typical`` 311.4 ps         367.0 ps        562.7 ps
-``fast``    252.5 ps         300.9 ps        434.0 ps
+``slow``    392.8 ps         475.1 ps        799.7 ps
+``typical`` 299.3 ps         355.0 ps        559.5 ps
+``fast``    246.4 ps         295.1 ps        435.4 ps
 =========== ================ =============== ===============
 
 The models are the committed ``views/wfp_top_*.lib``, written from the
-final layout of run top-n.  The insertions are the first entries (zero transition) of the
-``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and
-the period is its ``minimum_period``.
+final layout of run top-p on the open extractor's parasitics.  The
+insertions are the first entries (zero transition) of the ``clk`` pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the period is
+its ``minimum_period``.
 
 =========================================== ===================== ======= ==========================
 figure                                      result                limit   source
