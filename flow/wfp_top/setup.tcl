@@ -193,9 +193,11 @@ proc neighbour_strips {inst strip_of_inst fanout_limit} {
 
 # strip of every standard cell. Cells of a strip's units go by name; the top's own glue logic joins the strip that
 # most of its neighbours (cells and ports) are in, with nets of many pins, such as resets, counted last. A placed cell
-# of no unit, such as a buffer from repair, goes by where its centre stands, and one in a channel or over a partition
-# is a repeater and belongs to no strip. The placer can leave a strip's cell with its origin a few database units
-# outside the strip's region, so the origin alone would take it for a repeater.
+# of no unit, such as a buffer from repair, goes by where its centre stands, and a buffer or inverter in a channel or
+# over a partition is a repeater and belongs to no strip. Any other cell found there, such as a tie cell that repair
+# put beside its loads at a strip's edge, joins its neighbours' strip like glue logic. The placer can leave a strip's
+# cell with its origin a few database units outside the strip's region, so the origin alone would take it for a
+# repeater.
 proc strip_assignment {} {
   set block [ord::get_db_block]
   set strip_of_inst [dict create]
@@ -207,9 +209,11 @@ proc strip_assignment {} {
     set strip [strip_of [$inst getName]]
     if {$strip eq "" && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
       set box [$inst getBBox]
-      dict set strip_of_inst $inst [strip_at [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      continue
+      set strip [strip_at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      if {$strip ne "" || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        dict set strip_of_inst $inst $strip
+        continue
+      }
     }
     if {$strip eq ""} {
       lappend open $inst
