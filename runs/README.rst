@@ -44,6 +44,11 @@ top-m  f9d9be6    wfp_top, whole sign-off      32      +19.3      0          +3.
 s18    6f4ee37    wfp_part, whole sign-off     32      +49.4      0          +11.4    0             0        die 16,461
 top-n  6f4ee37    wfp_top, whole sign-off      32      +13.2      0          +9.2     29 (GR)       0        die 111,623
 top-o  6f4ee37    wfp_top, whole sign-off      32      +13.2      0          +9.2     29 (GR)       0        die 111,623
+s19    52c0336    wfp_part, whole sign-off     32      +49.4      0          +11.4    0             0        die 16,461
+top-p1 cc9bd48    wfp_top, detailed route      32      -312.5     -43,830.4  -154.4   825 (GR)      no       die 111,472
+top-p2 48def41    wfp_top, ECO stopped         32      -44.1      -199.5     -19.3    24 (GR)       no       die 111,472
+top-p  52c0336    wfp_top, whole sign-off      32      +21.7      0          +9.5     29 (GR)       0        die 111,472
+top-q  ad90f7e    wfp_top, whole sign-off      32      +22.5      0          +9.8     38 (GR)       0        die 111,472
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -178,6 +183,18 @@ judged the same top again at commit 75d79e8, whose timing models are
 written on the open extractor's parasitics, and passed with the same
 figures.  The figures are from their reports.
 
+Runs s19, top-p and top-q are ``signoff run --record`` on both levels
+built in a build folder that started empty, with the crossbar's window
+decode (``top_p.rst``).  All three passed.  The partition's layout equals
+run s18's byte for byte.  Top-p1 and top-p2 are trial builds of the top
+that stopped before sign-off: top-p1's strip cells were left in the
+channels, and it was stopped in detailed routing, with its figures from
+the clock stage; top-p2's west strip was clocked across the partitions,
+and its ECO stage stopped on far legalizer moves, with its figures from
+that stage's first open extraction.  Top-p's placement failed the
+project's floorplan check, and top-q is the layout after that fix.  The
+figures of the three sign-off runs are from their reports.
+
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
 ``top_s2.rst`` (s8, top-s2 and top-s3), ``top_a.rst`` (the clock tree
@@ -194,4 +211,6 @@ and top-j), ``top_l.rst`` (the lock-up latches, the skew that they allow
 between the clocks in shift, and top-l), ``rate.rst`` (the rate with
 unequal slice round trips, its cause and the changes tried), ``top_m.rst``
 (s17 and top-m, and the top's slew, drop and short), ``top_n.rst`` (the
-slew, drop and short read at their causes, and s18 and top-n).
+slew, drop and short read at their causes, and s18 and top-n),
+``top_p.rst`` (the window decode laid out, the trials top-p1 and top-p2,
+and s19, top-p and top-q).

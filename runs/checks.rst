@@ -315,3 +315,19 @@ which now keeps the ``pclk``-launched paths to the scan outputs, passed
 its good copy and failed the fast model with the ``slc*`` hold arcs
 lowered by 40 ps and the one with the ``tile_*`` clock-to-output raised by
 150 ps.
+
+Rate over row offsets
+---------------------
+
+``scripts/rate_layouts.py``, which ``make check-rate`` now ends with, was
+given two bad inputs at commit d145b90.  A log path that does not exist
+printed ``RATE ERROR a: [Errno 2] No such file or directory`` and
+``RATE FAIL: a run did not give all its figures``, exit 1.  A copy of the
+log of offset 64 without its ``drawn_2_39`` figure and with one added
+``ERROR`` line of a data mismatch printed both lines as ``RATE ERROR`` and
+the same verdict, exit 1.  A segment over 16 cycles fails it on its own, as
+every run of the check at that commit did.
+
+The ECO stage's stop on far legalizer moves fired on a real layout in trial
+top-p2 (``top_p.rst``): 5,899 repaired cells moved more than 10 um, up to
+43.6 um, and the flow stopped before routing them.

@@ -145,7 +145,10 @@ accesses there instead.
 Sign-off numbers a draw by its place in the RTL, so after later changes
 the merge mutant of the table is number 105 in the control draw of run
 top-m, whose survivors are 95, 96 and 105, with 9 in the 'all' draw, the
-walker decode mutant that ``make check-proofs`` proves.
+walker decode mutant that ``make check-proofs`` proves.  In runs top-p and
+top-q, after the crossbar's window decode, the control survivors are again
+95, 96 and 105 and the same walker decode mutant is number 8 of the 'all'
+draw.
 
 The four control survivors of the top were written by hand in the same
 way (106 in ``wfp_merge`` itself, which has one instance), at commit

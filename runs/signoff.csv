@@ -29,18 +29,18 @@ wfp_top,bench_stream_cycles,619
 wfp_top,bench_stream_intervals,39
 wfp_top,bench_workload_end_ns,794
 wfp_top,bench_workload_start_ns,88
-wfp_top,cell_area_um2,10765.2
-wfp_top,core_area_um2,108752
-wfp_top,die_area_um2,111623
+wfp_top,cell_area_um2,10486.2
+wfp_top,core_area_um2,108604
+wfp_top,die_area_um2,111472
 wfp_top,excepted_endpoints,11750
 wfp_top,exceptions,22
-wfp_top,hold_slack_ns,0.009172
+wfp_top,hold_slack_ns,0.009803
 wfp_top,latency_cycles,28
 wfp_top,max_delays_ns,10.8889
 wfp_top,period_ns,0.888889
-wfp_top,power_mw,198.803
+wfp_top,power_mw,198.765
 wfp_top,setup_slack_ns,0
-wfp_top,synth_cells,44074
+wfp_top,synth_cells,44053
 wfp_top,tile_interval_cycles,15.8718
 wfp_top,timed_endpoints,100169
-wfp_top,wire_length_um,947179
+wfp_top,wire_length_um,948760
