@@ -8,15 +8,15 @@ of the hardened partition ``wfp_part`` and 26 SRAM macros.  ``clk`` runs at
 1.125 GHz.  Its ports, registers and formats are specified in "Valencia-WFP
 interface", and its views in "Valencia-WFP views for integration".
 
-The layout described here is that of runs s18 and top-n, both levels
-built from an empty build folder at commit 6f4ee37, whose views
-``views/`` holds.  Both levels passed sign-off (``runs/top_n.rst``); the
-partition's layout equals that of run s17.  The block's outline,
-partitions, macros, cell counts and pin positions, and the clock, drop,
-power, scan and test figures below are those of top-n and s18 unless a
-figure names another run.  Where a figure differs
-from ``views/wfp_top.lef``, the abstract holds.  The runs are listed in
-``runs/README.rst``.
+The layout described here is that of runs s19 and top-q, whose views
+``views/`` holds.  Both levels were built in a build folder that started
+empty, the top at commit 2a87676, and both passed sign-off
+(``runs/top_p.rst``).  The partition's layout equals that of runs s17 and
+s18.  The block's outline, partitions, macros, cell counts and pin
+positions, and the clock, drop, power, scan and test figures below are
+those of top-q and s19 unless a figure names another run.  Where a figure
+differs from ``views/wfp_top.lef``, the abstract holds.  The runs are
+listed in ``runs/README.rst``.
 
 Block
 -----
@@ -24,22 +24,23 @@ Block
 .. image:: images/wfp_top_route.png
    :width: 420
 
-The top as routed in run top-n, and the partition in run s17 (equal to s18).
+The top as routed in run top-q, and the partition in run s17 (equal to s18
+and s19).
 
 ========================== ==========================================================
 item                       as built
 ========================== ==========================================================
-``wfp_top`` die            320.976 x 347.76 um, 111,623 um2, core 108,752 um2
+``wfp_top`` die            320.544 x 347.76 um, 111,472 um2, core 108,604 um2
 ``wfp_part`` die           129.168 x 127.44 um, 16,461 um2, core 15,371 um2
 partitions                 2 x 2 array in the north-east, vertical channel 11.664 um,
                            horizontal channel 10.8 um
 north strip, 47.52 um high slice response buffers and crossbar
 south strip, 30.24 um high merge, and the command and tile ports
-west strip, 46.224 um wide walker, command queue, APB slave and registers, BIST
+west strip, 45.792 um wide walker, command queue, APB slave and registers, BIST
                            controller, reset synchronizers and the two pointer macros
 SRAM macros                four ``fakeregfile_128x64`` and two ``fakeram7_64x256`` in
                            each partition, two ``fakeram7_256x32`` at the top
-cells, top level           44,074 after synthesis, cell area 10,765 um2, partitions
+cells, top level           44,053 after synthesis, cell area 10,486 um2, partitions
                            not counted
 cells, partition           25,390 after synthesis, cell area 5,243.7 um2
 ========================== ==========================================================
@@ -47,15 +48,15 @@ cells, partition           25,390 after synthesis, cell area 5,243.7 um2
 ================================= =============== =========== ==========
 instance                          origin (um)     orientation place
 ================================= =============== =========== ==========
-``u_part0``                       48.384, 170.64  R0          north-west
-``u_part1``                       189.24, 170.64  MY          north-east
-``u_part2``                       48.384, 32.4    R0          south-west
-``u_part3``                       189.24, 32.4    MY          south-east
-``u_ptr_buffer.u_ptr_even.u_mem`` 37.584, 120.96  R0          west strip
-``u_ptr_buffer.u_ptr_odd.u_mem``  37.584, 166.32  R0          west strip
+``u_part0``                       47.952, 170.64  R0          north-west
+``u_part1``                       188.808, 170.64 MY          north-east
+``u_part2``                       47.952, 32.4    R0          south-west
+``u_part3``                       188.808, 32.4   MY          south-east
+``u_ptr_buffer.u_ptr_even.u_mem`` 37.152, 120.96  R0          west strip
+``u_ptr_buffer.u_ptr_odd.u_mem``  37.152, 166.32  R0          west strip
 ================================= =============== =========== ==========
 
-The origins are those of the final DEF of run top-n.  The east column is
+The origins are those of the final DEF of run top-q.  The east column is
 mirrored so that all four partition clock pins face the vertical channel.
 
 Timing
@@ -77,19 +78,19 @@ FF (``fast``)    0.77 V, 0 C   ``_fast``
 ============================================ ===================== ====== ===========================
 figure                                       result                limit  source
 ============================================ ===================== ====== ===========================
-setup WNS at SS, ``wfp_top``                 +13.2 ps              0      sign-off, top-n
-hold WNS, ``wfp_top``, any corner or mode    +9.2 ps at FF         0      sign-off, top-n
-setup WNS at SS, ``wfp_part``                +49.4 ps              0      sign-off, s18
-hold WNS, ``wfp_part``, any corner           +11.4 ps              0      sign-off, s18
-worst slew, ``wfp_top``                      289.9 ps              320 ps sign-off, top-n
-setup at SS, flat across both levels         +11.3 ps              0      ``make check-flat-timing``,
-                                                                          top-n and s18
-hold, flat across both levels                +9.3 ps at FF         0      ``make check-flat-timing``,
-                                                                          top-n and s18
+setup WNS at SS, ``wfp_top``                 +22.5 ps              0      sign-off, top-q
+hold WNS, ``wfp_top``, any corner or mode    +9.8 ps at FF         0      sign-off, top-q
+setup WNS at SS, ``wfp_part``                +49.4 ps              0      sign-off, s19
+hold WNS, ``wfp_part``, any corner           +11.4 ps              0      sign-off, s19
+worst slew, ``wfp_top``                      296.9 ps              320 ps sign-off, top-q
+setup at SS, flat across both levels         +21.7 ps              0      ``make check-flat-timing``,
+                                                                          top-q and s19
+hold, flat across both levels                +9.8 ps at FF         0      ``make check-flat-timing``,
+                                                                          top-q and s19
 ============================================ ===================== ====== ===========================
 
-Flat timing reads the scan outputs' hold about 40 ps lower than sign-off
-does, as described under "Limitations and open items".  Both pass.
+Flat timing reads the scan outputs' hold lower than sign-off does, as
+described under "Limitations and open items".  Both pass.
 
 Pins
 ----
@@ -105,18 +106,18 @@ edge  pins  layer extent     spacing,     ports
                   (um)       least and
                              mean (um)
 ===== ===== ===== ========== ============ ============================================
-north 1,300 M5    x 48.492   0.192, 0.208 ``slc0_*`` to ``slc3_*``
-                  to 318.300
-south 1,135 M5    x 2.220 to 0.096, 0.250 ``cmd_*`` at x 2.220 to 45.420,
-                  286.284                 ``tile_data[511:0]`` at 62.124 to 129.036,
-                                          the tile controls at 163.404 to 163.788,
-                                          ``clk``, ``tile_data[1023:512]`` at 221.004
-                                          to 286.284
+north 1,300 M5    x 48.060   0.192, 0.208 ``slc0_*`` to ``slc3_*``
+                  to 317.868
+south 1,135 M5    x 2.220 to 0.096, 0.250 ``cmd_*`` at x 2.220 to 43.980,
+                  285.804                 ``tile_data[511:0]`` at 59.820 to 127.020,
+                                          the tile controls at 163.020 to 163.404,
+                                          ``clk``, ``tile_data[1023:512]`` at 220.428
+                                          to 285.804
 west  109   M4    y 2.220 to 0.096, 3.179 ``apb_*``, ``pclk``, ``presetn``, ``rst_n``,
                   345.516                 ``scan_*``, ``test_mode``
 ===== ===== ===== ========== ============ ============================================
 
-The positions are read from the abstract of run top-n
+The positions are read from the abstract of run top-q
 (``views/wfp_top.lef``).  The tile halves lie under the partition columns
 that fill them.  Partitions 0 and 2 fill bits 511:0 and partitions 1 and 3
 bits 1023:512.
@@ -124,12 +125,12 @@ bits 1023:512.
 =================================== ===== ===== ====================
 port                                edge  layer position (um)
 =================================== ===== ===== ====================
-``clk``                             south M5    x 182.892
-``pclk``                            west  M4    y 268.140
-``presetn``                         west  M4    y 276.204
-``rst_n``                           west  M4    y 289.164
+``clk``                             south M5    x 182.508
+``pclk``                            west  M4    y 270.828
+``presetn``                         west  M4    y 302.508
+``rst_n``                           west  M4    y 307.020
 ``scan_en``                         west  M4    y 165.516
-``test_mode``                       west  M4    y 220.620
+``test_mode``                       west  M4    y 222.636
 ``scan_in[3:0]``, ``scan_out[3:0]`` west  M4    y 234.156 to 235.212
 ``scan_in[7:4]``, ``scan_out[7:4]`` west  M4    y 95.916 to 96.972
 =================================== ===== ===== ====================
@@ -145,21 +146,22 @@ nearest a 0.208 um step, so neighbours stand 0.192 or 0.240 um apart.
 ===== ================== ================== ===================
 slice quarter, x (um)    request, x (um)    response, x (um)
 ===== ================== ================== ===================
-0     48.384 to 115.884  48.492 to 60.348   60.540 to 115.788
-1     115.884 to 183.384 115.980 to 127.836 128.028 to 183.276
-2     183.384 to 250.884 183.468 to 195.324 195.516 to 250.764
-3     250.884 to 318.384 251.004 to 262.812 263.052 to 318.300
+0     47.952 to 115.452  48.060 to 59.916   60.108 to 115.356
+1     115.452 to 182.952 115.548 to 127.404 127.596 to 182.844
+2     182.952 to 250.452 183.036 to 194.892 195.084 to 250.332
+3     250.452 to 317.952 250.572 to 262.380 262.620 to 317.868
 ===== ================== ================== ===================
 
-The slice positions are those of the top-n abstract.
+The slice positions are those of the top-q abstract.
 
 Clock entry
 -----------
 
 ``clk`` enters on the south edge at the foot of the vertical channel.  Its
 trunk runs up the channel to the crossing of the two channels and branches
-there to the four partition clock pins, the three strips and the pointer
-macros.  ``pclk`` enters on the west edge, and its tree is delayed at its
+there to the four partition clock pins, the north and south strips, and a
+trunk buffer at the west end of the horizontal channel that feeds the west
+strip and the pointer macros.  ``pclk`` enters on the west edge, and its tree is delayed at its
 root toward the mean arrival of the ``clk`` registers, because the tester
 drives both clocks from one source in shift.  ``clk`` runs at 888.889 ps and
 ``pclk`` at 10 ns or slower, asynchronous to ``clk``.  In ``shift`` both run
@@ -171,13 +173,13 @@ port with no transition time.
 =========== ================ =============== ===============
 model       insertion, early insertion, late minimum period
 =========== ================ =============== ===============
-``slow``    392.8 ps         475.1 ps        799.7 ps
-``typical`` 299.3 ps         355.0 ps        559.5 ps
-``fast``    246.4 ps         295.1 ps        435.4 ps
+``slow``    385.6 ps         462.2 ps        796.9 ps
+``typical`` 293.1 ps         356.3 ps        557.2 ps
+``fast``    238.9 ps         300.5 ps        438.9 ps
 =========== ================ =============== ===============
 
 The models are the committed ``views/wfp_top_*.lib``, written from the
-final layout of run top-p on the open extractor's parasitics.  The
+final layout of run top-q on the open extractor's parasitics.  The
 insertions are the first entries (zero transition) of the ``clk`` pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the period is
 its ``minimum_period``.
@@ -185,12 +187,12 @@ its ``minimum_period``.
 =========================================== ===================== ======= ==========================
 figure                                      result                limit   source
 =========================================== ===================== ======= ==========================
-latest ``clk`` arrival at any flop or macro 510.5 ps at SS        595 ps  ``make check-clock-tree``,
-                                                                          top-n and s18
-``clk`` skew over all flops and macros      76.0 ps at SS, 67.2   100 ps  ``make check-clock-tree``,
-                                            ps at TT, 60.7 ps at          top-n and s18
+latest ``clk`` arrival at any flop or macro 480.1 ps at SS        595 ps  ``make check-clock-tree``,
+                                                                          top-q and s19
+``clk`` skew over all flops and macros      75.7 ps at SS, 64.1   100 ps  ``make check-clock-tree``,
+                                            ps at TT, 62.1 ps at          top-q and s19
                                             FF
-skew between the top's port registers       33.7 ps               44.4 ps sign-off, top-n
+skew between the top's port registers       19.1 ps               44.4 ps sign-off, top-q
 =========================================== ===================== ======= ==========================
 
 Each port budget counts from the mean clock arrival at the top's own port
@@ -262,16 +264,16 @@ x = 34 + 50i um (i = 0 to 5).  The bump at the south-west corner is VDD.  Each
 there at the pad's centre and 6 um north and south of it, at the points
 listed in ``signoff/wfp_top.toml`` (117 for VDD, 126 for VSS).  The array
 was placed on the die of release 1.1, 322.272 x 343.44 um.  On this die,
-320.976 x 347.76 um, every point still lies on a strap of its own net, and
-the array's centre lies about 3.2 um south and 1.5 um west of the die's.
+320.544 x 347.76 um, every point still lies on a strap of its own net, and
+the array's centre lies about 3.2 um south and 1.3 um west of the die's.
 
 ====================================== ======================= ============= ==================
 figure                                 result                  limit         source
 ====================================== ======================= ============= ==================
-static drop at full load, ``wfp_top``  VDD 1.54%, VSS 1.39%    2.0% per rail sign-off, top-n
-static drop at full load, ``wfp_part`` 0.23% on the worse rail 0.4% per rail sign-off, s18
-both levels added, at 1.25 x full load VDD 2.21%, VSS 2.02%    3% per rail   ``make check-ir``,
-                                                                             top-n and s18
+static drop at full load, ``wfp_top``  VDD 1.65%, VSS 1.40%    2.0% per rail sign-off, top-q
+static drop at full load, ``wfp_part`` 0.23% on the worse rail 0.4% per rail sign-off, s19
+both levels added, at 1.25 x full load VDD 2.34%, VSS 2.03%    3% per rail   ``make check-ir``,
+                                                                             top-q and s19
 ====================================== ======================= ============= ==================
 
 The drops are static and in percent of the supply.  ``make check-ir`` adds
@@ -284,7 +286,7 @@ Power
 -----
 
 ``make check-power`` measured the block's power on the final netlists of runs
-top-n and s18, at TT with sign-off's extracted parasitics and ``clk`` at
+top-q and s19, at TT with sign-off's extracted parasitics and ``clk`` at
 1.125 GHz.  Each measurement is one bench run with seed 1, and its window is
 the one that the run prints.  Macros are counted at the power that "Valencia-WFP
 implementation plan", section "Power", gives them (2.0 mW for each 128x64,
@@ -305,21 +307,21 @@ quarter load ``test=quarter_load`` 88 to 1,569     one tile every 64 cycles, 24 
 ============ ============== ========= ========= ===================== =====
 measurement  standard cells macros    total     share of full load    limit
 ============ ============== ========= ========= ===================== =====
-full load    65.0 mW        58.4 mW   123.4 mW  reference
-idle         8.9 mW         0         8.9 mW    7.2%                  15%
-quarter load 30.5 mW        58.4 mW   88.9 mW   24.7%                 40%
+full load    64.9 mW        58.4 mW   123.3 mW  reference
+idle         9.0 mW         0         9.0 mW    7.3%                  15%
+quarter load 30.6 mW        58.4 mW   89.0 mW   24.8%                 40%
 ============ ============== ========= ========= ===================== =====
 
 The share is a measurement's standard-cell power over the full-load total of
-123.4 mW, standard cells and macros, as the specification defines it.  The
+123.3 mW, standard cells and macros, as the specification defines it.  The
 check ended with ``power ratios: PASS``.  Against the full-load
-standard-cell power of 65.0 mW alone, idle is 13.7% and quarter load 47.0%.
+standard-cell power of 64.9 mW alone, idle is 13.9% and quarter load 47.2%.
 Quarter load enables all macros, so with its macros counted it reaches
-72.1% of full load.  ``runs/power.rst`` gives the power of the top's own
+72.2% of full load.  ``runs/power.rst`` gives the power of the top's own
 cells and of each partition.
 
-Sign-off's own power analysis of run top-n gives 198.8 mW at full load.  It
-counts each partition with the 42.9 mW of run s18 and takes activity from a
+Sign-off's own power analysis of run top-q gives 198.8 mW at full load.  It
+counts each partition with the 42.9 mW of run s19 and takes activity from a
 run without cell delays, so it is not comparable with the table above.  The
 static drop above was computed at that power.
 
@@ -383,14 +385,14 @@ idle, then run again with two faulty cells in one macro) and in two
 ``test=bist_fault`` runs with faults in four macros each
 (``tb/wfp_tb_tests.svh``).  Sign-off's gate-level simulation runs all bench
 runs, these three among them, on the synthesized and on the final netlist,
-from three random start states and from all ones.  In run top-n that check
+from three random start states and from all ones.  In run top-q that check
 passed all 24 of its items.  At the top level the partitions are simulated
-from their RTL, so run top-n covers the BIST controller and the pointer
+from their RTL, so run top-q covers the BIST controller and the pointer
 engines at gate level.  The partitions' engines were simulated at gate level
-in the same check of run s18, on the same bench, which also passed 24 of
+in the same check of run s19, on the same bench, which also passed 24 of
 24 with the final partition netlist in all four places.  ``make check-bist``
 runs the bench's four BIST runs on the final netlists of both levels
-together, and all four passed on those of top-n and s18.
+together, and all four passed on those of top-q and s19.
 
 Scan
 ----
@@ -414,7 +416,7 @@ chains  path
 
 Each top segment takes its ``clk`` flops first and its ``pclk`` flops
 last.  Stitching cuts the segments by placement, and in the layout of run
-top-n only the segment of chain 3 holds ``pclk`` flops.  A segment that
+top-q only the segment of chain 3 holds ``pclk`` flops.  A segment that
 holds them passes two lock-up latches:
 
 ======================= ======== =============== ============================================
@@ -448,7 +450,7 @@ phase, and ``pclk`` may reach its pin up to 4.6 ns later or earlier than
 A skew at the pins moves the slack of every path between the two clocks
 by the same amount, so each direction is bounded by the least slack that
 it uses up among the latch paths, at any corner, rounded down to 0.1 ns.
-The slacks below, in ps, are those of run top-n in ``shift`` with both
+The slacks below, in ps, are those of run top-q in ``shift`` with both
 clocks on one edge, read with sign-off's own netlist, parasitics and
 effective constraints of each corner.  They include the constraints' clock
 uncertainty and 5% derates.  The latch on ``scan_out`` borrows time after
@@ -458,23 +460,23 @@ figure is the borrow still allowed.
 ============================================ ======== ======== ======== ========== ===========
 path, chain 3                                SS       TT       FF       ``pclk``   uses up
 ============================================ ======== ======== ======== ========== ===========
-``scan_lockup_3_0`` to first ``pclk`` flop   5,092.1  5,066.5  5,055.1  late       hold
-``scan_lockup_3_0`` to first ``pclk`` flop   4,684.1  4,766.4  4,808.4  early      setup
-last ``pclk`` flop to ``scan_out_lockup_3``  4,604.2  4,739.2  4,818.8  late       borrow left
-last ``pclk`` flop to ``scan_out_lockup_3``  5,137.1  5,069.4  5,028.2  early      hold
-``scan_out_lockup_3`` to ``scan_out[3]``     5,818.2  5,863.1  5,888.6  late       setup
+``scan_lockup_3_0`` to first ``pclk`` flop   5,078.9  5,053.1  5,040.2  late       hold
+``scan_lockup_3_0`` to first ``pclk`` flop   4,717.8  4,793.3  4,832.3  early      setup
+last ``pclk`` flop to ``scan_out_lockup_3``  4,615.4  4,746.6  4,822.3  late       borrow left
+last ``pclk`` flop to ``scan_out_lockup_3``  5,128.6  5,069.3  5,034.7  early      hold
+``scan_out_lockup_3`` to ``scan_out[3]``     5,546.7  5,706.2  5,795.0  late       setup
 ============================================ ======== ======== ======== ========== ===========
 
-``pclk`` late is bounded by the borrow left at SS, 4,604.2 ps, and
-``pclk`` early by the setup at SS, 4,684.1 ps, which gives 4.6 ns each
-way.  The other paths between the clocks end at the flops' functional
+``pclk`` late is bounded by the borrow left at SS, 4,615.4 ps, which gives
+4.6 ns, and ``pclk`` early by the setup at SS, 4,717.8 ps.  The notes allow
+4.6 ns each way.  The other paths between the clocks end at the flops' functional
 inputs, which they do not take while ``scan_en`` is 1.
 
 ``make check-scan`` shifts every chain of the top with both clocks on one
 edge, then again with ``pclk`` 4.6 ns late and 4.6 ns early, in a
 simulation without delays that strobes ``scan_out`` just before each
 rising edge of ``clk``.  All eight chains passed all three shifts on the
-final netlist of run top-n, and so did the four chains of run s18's
+final netlist of run top-q, and so did the four chains of run s19's
 partition.
 
 Reset
@@ -538,12 +540,12 @@ file                       contents                                      built b
 The GDS, netlists and SPEF stay in ``build/views`` and are not committed.
 The LEF and Liberty of both levels are also committed in ``views/``.
 Sign-off's ``rebuilt`` check compares them with the files built from its
-layout, and it passed in runs s18 and top-o.
+layout, and it passed in runs s19 and top-q.
 
 Limitations and open items
 --------------------------
 
-Every check of sign-off passed on runs s18 and top-n, and every check of
+Every check of sign-off passed on runs s19 and top-q, and every check of
 the project on their netlists but ``make check-rate``, the tile interval
 with unequal slice round trips, which stays open ("Valencia-WFP
 implementation plan", "Throughput").  These limitations remain:
@@ -553,23 +555,24 @@ implementation plan", "Throughput").  These limitations remain:
   arrival, sign-off's timer its early one.  On top-b's data the hold probe
   (``runs/hold_probe.rst``) read the capture clock of ``scan_out[2]`` at FF
   45.9 ps apart, which is the early-late spread of that 16-cell clock path.
-  Flat hold at ``scan_out[3]`` in ``shift`` at FF is +3.3 ps where sign-off
-  reads +57.0 ps.  At setup the two swap ends: the flat timer takes the
+  In run top-q flat hold at every output in ``shift`` at FF is above
+  +10.6 ps, and sign-off reads +51.7 ps at ``scan_out[3]``.  At setup the two swap ends: the flat timer takes the
   register's early arrival, with credit only for the clock path that it
   shares with the launching register, and on run top-i's layout it read
   the output ``slc3_req_tag[0]`` 63.1 ps below sign-off (``runs/top_j.rst``).
   Since run top-j the top's ECO aims the outputs' paths 45 ps past
   the bar for this.  A flat run of the chip should note which arrival its
   timer takes for the capture clock of these ports.
-- The top's global route leaves 29 tracks of overflow on 29 gcell edges
-  after its repairs, before detailed routing (top-n).  The 27 edges of its
-  congestion report all lie in the north strip, 25 of them between x = 140
-  and 160 um, in the crossbar west of the vertical channel's mouth.  The detailed router left no marker, and
-  sign-off's routing and DRC checks passed.  ``runs/top_f_route.rst`` and
-  ``runs/top_n.rst`` read the overflow of earlier layouts at its causes.
+- The top's global route leaves 40 tracks of overflow on 38 gcell edges
+  after its repairs, before detailed routing (top-q).  They all lie in the
+  north strip or at its lower edge, 16 of them at x = 98 to 107 um and 22
+  at x = 155 to 163 um, in the crossbar west of the vertical channel's
+  mouth.  The detailed router left no marker, and sign-off's routing and
+  DRC checks passed.  ``runs/top_f_route.rst`` and ``runs/top_n.rst`` read
+  the overflow of earlier layouts at its causes.
 - The top's timing model differs a little from flat timing.  ``make
-  check-timing-model`` passed on the netlists of runs top-n and s18 and the
-  committed models within 5.8 ps of flat timing on sign-off's extraction,
+  check-timing-model`` passed on the netlists of runs top-q and s19 and the
+  committed models within 8.6 ps of flat timing on sign-off's extraction,
   and hold within 2.6 ps.  The models are written on the same extractor as
   sign-off's; a chip whose own extraction reads the top's long wires
   otherwise sees other figures, as the router's extraction did, which put
@@ -589,7 +592,7 @@ implementation plan", "Throughput").  These limitations remain:
 - The kit has no LVS deck.  Sign-off traced the GDS's metal and vias to the
   cells' pins, extracted no device, and at the top traced the partitions to
   their pins without checking inside them.
-- Sign-off's DRC deck ran on 231 of the top's 1,155 windows (top-n) and on
-  36 of the partition's 169 (s18).  Markers in rules that stock blocks also
-  break are not judged, 280,002 in 18 rules at the top and 27,724 in 10
+- Sign-off's DRC deck ran on 231 of the top's 1,155 windows (top-q) and on
+  36 of the partition's 169 (s19).  Markers in rules that stock blocks also
+  break are not judged, 277,923 in 18 rules at the top and 27,724 in 10
   rules in the partition.

@@ -687,7 +687,7 @@ M2 rails bring it to 0.23% (run s8).
 Top
 ~~~
 
-``wfp_top`` is 320.976 x 347.76 um in run top-n.  The partitions form a 2 x 2 array in
+``wfp_top`` is 320.544 x 347.76 um in run top-p.  The partitions form a 2 x 2 array in
 its north-east corner with one plain channel each way.  ``u_part0`` is
 north-west, ``u_part1`` north-east, ``u_part2`` south-west and ``u_part3``
 south-east.  The west column is in R0 and the east column in MY, so all
@@ -714,25 +714,25 @@ strip's own nets take the rest.
 strip  cells   cell area for cells  signals out  for wires  size with 1.08 um halo
                          (um)                    (um)       (um)
 ====== ======= ========= ========== ============ ========== =====================
-north  15,876  2,907 um2 21.5       1,943        45.8       47.52 high
-south  11,668  2,885 um2 21.4       1,187        28.0       30.24 high
-west   16,530  2,910 um2 19.6       1,464        45.1       46.224 wide
+north  15,831  2,907 um2 21.5       1,922        45.3       47.52 high
+south  11,677  2,883 um2 21.4       1,182        27.9       30.24 high
+west   16,545  2,912 um2 19.7       1,438        44.4       45.792 wide
 ====== ======= ========= ========== ============ ========== =====================
 
-The figures are those of the synthesis of runs top-m and top-n.  The west
+The figures are those of the synthesis of run top-p.  The west
 strip's wire width includes the pointer macros and their halos, which
 close M1 to M4.  Heights are rounded up to 2.16 um and widths to 0.432 um.
-The die is ``2.16 + 46.224 + 2 x 129.168 + 11.664 + 0.432 + 2.16 = 320.976``
+The die is ``2.16 + 45.792 + 2 x 129.168 + 11.664 + 0.432 + 2.16 = 320.544``
 um wide and ``2.16 + 30.24 + 2 x 127.44 + 10.8 + 47.52 + 2.16 = 347.76`` um
-high, 111,623 um2, under the 111,800 um2 goal.  The share was 40% up to
+high, 111,472 um2, under the 111,800 um2 goal.  The share was 40% up to
 run top-m.  There the north strip came out 41.04 um high, and the route
 stage's global route ended 139 tracks over the adjusted capacity on 113
 gcell edges, every one of them in the north strip, whose cells the
 crossbar's response windows had grown by 11%.  The synthesis of runs
 top-s3 to top-k had counted 2,309 signals leaving the north strip and
 1,826 leaving the west, for strips 47.52 um high and wide, and its route
-stage ended 6 tracks over.  At 33% the route stage of top-n ends 29 tracks
-over on 29 edges (``runs/top_n.rst``).  Strips sized for cells alone left
+stage ended 6 tracks over.  At 33% the route stage of top-p ends 29 tracks
+over on 29 edges (``runs/top_p.rst``).  Strips sized for cells alone left
 a global-routing overflow of 195,000 tracks, nearly all along the north and
 south strips.  Sized as above, t1 left 17,730 (0.9% of the die over
 capacity).
@@ -798,6 +798,13 @@ balanced against the insertion delay in the partitions' timing models, and
 the top's own flops, which lie up to about 350 um from the crossing in the
 west strip, are balanced to the partitions' mean, so the skew budget is 14
 ps inside a partition and at most 80 ps between branches.
+
+The west strip's sinks hang on a trunk buffer of their own at the west end
+of the horizontal channel, fed from the crossing along the channel, so that
+their tree starts beside them.  Left to itself, the tree builder fed the
+west strip from the vertical channel by wires of about 140 um across
+partitions 0 and 2 in trial top-p2, and at FF the registers behind them
+trailed the south strip's by 133 ps (``runs/top_p.rst``).
 
 The tree builder does not hold gated branches to that budget.  In run
 top-d it clocked two of the merge's gates from a buffer 94 um away, and
@@ -1182,21 +1189,22 @@ Layout status
 Release 1.0 is commit 685d069 (runs s12 and top-f) and release 1.1 commit
 63fdf29 (runs s16 and top-k), each signed off from an empty build folder
 with the release bars.  The layout now in ``views/`` carries the mends of
-four defects found in release 1.1, and both levels passed sign-off on it:
-the partition in run s18, on a layout byte-equal to run s17's, and the top
-in runs top-n and top-o, one layout (``runs/top_n.rst``).
+the defects found in release 1.1 and of one in the first of those mends,
+and both levels passed sign-off on it: the partition in run s19, on a
+layout byte-equal to run s17's, and the top in run top-q
+(``runs/top_p.rst``).
 
 ============================ ============================== ==============================
-figure                       s18, partition                 top-n, top
+figure                       s19, partition                 top-q, top
 ============================ ============================== ==============================
-die                          129.168 x 127.44 um, 16,461    320.976 x 347.76 um, 111,623
+die                          129.168 x 127.44 um, 16,461    320.544 x 347.76 um, 111,472
                              um2                            um2
-setup WNS, SS                +49.4 ps                       +13.2 ps
-hold, worst corner           +11.4 ps                       +9.2 ps at FF
+setup WNS, SS                +49.4 ps                       +22.5 ps
+hold, worst corner           +11.4 ps                       +9.8 ps at FF
 router markers               0                              0
-static drop, worst rail      0.23%                          1.54% (VDD)
+static drop, worst rail      0.23%                          1.65% (VDD)
 power at full load           42.9 mW                        198.8 mW
-flat clock skew, SS          76.0 ps over both levels
+flat clock skew, SS          75.7 ps over both levels
 equivalence to RTL           proved, placed netlist         proved, routed netlist
 ============================ ============================== ==============================
 
@@ -1209,7 +1217,8 @@ before release 1.0, the fetch unit's zero-based offsets (commit bf25ce5),
 came from the register comparison.  Since release 1.1 it has changed for
 three of the four defects: the crossbar's response windows, the line
 buffer's clear of a slot's valid bits when a row counts the slot, and the
-registers' BIST start that keeps its enable bit.  The fourth, the rate
+registers' BIST start that keeps its enable bit.  The windows' update then
+changed again so that a beat with tag bit 6 set changes no window.  The fourth, the rate
 with unequal slice round trips, needs a reorder window that the
 partition's outline leaves no room for, and stays open ("Throughput").
 The top's mutants that survive are listed in ``runs/mutants.rst``.

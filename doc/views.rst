@@ -5,10 +5,10 @@ Chip integration receives both levels of the port as hard blocks: the top
 ``wfp_top``, which holds four copies of the partition and the pointer
 macros, and the partition ``wfp_part`` on its own.  Each level's views are
 written from its final layout by ``make views`` into ``build/views/LEVEL``.
-The views committed in ``views/`` are those of the layouts of runs top-n
-and s18, built at commit 6f4ee37; the top's are written on the open
-extractor's parasitics (commit e3ce576) and were judged by run top-o.
-The partition's views are those of run s17, which s18 rebuilt byte for byte.
+The views committed in ``views/`` are those of the layouts of runs top-q
+and s19, the top built at commit 2a87676; the top's are written on the open
+extractor's parasitics and were judged by run top-q.  The partition's views
+are those of run s17, which s18 and s19 rebuilt byte for byte.
 
 Files
 -----
@@ -64,7 +64,7 @@ level        outline (um)          signal pins                  supply pins     
 ============ ===================== ============================ ============================= ====================
 ``wfp_part`` 129.168 x 127.44      645, on M4 (12) and M5 (633) VDD and VSS on M6 straps      M1 to M6 and the Vt
                                                                 0.288 um wide                 layers, whole block
-``wfp_top``  320.976 x 347.76      2,544, on M4 (109) and M5    VDD and VSS on M9 straps      M1 to M9 and the Vt
+``wfp_top``  320.544 x 347.76      2,544, on M4 (109) and M5    VDD and VSS on M9 straps      M1 to M9 and the Vt
                                    (2,435)                      2.0 um wide, 6.4 um apart     layers, whole block
                                                                 for each net
 ============ ===================== ============================ ============================= ====================
@@ -116,40 +116,40 @@ parasitics, and within 30 ps or 5% of the figure on sign-off's extraction.
 group          figure                  SS model SS flat  SS largest  FF model FF flat  FF largest
                                                          difference                    difference
 ============== ======================= ======== ======== =========== ======== ======== ===========
-``slc*``       setup                   -98.7    -98.7    -0.0        -99.6    -99.6    -0.0
-``slc*``       hold                    373.8    373.8    0.0         241.4    241.4    -0.0
-``slc*``       clock to output, late   801.2    800.5    1.3         478.0    477.7    0.7
-``slc*``       clock to output, early  603.5    603.5    -0.2        364.2    364.2    -0.3
-``cmd_*``,     setup                   -25.5    -25.5    0.0         -59.0    -59.0    0.0
+``slc*``       setup                   -69.2    -69.2    0.0         -64.8    -64.8    -0.0
+``slc*``       hold                    351.1    351.1    -0.0        217.3    217.3    0.0
+``slc*``       clock to output, late   756.0    754.9    1.2         457.4    457.1    0.7
+``slc*``       clock to output, early  553.3    553.3    -0.3        322.9    322.9    -0.2
+``cmd_*``,     setup                   -16.8    -16.8    0.0         -49.4    -49.4    0.0
 ``tile_*``
-``cmd_*``,     hold                    359.5    359.5    0.0         233.7    233.7    0.0
+``cmd_*``,     hold                    348.7    348.7    0.0         216.6    216.6    0.0
 ``tile_*``
-``cmd_*``,     clock to output, late   811.5    810.4    1.2         484.6    483.9    0.7
+``cmd_*``,     clock to output, late   765.8    764.6    1.3         453.8    453.1    0.7
 ``tile_*``
-``cmd_*``,     clock to output, early  564.2    564.2    0.0         328.0    328.0    0.0
+``cmd_*``,     clock to output, early  530.1    530.1    0.0         310.6    310.6    0.0
 ``tile_*``
-``apb_*``      setup                   -119.2   -125.0   5.8         -104.4   -107.6   3.2
-``apb_*``      hold                    318.0    318.0    0.7         209.3    209.3    0.1
-``apb_*``      clock to output, late   695.5    694.7    0.9         396.1    395.4    0.7
-``apb_*``      clock to output, early  559.2    559.2    0.0         323.7    323.7    0.0
-``scan_*``     setup                   951.1    946.0    5.2         433.1    433.2    -1.4
-``scan_*``     hold                    331.4    331.4    2.6         225.8    225.8    1.5
-``scan_*``     clock to output, late   1021.9   1020.9   1.1         682.7    682.1    0.6
-``scan_*``     clock to output, early  561.2    561.2    0.0         346.6    346.6    0.0
+``apb_*``      setup                   -92.1    -100.7   8.6         -84.0    -89.0    4.9
+``apb_*``      hold                    293.7    293.2    0.8         193.5    193.5    0.1
+``apb_*``      clock to output, late   671.4    670.5    0.9         378.2    377.7    0.6
+``apb_*``      clock to output, early  527.3    527.3    0.0         304.3    304.3    0.0
+``scan_*``     setup                   977.1    971.9    5.2         451.5    451.7    -1.4
+``scan_*``     hold                    308.1    308.1    2.6         210.7    210.7    1.5
+``scan_*``     clock to output, late   970.0    968.2    1.7         645.8    645.2    0.7
+``scan_*``     clock to output, early  516.7    516.7    0.0         313.9    313.9    0.0
 ============== ======================= ======== ======== =========== ======== ======== ===========
 
-The table comes from ``make check-timing-model`` at commit 75d79e8, on the
-netlists of runs top-n and s18 and the top's models written on the open
+The table comes from ``make check-timing-model`` at commit ad90f7e, on the
+netlists of runs top-q and s19 and the top's models written on the open
 extractor's parasitics.  All figures are in ps.  Model and flat columns
 give the worst port of the group: the largest setup, hold and late
 clock-to-output, and the smallest early one.  Flat timing is on sign-off's
 extraction, and the difference is model minus flat at the one port where
 they part most.  ``apb_*`` ports are timed on ``pclk``, the others on
 ``clk``.  On the views' own parasitics the model and flat timing agree
-within 5.8 ps at the worst port of every group.
+within 8.6 ps at the worst port of every group.
 
 Since the models are written on the same extractor as sign-off's, the
-largest difference from flat timing is 5.8 ps, the setup of an ``apb_*``
+largest difference from flat timing is 8.6 ps, the setup of an ``apb_*``
 input at SS; hold differs by 2.6 ps at most.  Written on the router's own
 extraction, the models of the same layout had read the setup of
 ``slc3_rsp_data[19]`` 33.4 ps from flat timing and hold up to 27.4 ps
