@@ -45,8 +45,7 @@ foreach iterm [[$block findNet [get_full_name $trunk_net]] getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  set box [[$iterm getInst] getBBox]
-  if {[strip_at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]] eq "west"} {
+  if {[strip_at [$iterm getInst]] eq "west"} {
     lappend west_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }

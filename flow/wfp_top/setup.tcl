@@ -155,8 +155,11 @@ proc port_strip {bterm} {
   return west
 }
 
-proc strip_at {location} {
-  lassign $location x y
+# strip that holds the centre of a cell's box, or "" in a channel or over a partition
+proc strip_at {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach region [[ord::get_db_block] getRegions] {
     foreach box [$region getBoundaries] {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
@@ -208,8 +211,7 @@ proc strip_assignment {} {
     }
     set strip [strip_of [$inst getName]]
     if {$strip eq "" && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
-      set box [$inst getBBox]
-      set strip [strip_at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      set strip [strip_at $inst]
       if {$strip ne "" || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         dict set strip_of_inst $inst $strip
         continue
