@@ -384,7 +384,7 @@ module wfp_tb;
     bit          scripted;
     int          beat_gap;
     bit          single_beat;
-    logic [127:0] wait_tags;
+    logic [255:0] wait_tags;
   } line_request_t;
 
   line_request_t pending [4][$];
@@ -397,6 +397,7 @@ module wfp_tb;
   longint second_beat_since [4];
   int  second_beat_tiles [4];
   bit  tag_busy [256];
+  longint tag_requested [256];
 
   int latency_low [4];
   int latency_high [4];
@@ -449,6 +450,7 @@ module wfp_tb;
   longint      stray_reused = -1;
   longint      stray_edges [4];
   bit          stray_quiet = 1'b0;
+  int          stray_earlier_owed = -1;
 
   int  hold_entry = -1;
   int  hold_wanted = 0;
@@ -473,6 +475,7 @@ module wfp_tb;
     end
     for (int t = 0; t < 256; t++) begin
       tag_busy[t] = 1'b0;
+      tag_requested[t] = -1;
     end
   end
 
@@ -579,6 +582,7 @@ module wfp_tb;
       stray_reused = cycle;
     end
     tag_busy[req_tag[k]] = 1'b1;
+    tag_requested[req_tag[k]] = cycle;
 
     if (req_tag[k][7]) begin
       pointer_requests++;
@@ -654,12 +658,24 @@ module wfp_tb;
     end
   endtask
 
-  function automatic logic [127:0] busy_tags();
-    logic [127:0] tags;
-    for (int t = 0; t < 128; t++) begin
+  // weight and table tags alike
+  function automatic logic [255:0] busy_tags();
+    logic [255:0] tags;
+    for (int t = 0; t < 256; t++) begin
       tags[t] = tag_busy[t];
     end
     return tags;
+  endfunction
+
+  function automatic int lines_owed_before(longint accepted);
+    int count;
+    count = 0;
+    for (int t = 0; t < 256; t++) begin
+      if (tag_busy[t] && tag_requested[t] < accepted) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic bit others_presenting(int k);
@@ -760,6 +776,9 @@ module wfp_tb;
           last_response_cycle = cycle;
           if (current[k].scripted) begin
             stray_edges[2 * int'(current[k].fake) + beat[k]] = cycle;
+            if (!current[k].fake && beat[k] == 0) begin
+              stray_earlier_owed = lines_owed_before(current[k].accepted);
+            end
             if (stray_edges[1] >= 0 && stray_edges[stray_copy_gap > 0 ? 3 : 2] >= 0) begin
               stray_quiet = 1'b0;
             end

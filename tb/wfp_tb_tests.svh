@@ -343,6 +343,7 @@
     stray_reused = -1;
     stray_line_port = -1;
     stray_copy_port = -1;
+    stray_earlier_owed = -1;
     for (int i = 0; i < 4; i++) begin
       stray_edges[i] = -1;
     end
@@ -362,6 +363,10 @@
         || stray_edges[1] != stray_edges[0] + gap || stray_edges[2] != copy_edge
         || (copy_gap > 0 && stray_edges[3] != stray_edges[2] + copy_gap)) begin
       fail($sformatf("stray case %0d: beats not at the planned edges", number));
+    end
+    if (stray_earlier_owed != 0) begin
+      fail($sformatf("stray case %0d: %0d lines requested before line %0d still owed at its beat 0", number,
+                     stray_earlier_owed, line));
     end
     if (stray_reused >= 0 && stray_reused <= copy_end) begin
       fail($sformatf("stray case %0d: tag %h requested again at edge %0d, before the copy ended", number,
