@@ -956,6 +956,8 @@ module wfp_tb;
   // the driving processes only wait on counters kept by the edge monitors, because the simulator
   // may resume a process after the edge's nonblocking updates and it would then see the wrong values
   int cmd_handshakes = 0;
+  int segments_playing = 0;
+  bit commands_abandoned = 1'b0;
 
   task automatic present_command(int entry);
     int start;
@@ -966,7 +968,7 @@ module wfp_tb;
     cmd_format_next = entry_format(entry);
     cmd_rows_next = entry_rows(entry);
     cmd_entry_next = entry;
-    wait (cmd_handshakes != start);
+    wait (cmd_handshakes != start || commands_abandoned);
   endtask
 
   task automatic idle_command();
@@ -984,8 +986,9 @@ module wfp_tb;
   endtask
 
   task automatic play_segment(int segment);
+    segments_playing++;
     @(posedge clk);
-    for (int s = 0; s < step_count; s++) begin
+    for (int s = 0; s < step_count && !commands_abandoned; s++) begin
       if (step_segment(s) == segment) begin
         if (step_delay(s) > 0) begin
           idle_command();
@@ -995,6 +998,7 @@ module wfp_tb;
       end
     end
     idle_command();
+    segments_playing--;
   endtask
 
   // tile port checker
@@ -1296,6 +1300,37 @@ module wfp_tb;
     repeat (4) @(posedge pclk);
   endtask
 
+  // test=errors sets hangs_recover, so that a time-out fails its own case and the cases after it still run
+  bit hangs_recover = 1'b0;
+  int hangs = 0;
+
+  task automatic hang(string message);
+    if (!hangs_recover) begin
+      fatal(message);
+    end
+    fail(message);
+    hangs++;
+    recover_from_hang();
+  endtask
+
+  // rst_n is held low for eight edges, and no access follows until the readies are back and two pclk
+  // edges have sampled rst_n high, since an access pending at either of those ends with pslverr
+  task automatic recover_from_hang();
+    commands_abandoned = 1'b1;
+    stray_armed = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    wait (segments_playing == 0);
+    commands_abandoned = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (READY_EDGE + 1) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    $display("NOTE test=%s cycle=%0d: core reset after the time-out, %0d tiles lost in resets so far",
+             test_name, cycle, tiles_lost);
+  endtask
+
   task automatic wait_drained(int limit);
     int waited;
     waited = 0;
@@ -1303,8 +1338,9 @@ module wfp_tb;
       @(posedge clk);
       waited++;
       if (waited > limit) begin
-        fatal($sformatf("%0d tiles still expected after %0d cycles (%0d commands accepted, %0d tiles delivered)",
-                        expect_queue.size(), limit, commands_accepted, tiles_delivered));
+        hang($sformatf("%0d tiles still expected after %0d cycles (%0d commands accepted, %0d tiles delivered)",
+                       expect_queue.size(), limit, commands_accepted, tiles_delivered));
+        return;
       end
     end
     repeat (20) @(posedge clk);

@@ -39,8 +39,9 @@
       @(posedge clk);
       waited++;
       if (waited > limit) begin
-        fatal($sformatf("commands still not accepted after %0d cycles (%0d accepted)", limit,
-                        commands_accepted));
+        hang($sformatf("commands still not accepted after %0d cycles (%0d accepted)", limit,
+                       commands_accepted));
+        return;
       end
     end
   endtask
@@ -323,6 +324,7 @@
     int entry;
     int line;
     int errors_before;
+    int hangs_before;
     longint copy_edge;
     longint copy_end;
 
@@ -348,10 +350,14 @@
       stray_edges[i] = -1;
     end
     errors_before = errors;
+    hangs_before = hangs;
     $display("NOTE stray case %0d: %s", number, what);
     stray_armed = 1'b1;
     play_segment(STRAY_SEGMENT);
     wait_drained(10000);
+    if (hangs != hangs_before) begin
+      return;
+    end
 
     // placement
     copy_edge = (after_last ? stray_edges[1] : stray_edges[0]) + delay;
@@ -427,6 +433,7 @@
   task automatic aliased_case(int number, string what, bit pointer, bit beat_zero_only);
     int port;
     int injected_before;
+    int hangs_before;
     int waited;
     longint aliased_end;
 
@@ -435,6 +442,7 @@
     owed_beats = '{-1, -1};
     aliased_beats = '{-1, -1};
     injected_before = injected_done;
+    hangs_before = hangs;
     $display("NOTE aliased tag case %0d: %s", number, what);
     owed_watch = 1'b1;
     play_segment(STRAY_SEGMENT);
@@ -444,7 +452,9 @@
       @(posedge clk);
       waited++;
       if (waited > 2000) begin
-        fatal($sformatf("aliased tag case %0d: no %s line requested", number, pointer ? "table" : "weight"));
+        owed_watch = 1'b0;
+        hang($sformatf("aliased tag case %0d: no %s line requested", number, pointer ? "table" : "weight"));
+        return;
       end
     end
     repeat (ALIASED_DELAY) @(posedge clk);
@@ -458,7 +468,9 @@
       @(posedge clk);
       waited++;
       if (waited > 200) begin
-        fatal($sformatf("aliased tag case %0d: beats of tag %h not taken", number, owed_tag | 8'h40));
+        owed_watch = 1'b0;
+        hang($sformatf("aliased tag case %0d: beats of tag %h not taken", number, owed_tag | 8'h40));
+        return;
       end
     end
     $display("NOTE aliased tag case %0d: tag %h requested on slice %0d at edge %0d, tag %h on slice %0d at %0d and %0d",
@@ -467,6 +479,9 @@
 
     wait_drained(10000);
     owed_watch = 1'b0;
+    if (hangs != hangs_before) begin
+      return;
+    end
     $display("NOTE aliased tag case %0d: beats of tag %h at %0d and %0d", number, owed_tag, owed_beats[0],
              owed_beats[1]);
 
@@ -487,8 +502,11 @@
     logic [7:0] tag;
     bit slverr;
     bit aborted;
+    int hangs_before;
+    int waited;
     set_latency(2, 30);
     pause_percent = 10;
+    hangs_recover = 1'b1;
     reset_all();
 
     // register map after reset
@@ -571,22 +589,32 @@
     clear_errors(4'h1);
 
     // a stray response in traffic, on a slot far from the ones in use
+    hangs_before = hangs;
     start_segment(4);
-    while (weight_requests < 20) begin
+    waited = 0;
+    while (weight_requests < 20 && hangs == hangs_before) begin
       @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        hang($sformatf("only %0d weight lines requested after %0d cycles", weight_requests, waited));
+      end
     end
-    tag = {2'b00, 6'(last_weight_slot + 32)};
-    if (tag_busy[tag]) begin
-      fail($sformatf("slot %h outstanding, 32 slots after the newest", tag));
+    if (hangs == hangs_before) begin
+      tag = {2'b00, 6'(last_weight_slot + 32)};
+      if (tag_busy[tag]) begin
+        fail($sformatf("slot %h outstanding, 32 slots after the newest", tag));
+      end
+      inject_response(3, tag);
+      wait_segment(10000);
+      wait_drained(10000);
     end
-    inject_response(3, tag);
-    wait_segment(10000);
-    wait_drained(10000);
-    if (injected_done != 3) begin
-      fail("stray response in traffic not taken");
+    if (hangs == hangs_before) begin
+      if (injected_done != 3) begin
+        fail("stray response in traffic not taken");
+      end
+      error_expected |= 4'h1;
+      check_error_register("ERROR after a stray response in traffic");
     end
-    error_expected |= 4'h1;
-    check_error_register("ERROR after a stray response in traffic");
     clear_errors(4'hF);
 
     play_segment(5);
