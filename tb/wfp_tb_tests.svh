@@ -325,6 +325,7 @@
     int line;
     int errors_before;
     int hangs_before;
+    int waited;
     longint copy_edge;
     longint copy_end;
 
@@ -354,12 +355,19 @@
     $display("NOTE stray case %0d: %s", number, what);
     stray_armed = 1'b1;
     play_segment(STRAY_SEGMENT);
-    wait_drained(10000);
-    if (hangs != hangs_before) begin
-      return;
-    end
 
-    // placement
+    // placement, once the line and its copy are sent
+    waited = 0;
+    while (stray_edges[1] < 0 || stray_edges[copy_gap > 0 ? 3 : 2] < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        hang($sformatf("stray case %0d: line and copy not sent after %0d cycles (beats at %0d %0d %0d %0d)",
+                       number, waited, stray_edges[0], stray_edges[1], stray_edges[2], stray_edges[3]));
+        return;
+      end
+    end
+    @(posedge clk);
     copy_edge = (after_last ? stray_edges[1] : stray_edges[0]) + delay;
     copy_end = copy_gap > 0 ? stray_edges[3] : stray_edges[2];
     $display("NOTE stray case %0d: line %0d tag %h, request at edge %0d, beats on slice %0d at %0d and %0d, copy on slice %0d at %0d and %0d",
@@ -379,6 +387,10 @@
                      stray_tag, stray_reused));
     end
 
+    wait_drained(10000);
+    if (hangs != hangs_before) begin
+      return;
+    end
     if (protocol_expected) begin
       error_expected |= 4'h1;
     end
@@ -473,9 +485,18 @@
         return;
       end
     end
+
+    // placement, as soon as the aliased beats are taken
+    @(posedge clk);
     $display("NOTE aliased tag case %0d: tag %h requested on slice %0d at edge %0d, tag %h on slice %0d at %0d and %0d",
              number, owed_tag, owed_port, owed_requested, owed_tag | 8'h40, port, aliased_beats[0],
              aliased_beats[1]);
+    aliased_end = beat_zero_only ? aliased_beats[0] : aliased_beats[1];
+    if (aliased_beats[0] <= owed_requested || aliased_end < aliased_beats[0]
+        || (owed_beats[0] >= 0 && aliased_end >= owed_beats[0]) || (beat_zero_only && aliased_beats[1] >= 0)) begin
+      fail($sformatf("aliased tag case %0d: beats not inside the window of tag %h before its own", number,
+                     owed_tag));
+    end
 
     wait_drained(10000);
     owed_watch = 1'b0;
@@ -484,13 +505,6 @@
     end
     $display("NOTE aliased tag case %0d: beats of tag %h at %0d and %0d", number, owed_tag, owed_beats[0],
              owed_beats[1]);
-
-    aliased_end = beat_zero_only ? aliased_beats[0] : aliased_beats[1];
-    if (aliased_beats[0] <= owed_requested || aliased_end < aliased_beats[0] || aliased_end >= owed_beats[0]
-        || (beat_zero_only && aliased_beats[1] >= 0)) begin
-      fail($sformatf("aliased tag case %0d: beats not inside the window of tag %h before its own", number,
-                     owed_tag));
-    end
 
     error_expected |= 4'h1;
     check_error_register($sformatf("ERROR after aliased tag case %0d", number));
