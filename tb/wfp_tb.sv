@@ -384,6 +384,7 @@ module wfp_tb;
     bit          scripted;
     int          beat_gap;
     bit          single_beat;
+    bit          last_only;
     logic [255:0] wait_tags;
   } line_request_t;
 
@@ -539,6 +540,7 @@ module wfp_tb;
     request.scripted = 1'b0;
     request.beat_gap = 0;
     request.single_beat = 1'b0;
+    request.last_only = 1'b0;
     request.wait_tags = '0;
     request.round_trip = 0;
     // a line picked at cycle p has its second beat accepted at p + 2. A line whose pick would meet
@@ -722,7 +724,7 @@ module wfp_tb;
       line_stalls[k] = 0;
       pending[k].delete(chosen);
       presenting[k] = 1'b1;
-      beat[k] = 0;
+      beat[k] = int'(current[k].last_only);
       pause_left[k] = 0;
     end
   endtask
@@ -921,6 +923,7 @@ module wfp_tb;
     request.scripted = 1'b0;
     request.beat_gap = 0;
     request.single_beat = 1'b0;
+    request.last_only = 1'b0;
     request.wait_tags = '0;
     pending[k].push_back(request);
   endtask

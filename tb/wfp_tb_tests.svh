@@ -442,11 +442,12 @@
 
   // the first weight or table line of the command is owed for at least the drawn latency, and the
   // aliased beats go on the next slice a few edges after its request, so both land inside its window
-  task automatic aliased_case(int number, string what, bit pointer, bit beat_zero_only);
+  task automatic aliased_case(int number, string what, bit pointer, bit send_beat_zero, bit send_last);
     int port;
     int injected_before;
     int hangs_before;
     int waited;
+    longint aliased_first;
     longint aliased_end;
 
     owed_pointer = pointer;
@@ -473,7 +474,8 @@
 
     port = (owed_port + 1) % 4;
     inject_response(port, owed_tag | 8'h40);
-    pending[port][$].single_beat = beat_zero_only;
+    pending[port][$].single_beat = !send_last;
+    pending[port][$].last_only = !send_beat_zero;
 
     waited = 0;
     while (injected_done == injected_before) begin
@@ -491,9 +493,11 @@
     $display("NOTE aliased tag case %0d: tag %h requested on slice %0d at edge %0d, tag %h on slice %0d at %0d and %0d",
              number, owed_tag, owed_port, owed_requested, owed_tag | 8'h40, port, aliased_beats[0],
              aliased_beats[1]);
-    aliased_end = beat_zero_only ? aliased_beats[0] : aliased_beats[1];
-    if (aliased_beats[0] <= owed_requested || aliased_end < aliased_beats[0]
-        || (owed_beats[0] >= 0 && aliased_end >= owed_beats[0]) || (beat_zero_only && aliased_beats[1] >= 0)) begin
+    aliased_first = send_beat_zero ? aliased_beats[0] : aliased_beats[1];
+    aliased_end = send_last ? aliased_beats[1] : aliased_beats[0];
+    if (aliased_first <= owed_requested || aliased_end < aliased_first
+        || (owed_beats[0] >= 0 && aliased_end >= owed_beats[0])
+        || (!send_beat_zero && aliased_beats[0] >= 0) || (!send_last && aliased_beats[1] >= 0)) begin
       fail($sformatf("aliased tag case %0d: beats not inside the window of tag %h before its own", number,
                      owed_tag));
     end
@@ -646,10 +650,17 @@
 
     set_latency(30, 40);
     pause_percent = 0;
-    aliased_case(1, "beat 0 of tag 40|x on the next slice while weight line x is owed", 1'b0, 1'b1);
-    aliased_case(2, "beats 0 and 1 of tag 40|x on the next slice while weight line x is owed", 1'b0, 1'b0);
-    aliased_case(3, "beat 0 of tag C0|x on the next slice while table line 80|x is owed", 1'b1, 1'b1);
-    aliased_case(4, "beats 0 and 1 of tag C0|x on the next slice while table line 80|x is owed", 1'b1, 1'b0);
+    aliased_case(1, "beat 0 of tag 40|x on the next slice while weight line x is owed", 1'b0, 1'b1, 1'b0);
+    aliased_case(2, "beats 0 and 1 of tag 40|x on the next slice while weight line x is owed", 1'b0, 1'b1, 1'b1);
+    aliased_case(3, "beat 0 of tag C0|x on the next slice while table line 80|x is owed", 1'b1, 1'b1, 1'b0);
+    aliased_case(4, "beats 0 and 1 of tag C0|x on the next slice while table line 80|x is owed", 1'b1, 1'b1, 1'b1);
+    aliased_case(5, "beat 1 alone of tag 40|x on the next slice while weight line x is owed", 1'b0, 1'b0, 1'b1);
+    aliased_case(6, "beat 1 alone of tag C0|x on the next slice while table line 80|x is owed", 1'b1, 1'b0, 1'b1);
+    check_quiet_registers();
+
+    // tiles after the aliased beats
+    play_segment(STRAY_FOLLOW_SEGMENT + 1);
+    wait_drained(40000);
     check_quiet_registers();
   endtask
 
