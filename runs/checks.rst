@@ -331,3 +331,55 @@ every run of the check at that commit did.
 The ECO stage's stop on far legalizer moves fired on a real layout in trial
 top-p2 (``top_p.rst``): 5,899 repaired cells moved more than 10 um, up to
 43.6 um, and the flow stopped before routing them.
+
+Stray and bit-6 cases of the bench
+----------------------------------
+
+Four changes to ``test=errors`` (commits 6418bfd, 0bd394a, 55362cb and
+7ee990c) were each seen to fail once on a bad input.  Each bad input was a
+copy of the bench, or of the RTL with the crossbar of the parent of commit
+cc9bd48, built in a folder of its own and not committed.  On the committed
+bench and RTL every run of ``make bench`` passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - what the run printed
+   * - a stray line waits for every line requested before it
+     - ``busy_tags()`` back to tags 0 to 127, and the stray cases played on
+       the 23 commands of segment 8 with every table line after the first
+       held 100 cycles longer
+     - ``stray case 1: 12 lines requested before line 8605 still owed at
+       its beat 0``, and the same for cases 2 and 3.  With all 256 tags the
+       line waited for them and the run passed.
+   * - a time-out fails its own case
+     - the crossbar of the parent of commit cc9bd48
+     - ``1 tiles still expected after 10000 cycles`` for each of bit-6
+       cases 1 to 4, each followed by a core reset.  The bench before the
+       change stopped at case 1.
+   * - a time-out fails its own case
+     - the tile port held through stray case 1
+     - the time-out for case 1, then a pass for each of the six cases after
+       it, and ``BENCH FAIL test=errors, 1 errors``
+   * - placement checked as the beats are sent
+     - every stray copy one edge late, and the tile port held through stray
+       case 1
+     - ``stray case 1: beats not at the planned edges`` at edge 4341, three
+       edges after the copy, then the time-out.  The bench before the change
+       printed only the time-out for case 1.
+   * - bit-6 cases 5 and 6, a lone last beat
+     - the crossbar of the parent of commit cc9bd48
+     - ``1 tiles still expected after 10000 cycles`` for cases 5 and 6, as
+       for cases 1 to 4
+   * - bit-6 cases 5 and 6, a lone last beat
+     - the lone beat sent as beats 0 and 1
+     - ``aliased tag case 5: beats not inside the window of tag 20 before
+       its own``, and the same for case 6 with tag 8e
+
+On that crossbar the run ended at edge 71,608 with six errors, well inside
+the bench's 400 us watchdog.  The thirteen runs of ``make bench`` took
+5.19 s together, against sign-off's 40 s, of which ``test=errors`` took
+0.47 s (0.42 s before the changes).
