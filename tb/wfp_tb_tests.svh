@@ -669,6 +669,10 @@
   task automatic test_stalls();
     logic [31:0] status;
     longint blocked;
+    longint waited;
+    longint read_start;
+    int reads;
+    bit full_read;
     set_latency(60, 80);
     reset_all();
     play_segment(0);
@@ -686,17 +690,33 @@
     tile_ready_percent = 60;
     tile_hold = 1'b1;
     start_segment(1);
-    blocked = 0;
-    for (int waited = 0; blocked < 100; waited++) begin
-      @(posedge clk);
-      blocked = (cmd_valid && cmd_ready === 1'b0) ? blocked + 1 : 0;
-      if (waited > 20000) begin
-        fatal("command port never filled with the tile port held");
+    // a walker held by slice 2 may still take a command during the read, so the queue is
+    // known full only when cmd_ready stays low from the start of a read to its end
+    reads = 0;
+    full_read = 1'b0;
+    waited = 0;
+    while (!full_read) begin
+      blocked = 0;
+      while (blocked < 100) begin
+        @(posedge clk);
+        blocked = (cmd_valid && cmd_ready === 1'b0) ? blocked + 1 : 0;
+        if (++waited > 20000) begin
+          fatal("command port never stayed closed through a STATUS read with the tile port held");
+        end
+      end
+      read_start = cycle;
+      apb_read(REG_STATUS, status);
+      reads++;
+      full_read = cmd_ready_last_high < read_start;
+      if (status[0]) begin
+        fail($sformatf("STATUS %h with the tile port held: idle set", status));
+      end
+      if (full_read && status[11:8] != 4'd8) begin
+        fail($sformatf("STATUS %h with cmd_ready low through the read: expected a full queue", status));
       end
     end
-    apb_read(REG_STATUS, status);
-    if (status[11:8] != 4'd8 || status[0]) begin
-      fail($sformatf("STATUS %h with the tile port held: expected a full queue and not idle", status));
+    if (reads > 1) begin
+      $display("NOTE cmd_ready rose during %0d STATUS reads before one saw the queue full", reads - 1);
     end
     tile_hold = 1'b0;
     wait_segment(40000);
