@@ -383,3 +383,51 @@ On that crossbar the run ended at edge 71,608 with six errors, well inside
 the bench's 400 us watchdog.  The thirteen runs of ``make bench`` took
 5.19 s together, against sign-off's 40 s, of which ``test=errors`` took
 0.47 s (0.42 s before the changes).
+
+Full queue in test=stalls
+-------------------------
+
+With the tile port held, ``test=stalls`` reads ``STATUS`` once
+``cmd_ready`` has been low for 100 cycles and expects eight queued
+commands and the idle bit low.  Run with seeds 1 to 200 at commit
+dc23ac8, the check failed at seeds 5, 73 and 191, each reading
+``STATUS 00000700``.  A copy of the bench that printed the command port,
+the walker and the slice ports each cycle showed the same at all three.
+No tile had reached the tile port yet, and the walker was waiting for
+lines with round trips over 100 cycles, on slice 2 and at seeds 5 and 73
+on slice 0 or 1 as well.  When they came, the walker took a command,
+``cmd_ready`` rose for one cycle and the port took the next command, and
+the registers sampled the queue in that cycle.  The interface lowers
+``cmd_ready`` only when the queue is full and stops the walker only once
+the partitions hold two finished tiles each, so the design kept to it and
+the bench expected too much.
+
+==== ===================== ============== ============== ================
+seed ``cmd_ready`` low     command taken  queue sampled  tile_valid rises
+==== ===================== ============== ============== ================
+5    cycles 807 to 922     922            923            925
+73   cycles 783 to 900     900            901            948
+191  cycles 824 to 934     934            935            954
+==== ===================== ============== ============== ================
+
+Since commit 6d30a07 the test judges the count only on a read through
+which ``cmd_ready`` stays low from its start to its end, since the queue is
+then full at whichever cycle the registers sample.  After a read during
+which it rose, the test checks the idle bit alone and reads again once
+``cmd_ready`` has been low for another 100 cycles.  Of the 200 seeds, 109
+needed a second read and 13 a third.  The bad input was a copy of the RTL,
+built in a folder of its own and not committed, whose queue lowers
+``cmd_ready`` at seven commands.  Every seed failed on it with ``STATUS
+00000700 with cmd_ready low through the read: expected a full queue``.
+
+=============================== ================= =================
+run                             before (dc23ac8)  after (6d30a07)
+=============================== ================= =================
+``test=stalls``, seeds 1 to 200 197 pass          200 pass
+the same on the bad input       not run           200 fail
+``make bench``                  13 pass           13 pass, 5.41 s
+=============================== ================= =================
+
+The 200 seeds ran four at a time in 13.5 s, and with the thirteen runs of
+``make bench`` the whole took 19.6 s, against sign-off's 40 s.
+``test=stalls`` itself took 0.28 s.
