@@ -607,7 +607,8 @@ probe-hold-ff: $(PROBE_SEQ_LIBS) scripts/hold_probe.tcl scripts/hold_probe.py
 # full rate with unequal slice round trips, on the RTL bench; it is not one of sign-off's bench runs.
 # The interval depends on where the rows fall in lines and slices, so the run is repeated with the rows
 # starting at each of 32 offsets (8-byte steps over four lines) from the first line after the tables,
-# each with its own generated inputs.
+# each with its own generated inputs. A run's status is left to the tabulation, which reads every log, so that a
+# failing last offset does not stop the loop before the summary.
 RATE_DIR := $(CHECKS_DIR)/rate
 RATE_ROW_STARTS := $(shell seq 64 8 312)
 
@@ -617,7 +618,8 @@ check-rate: $(BENCH_BIN) model/gen_cases.py scripts/rate_layouts.py
 	  dir=$(RATE_DIR)/start_$$start; \
 	  python3 model/gen_cases.py --out $$dir/tests/cases --rate-row-start $$start > $$dir.gen.log 2>&1 \
 	    || mkdir -p $$dir; \
-	  ( cd $$dir && $(CHECK_TIMEOUT) $(abspath $(BENCH_BIN)) +test=rate +period_ns=$(BENCH_PERIOD_NS) > rate.log 2>&1 ); \
+	  ( cd $$dir && $(CHECK_TIMEOUT) $(abspath $(BENCH_BIN)) +test=rate +period_ns=$(BENCH_PERIOD_NS) > rate.log 2>&1 ) \
+	    || true; \
 	done
 	@python3 scripts/rate_layouts.py $(foreach start,$(RATE_ROW_STARTS),start_$(start)=$(RATE_DIR)/start_$(start)/rate.log) \
 	  | tee $(RATE_DIR)/summary.txt; \
