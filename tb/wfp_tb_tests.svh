@@ -297,6 +297,8 @@
     play_segment(2);
     wait_drained(40000);
     check_quiet_registers();
+
+    reuse_segments(3);
   endtask
 
   // malformed tables, bad indices, register map, stray responses
@@ -1088,4 +1090,30 @@
     apb_expect(REG_STATUS, 32'h1, 32'h0000_000F, "STATUS after a core reset");
     apb_expect(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after a core reset");
     apb_expect(REG_BIST_FIRST, 32'h0, 32'hFFFF_FFFF, "BIST_FIRST after a core reset");
+  endtask
+
+  // partition 1's row registers taken again by full rows
+
+  // with these round trips a row register is taken in the very cycle in which a line buffer read would go out
+  // for the lane that its last row left unused, had that lane taken a beat; they hold on the unchanged design only
+  localparam int REUSE_TRIPS = 5;
+  localparam int REUSE_TRIP [REUSE_TRIPS][4] = '{'{37, 22, 33, 33}, '{35, 39, 18, 32}, '{28, 27, 19, 22},
+                                                 '{34, 27, 36, 35}, '{13, 32, 28, 21}};
+
+  task automatic reuse_segments(int segment);
+    pause_percent = 0;
+    long_pause_percent = 0;
+    request_stall_percent = 0;
+    tile_ready_percent = 100;
+    for (int t = 0; t < REUSE_TRIPS; t++) begin
+      core_reset_assert();
+      repeat (10) @(negedge clk);
+      core_reset_release();
+      repeat (4) @(posedge pclk);
+      round_trip = REUSE_TRIP[t];
+      play_segment(segment);
+      wait_drained(20000);
+      check_quiet_registers();
+    end
+    round_trip = '{0, 0, 0, 0};
   endtask
