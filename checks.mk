@@ -322,11 +322,31 @@ $(PROOF_DECODE): rtl/wfp_walk_decode.v
 	sed "s/\(wire \[7:0\]  last   = .* - 8'd1\);/\1 | ({7'd0, r == 1} << $(PROOF_DECODE_BIT));/" $< > $@
 	@! cmp -s $< $@ || { echo "CHECK FAIL: the mutated line is not in $<"; exit 1; }
 
-check-proofs: $(PROOF_DECODE)
+# Slot 52's count update wins over the reset on a reset edge that moves the slot. The harness gives the count the
+# partition's context: the row that frees slots is a register with the same reset, and every reset lasts two edges
+# or more, as every core reset does at the partition. PROOF_SLOT_EDGES=1 lets a reset last one edge for check-faults.
+PROOF_SLOT_EDGES ?= 2
+PROOF_SLOT := $(PROOF_DIR)/slot_reset/wfp_slot_count.v
+PROOF_SLOT_HARNESS := $(PROOF_DIR)/slot_reset/wfp_slot_count_long_reset.v
+
+$(PROOF_SLOT): rtl/wfp_slot_count.v
+	@mkdir -p $(@D)
+	sed "s/^        if (!rst_n) begin$$/        if (!rst_n \&\& !(s == 52 \&\& add_set[s] != remove_set[s])) begin/" $< > $@
+	@! cmp -s $< $@ || { echo "CHECK FAIL: the mutated line is not in $<"; exit 1; }
+
+$(PROOF_SLOT_HARNESS): tests/proofs/wfp_slot_count_long_reset.v
+	@mkdir -p $(@D)
+	if [ $(PROOF_SLOT_EDGES) -eq 1 ]; then sed "s/rst_n & rst_n_hold;/rst_n;/" $< > $@; else cp $< $@; fi
+
+check-proofs: $(PROOF_DECODE) $(PROOF_SLOT) $(PROOF_SLOT_HARNESS)
 	@$(call MUTANT_PROOF,wfp_walk_decode,$(PROOF_DIR)/decode_last,rtl/wfp_walk_decode.v rtl/wfp_clock_gate.v,\
 	  $(PROOF_DECODE) rtl/wfp_clock_gate.v) \
 	  || { tail -n 3 $(PROOF_DIR)/decode_last/check.log; echo "CHECK FAIL: the decode mutant is not proved equal to the RTL"; exit 1; }
 	@grep -m 1 Verdict $(PROOF_DIR)/decode_last/check.log
+	@$(call MUTANT_PROOF,wfp_slot_count_long_reset,$(PROOF_DIR)/slot_reset/run,\
+	  rtl/wfp_slot_count.v $(PROOF_SLOT_HARNESS),$(PROOF_SLOT) $(PROOF_SLOT_HARNESS)) \
+	  || { tail -n 3 $(PROOF_DIR)/slot_reset/run/check.log; echo "CHECK FAIL: the slot count mutant is not proved equal to the RTL"; exit 1; }
+	@grep -m 1 Verdict $(PROOF_DIR)/slot_reset/run/check.log
 	@echo "mutant proofs: PASS"
 
 # each check above seen to fail on a bad copy of a good input
@@ -558,6 +578,9 @@ check-faults: scripts/make_faults.py scripts/run_fault.sh $(CHECK_CELL_MODELS)
 	@echo "decode: last[5] of pointer 1 stuck at 1, which the 32-byte half compares see" > $(FAULTS_DIR)/proof_bit5.fault
 	@$(call expect,pass,check-proofs,proof_good) $(SUBMAKE) PROOF_DIR=$(FAULTS_DIR)/proof_good check-proofs
 	@$(call expect,fail,check-proofs,proof_bit5) $(SUBMAKE) PROOF_DIR=$(FAULTS_DIR)/proof_bit5 PROOF_DECODE_BIT=5 check-proofs
+	@echo "slot count: a partition reset may last one edge" > $(FAULTS_DIR)/proof_one_edge.fault
+	@$(call expect,fail,check-proofs,proof_one_edge) $(SUBMAKE) PROOF_DIR=$(FAULTS_DIR)/proof_one_edge PROOF_SLOT_EDGES=1 \
+	  check-proofs
 
 	@test ! -s $(FAULTS_DIR)/missed.txt || { sed 's/^/CHECK FAIL: /' $(FAULTS_DIR)/missed.txt; exit 1; }
 	@echo "check faults: PASS"
