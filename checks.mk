@@ -323,8 +323,9 @@ $(PROOF_DECODE): rtl/wfp_walk_decode.v
 	@! cmp -s $< $@ || { echo "CHECK FAIL: the mutated line is not in $<"; exit 1; }
 
 # Slot 52's count update wins over the reset on a reset edge that moves the slot. The harness gives the count the
-# partition's context: the row that frees slots is a register with the same reset, and every reset lasts two edges
-# or more, as every core reset does at the partition. PROOF_SLOT_EDGES=1 lets a reset last one edge for check-faults.
+# partition's context: the row that frees slots is a register with the same reset, every core reset lasts two edges
+# or more, and the one-edge clear after BIST finds no descriptor or finishing row on the edge before it.
+# PROOF_SLOT_EDGES=1 lets a core reset last one edge, for check-faults.
 PROOF_SLOT_EDGES ?= 2
 PROOF_SLOT := $(PROOF_DIR)/slot_reset/wfp_slot_count.v
 PROOF_SLOT_HARNESS := $(PROOF_DIR)/slot_reset/wfp_slot_count_long_reset.v
@@ -336,7 +337,7 @@ $(PROOF_SLOT): rtl/wfp_slot_count.v
 
 $(PROOF_SLOT_HARNESS): tests/proofs/wfp_slot_count_long_reset.v
 	@mkdir -p $(@D)
-	if [ $(PROOF_SLOT_EDGES) -eq 1 ]; then sed "s/rst_n & rst_n_hold;/rst_n;/" $< > $@; else cp $< $@; fi
+	if [ $(PROOF_SLOT_EDGES) -eq 1 ]; then sed "s/rst_n & rst_n_hold & /rst_n \& /" $< > $@; else cp $< $@; fi
 
 check-proofs: $(PROOF_DECODE) $(PROOF_SLOT) $(PROOF_SLOT_HARNESS)
 	@$(call MUTANT_PROOF,wfp_walk_decode,$(PROOF_DIR)/decode_last,rtl/wfp_walk_decode.v rtl/wfp_clock_gate.v,\

@@ -1,6 +1,7 @@
 module wfp_slot_count_long_reset (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        clear_n,
 
   input  wire        add,
   input  wire [5:0]  add_slot,
@@ -21,7 +22,14 @@ module wfp_slot_count_long_reset (
     rst_n_hold <= rst_n;
   end
 
-  wire rst_n_long = rst_n & rst_n_hold;
+  // the one-edge clear after BIST comes when no descriptor arrived and no row finished on the edge before
+  reg quiet;
+
+  always @(posedge clk) begin
+    quiet <= ~add & ~finish;
+  end
+
+  wire rst_n_long = rst_n & rst_n_hold & (clear_n | ~quiet);
 
   // the row that frees slots is registered and cleared by the same reset, as finish_valid in the row assembly
   reg finish_valid;
