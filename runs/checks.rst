@@ -256,6 +256,14 @@ settings: the first ends in ``mutant proofs: PASS``, the second in
 the equivalence checker's ``NOT-EQUIVALENT (exit 1)``.  ``make check-faults`` was not run
 whole after this check was added.
 
+``check-proofs`` also proves the slot count mutant, control mutant 95, in
+the harness ``tests/proofs/wfp_slot_count_long_reset.v``, whose assumptions
+``runs/mutants.rst`` states.  ``check-faults`` adds ``proof_one_edge``, with
+``PROOF_SLOT_EDGES=1``, which lets a core reset last one edge.  The good
+proof, ``proof_good`` and ``proof_one_edge`` were run by hand through the
+same fault script, and each gave its expected result.  ``make
+check-faults`` was not run whole after this.
+
 Power faults on top-b
 ---------------------
 

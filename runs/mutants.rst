@@ -6,8 +6,9 @@ bench on it.  The whole runs top-b and s9 left three survivors in the top's
 'all' draw and one in the partition's.  Each now has a test that catches
 it, or a proof that it changes no output.  Three control survivors fall
 to the same tests.  Of the four control survivors that the top's draw
-still left after them, one now has a test.  The other three are misses,
-since no stimulus within the interface reaches an output through them.
+still left after them, two now have a test and one has a proof under a
+stated assumption.  Control mutant 105 is still a miss.  The numbers are
+those of the current draw.  The merge mutant was number 106 at 30eb6f9.
 
 ============= ====== ======================================================= ============================
 draw          number mutant                                                  answer
@@ -22,10 +23,11 @@ top, control  99     read check of ``u_part1.u_bist.g_line[0]`` never armed  fau
 top, control  100    ``u_part3.beat_valid_q`` stuck at 1 in the root gate's  no macro clock while idle
                      enable
 part, control 104    ``allocate | read_return`` stuck at 1 in ``u_erb.busy`` no macro clock while idle
-top, control  95     ``u_part2.rst_n_q`` stuck at 1 in the reset of          miss
-                     ``u_slots.count``
-top, control  96     ``u_part1.u_assembly.need[14]`` stuck at 1 in ``live``  miss
-top, control  106    ``announced_any`` left out of ``u_merge.merge_idle``    miss
+top, control  95     ``u_part2.rst_n_q`` stuck at 1 in the reset of          proved to change no output
+                     ``u_slots.count``                                       while resets last two edges
+top, control  96     ``u_part1.u_assembly.need[14]`` stuck at 1 in ``live``  run ``formats``, row register
+                                                                             reuse
+top, control  105    ``announced_any`` left out of ``u_merge.merge_idle``    miss
 top, control  107    ``u_part1.u_bist.g_row[1]`` takes later mismatches as   run ``bist_11``
                      its first failing address
 ============= ====== ======================================================= ============================
@@ -197,6 +199,8 @@ level                        bench        'all' draw      control draw    time o
 ``wfp_top``, 30eb6f9         not run      29 of 30        16 of 20        594 s
 ``wfp_top``, 30eb6f9+        16 of 16     29 of 30        17 of 20        597 s
 ``wfp_part``, 30eb6f9+       15 of 15     30 of 30        20 of 20        144 s
+``wfp_top``, 51478b9         not run      29 of 30        17 of 20        543 s
+``wfp_top``, 792f561         16 of 16     29 of 30        18 of 20        541 s
 ============================ ============ =============== =============== =========================
 
 In the partition, mutant 8 fell to ``bist_fault_1`` and control mutant
@@ -226,55 +230,99 @@ command with no mutant chosen gave BENCH PASS.  Sign-off now names
 ``test=latency`` at 30eb6f9.  Neither run changed, so only the order in
 which sign-off tried them did.
 
-Misses
-------
+Control mutants 95, 96 and 105
+------------------------------
 
-No test or proof answers control mutants 95, 96 and 106, and the draw
-passes its bar of 14 without them.  Probes added to a scratch copy of the
-bench counted, over all 13 runs, the cycles in which each mutant would act
-on its own signal.  They are not part of the bench.
+The top's mutant check was run alone on commit 51478b9 (``signoff run
+signoff/wfp_top.toml --only mutants -j 4``, 543 s).  It passed both bars
+and left 95, 96 and 105 in the control draw and 8 in the 'all' draw, which
+``make check-proofs`` proves.  Probes in a scratch copy of the bench and
+RTL, not committed, counted the cycles in which a mutant acts on its own
+signal.
 
-Mutant 95 needs a reset edge of partition 2 on which slot 52 moves, with
-no reset edge after it.  A core reset that lasts the three cycles of the
-interface holds ``rst_n_q`` low for at least six edges (two synchronizer
-stages, the fetch register and the partition's pin register), and
-``add_q`` and ``finish_valid``, which move the counts, are cleared on the
-first of them.  The only shorter reset is the one-edge clear at the end of
-BIST, which starts only when ``STATUS.idle`` is 1, so no count moves then.
-The probe measured six edges for the shortest core reset of ``core_reset``
-and one for the clear in ``bist``, and found no reset edge with slot 52
-moving.  A proof of ``wfp_slot_count`` or ``wfp_part`` alone must fail,
-since a free ``rst_n`` may be low for one edge.  A proof of the whole port
-was not attempted.
+Mutant 96 lets lane 2 of row register 3 in partition 1 take a beat that
+its row does not need.  The lane's bytes never reach an output, since the
+expander zeroes every byte past the row's end.  When the beat comes in a
+cycle in which a line buffer read returns, the lane is marked pending and
+read once more.  If a new row takes the register in the cycle of that
+read, the stale line lands in the new row's lane 2 with its ``have`` bit
+set, and the tile is wrong when that row needs lane 2 and its beat is
+still to come.  Random seeds of the existing runs never lined this up.
 
-Mutant 96 lets lane 2 of row register 3 take a beat that its row does not
-need.  That lane's bytes never reach an output.  The mask is read from
-bytes 0 to 38, and the expander zeroes every byte past the row's end,
-which lies below byte 64 when lane 2 is not needed.  The lane's ``have``
-bit is read only together with ``need``.  The mutant reaches further only
-when the beat comes in a cycle in which a line buffer read returns.  The
-lane is then marked pending and read once more, which can load a later
-beat up to two cycles late.  Only the latency limit would see that, and
-the unneeded beat never comes in ``test=latency``.  If a new row takes the
-register in the cycle of that read, the stale line lands in its lane 2,
-and the tile is wrong when that row needs lane 2 and its beat is still to
-come.  In the 13 runs the unneeded beat came twice, in ``formats``, never
-with a read returning.  With the mutant, 200 seeds each of ``formats``,
-``workload``, ``quarter_load``, ``stalls`` and ``errors`` and 1,200 more
-of ``formats`` gave eleven reads issued as the register was taken again,
-none for a row that needs lane 2.  No run failed that passes on the
-RTL.  Some seeds fail ``workload`` (124 of 200, full rate) and ``stalls``
-(3 of 200, full queue) on the unchanged RTL as well.  A test would need
-cycle-exact control of slice returns around a register's reuse, which the
-slice model does not give.
+``test=formats`` now ends with segment 3: the eight ``reuse_*`` tiles,
+played five times, each time after a core reset and with every slice
+answering after a fixed round trip.  Every row is 16 bytes but for some of
+partition 1's, which are 72, so that its row registers are taken in turn by
+rows that leave lane 2 unused and rows that need it.  The five sets of
+round trips were picked from 2,000 drawn sets, run on a scratch copy of the
+RTL with the mutant written into partition 1 alone.  Five sets made the
+tile wrong there, and the same five pass on the RTL.  The segment is tied
+to the RTL's cycle timing, so a change that moves it may leave the segment
+passing without reaching the mutant, and the search must then be repeated.
 
-Mutant 106 leaves ``announced_any`` out of ``merge_idle``.  The walker
-queues a tile's information with the command's first pair of descriptors,
-before any partition can announce the tile, and a start takes the
-information and one announcement of every partition together.  A partition
-with an announced tile therefore always leaves information in the queue,
-and ``info_count`` alone holds ``merge_idle`` low. ``STATUS.idle`` also
-waits for every accepted command's tile.  The probe saw ``merge_idle``
-differ in no cycle.  A proof must hold across the walker, the four
-partitions and the merge, and was not attempted. Sign-off's own proof did
-not decide the mutant.
+The bench was built from sign-off's mutated netlist with the build command
+of the check's ``bench0`` folder, into a folder of its own, and run with
+the command of ``runs/96.log.cmd`` and ``+test=formats``:
+
+================= ================ ==========================================================
+mutant            result           first message
+================= ================ ==========================================================
+none (150)        BENCH PASS
+96                5 errors, fail   ``tile 98 (entry 422) beat 4 row 9: expected b1592df6...``
+                                   at 2,091.7 ns, one error in each of the five segments
+================= ================ ==========================================================
+
+Mutant 95 lets slot 52's count update in partition 2 win over the reset
+on a reset edge that moves the slot.  The next reset edge clears the count,
+unless a slot moves on it too.  ``make check-proofs`` now proves it in the
+harness ``tests/proofs/wfp_slot_count_long_reset.v``.  The harness gives
+``wfp_slot_count`` the partition's context, where the row that frees slots
+is a register cleared by the same reset, and the proof holds for every
+input under two assumptions.
+
+- Every core reset holds a partition's reset low for two edges or more.
+  This holds for a pulse of any width on ``rst_n``.  The synchronizer keeps
+  its output low for two edges after ``rst_n`` rises, and in test mode,
+  where it is bypassed, the fetch register stretches a pulse that spans an
+  edge to two.  The interface asks for three cycles, which give six.
+- The one-edge clear at the end of BIST comes on an edge before which no
+  descriptor arrived and no row finished.  BIST starts only when
+  ``STATUS.idle`` is 1 and the command port is closed, and runs for about
+  5,100 cycles.  This is argued from the RTL and not proved.
+
+================================================ ================ ======
+harness                                          verdict          time
+================================================ ================ ======
+as committed                                     equivalent       3 s
+core resets of one edge (``PROOF_SLOT_EDGES=1``) not equivalent   3 s
+the clear without its guard, by hand             not equivalent   3 s
+================================================ ================ ======
+
+``make check-faults`` runs the second row as ``proof_one_edge``.
+Sign-off's own proof leaves every reset free, so it still counts 95 as a
+survivor.
+
+Mutant 105 leaves ``announced_any`` out of ``merge_idle`` and is still a
+miss.  The walker queues a tile's information with the command's first
+pair of descriptors, before any partition can announce the tile, and a
+start takes the information and one announcement of every partition
+together.  A partition with an announced tile therefore always leaves
+information in the queue, and ``info_count`` alone holds ``merge_idle``
+low.  ``STATUS.idle`` also waits for every accepted command's tile.  The
+probe saw ``merge_idle`` differ in no cycle.  A proof of ``wfp_merge`` in a
+harness where a partition announces a tile only after its information was
+queued failed.  Its counterexample overflows the merge's four-bit
+information count, which the walker never does.  A second harness that
+also bounded the queued information and the announced tiles against
+``tile_sent`` failed as well, and its counterexample was not analysed.
+Neither harness is committed.  A proof would need the walker's and the
+partitions' bounds, or the whole port, and sign-off's own proof does not
+decide the mutant.
+
+The top's ``bench`` and ``mutants`` checks were run again on commit
+792f561, with ``--only bench,mutants -j 4`` and a folder of their own.
+Both passed.  Mutant 96 fell to ``test=formats``, with the message of the
+table above, and 95 and 105 survived in the control draw, with 8 in the
+'all' draw.  The twelve runs of sign-off's bench took 5.7 s together, and
+the 13 runs of ``make bench`` 5.3 s, of which ``formats`` took 0.25 s
+against 0.18 s before its new segment.
