@@ -1095,7 +1095,8 @@
   // partition 1's row registers taken again by full rows
 
   // with these round trips a row register is taken in the very cycle in which a line buffer read would go out
-  // for the lane that its last row left unused, had that lane taken a beat; they hold on the unchanged design only
+  // for the lane that its last row left unused, had that lane taken a beat. A change to the design's cycle timing
+  // can move that cycle, and the sets must then be found again.
   localparam int REUSE_TRIPS = 5;
   localparam int REUSE_TRIP [REUSE_TRIPS][4] = '{'{37, 22, 33, 33}, '{35, 39, 18, 32}, '{28, 27, 19, 22},
                                                  '{34, 27, 36, 35}, '{13, 32, 28, 21}};
