@@ -376,22 +376,27 @@ adds ``15 / 64`` of a cycle per tile, so the ring alone sustains 16 cycles a
 tile up to a round trip of about 51 cycles.  With equal round trips of up
 to 40 cycles this keeps the rest as margin for late releases.
 
-Round trips that differ between slices are not covered by that budget.  A
-slot is released only when every row that uses it has all its bytes in a
-row register, and a partition fills its four row registers in descriptor
-order.  The four registers therefore reorder at most one tile's rows of a
-partition.  When the slices answer up to 38 cycles apart, a row whose line
-comes from a slow slice holds its register while the rows behind it, whose
-lines from fast slices have arrived, wait in the descriptor queue with
-their slots held.  Full rate needs a mean hold of at most ``64 x 16 / 15 =
-68`` cycles, and the mean hold from numbering to reclaim was 71 cycles with
-round trips of 40, 40, 20 and 20 on slices 0 to 3, against 61 with equal
-ones (``runs/rate.rst``).  Meeting the budget for any round trips up to 40
-cycles takes a reorder window of about ``38 / 16 x 4``, ten rows a
-partition, so more row registers or rows that take a register out of
-descriptor order.  Either adds cells to the partition, whose outline the
-54% starting utilization and the die-area goal fix to within 4 um2 of
-cells.  The design therefore misses full rate with unequal round trips.
+Round trips that differ between slices are not covered by that budget.
+The interval is the lines of a tile times the mean hold, divided by the
+slots in use on average, which stay near 60 of the 64.  A slot is released
+only when every row that uses it has all its bytes in a row register and
+has been picked, so a row whose lines come from a fast and a slow slice
+keeps the fast line's slot until the slow line arrives.  With round trips
+of 40, 40, 20 and 20 cycles on slices 0 to 3, a probe that timed every slot
+at commit 51478b9 measured a mean hold of 72 cycles, against 60 with every
+slice at 40, and most of the difference lay between the line's second beat
+and its release.  Contention in the crossbar and the port buffers added
+about one cycle (``runs/rate.rst``).
+
+Meeting the budget for any round trips up to 40 cycles needs room for the
+lines that wait: more line-buffer slots than the 64 that the four 128x64
+macros hold, or row registers for about ten rows a partition.  The
+partition's outline, which the 54% starting utilization and the die-area
+goal fix to within 4 um2 of cells, leaves no room for the second, and the
+requirements fix the macros.  Granting the oldest slot first at the
+crossbar shortens the wait, but measured alone it still missed 16 cycles a
+tile in one segment.  The design therefore misses full rate with unequal
+round trips.
 
 ``make check-rate`` plays ``test=rate`` (200 tiles of sixteen 56-byte
 rows, rate over the last 160) with the rows starting at each of 32 offsets,
