@@ -49,6 +49,10 @@ top-p1 cc9bd48    wfp_top, detailed route      32      -312.5     -43,830.4  -15
 top-p2 48def41    wfp_top, ECO stopped         32      -44.1      -199.5     -19.3    24 (GR)       no       die 111,472
 top-p  52c0336    wfp_top, whole sign-off      32      +21.7      0          +9.5     29 (GR)       0        die 111,472
 top-q  ad90f7e    wfp_top, whole sign-off      32      +22.5      0          +9.8     38 (GR)       0        die 111,472
+s20    af429d7    wfp_part, whole sign-off     32      +49.4      0          +11.4    0             0        die 16,461
+top-r  af429d7    wfp_top, whole sign-off      32      +22.5      0          +9.8     38 (GR)       0        die 111,472
+top-t1 af429d7+   wfp_top, ECO                 32      -2.6       -5.7       +8.9     not kept      no       die 111,472
+top-t2 af429d7+   wfp_top, ECO stopped         32      -29.4      -104.6     +8.4     35 (GR)       no       die 111,472
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -194,6 +198,17 @@ and its ECO stage stopped on far legalizer moves, with its figures from
 that stage's first open extraction.  Top-p's placement failed the
 project's floorplan check, and top-q is the layout after that fix.  The
 figures of the three sign-off runs are from their reports.
+
+Runs s20 and top-r are the layouts of s19 and top-q judged again at
+commit af429d7, whose bench has the cases and checks added since
+(``checks.rst``, ``mutants.rst``).  The top was built again from its
+floorplan at ``FLOW_THREADS=4`` and equals top-q byte for byte.  Both
+passed, with the figures of s19 and top-q.  Top-t1 and top-t2 are trial
+layouts of the top with the crossbar granting the oldest slot first,
+built from synthesis on af429d7 with that change (af429d7+) and stopped
+before sign-off (``rate.rst``).  Their figures are the ECO stage's, top-t2's
+after the second of its three passes.  Top-t1's global-route figure was
+not kept.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
