@@ -439,3 +439,14 @@ the same on the bad input       not run           200 fail
 The 200 seeds ran four at a time in 13.5 s, and with the thirteen runs of
 ``make bench`` the whole took 19.6 s, against sign-off's 40 s.
 ``test=stalls`` itself took 0.28 s.
+
+Rate tabulation after a failing last offset
+-------------------------------------------
+
+The loop of ``make check-rate`` took the status of its last bench run, so
+a miss at the last offset stopped the target before the table was
+printed.  Since commit 4894d30 each run's status is left to the
+tabulation, which reads every log and fails on a missing figure.  With the
+offsets limited to 312 and 104, so that the failing offset 104 ran last,
+the recipe before that commit stopped at the loop with no table, and the
+one after it printed both rows, ``RATE FAIL`` and ``CHECK FAIL``.
