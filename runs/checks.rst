@@ -450,3 +450,13 @@ tabulation, which reads every log and fails on a missing figure.  With the
 offsets limited to 312 and 104, so that the failing offset 104 ran last,
 the recipe before that commit stopped at the loop with no table, and the
 one after it printed both rows, ``RATE FAIL`` and ``CHECK FAIL``.
+
+Run on s20 and top-r
+--------------------
+
+``make check-faults`` ran whole at commit 4377d35 on the netlists and
+check outputs of runs s20 and top-r, in 40 minutes, and ended in ``check
+faults: PASS``.  Every good input passed its check, among them BIST's four
+runs on both final netlists together, and each of the 27 faults failed its
+own, among them the new ``proof_one_edge``, whose slot count proof fails
+once a partition reset may last one edge.
