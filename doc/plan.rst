@@ -394,9 +394,10 @@ macros hold, or row registers for about ten rows a partition.  The
 partition's outline, which the 54% starting utilization and the die-area
 goal fix to within 4 um2 of cells, leaves no room for the second, and the
 requirements fix the macros.  Granting the oldest slot first at the
-crossbar shortens the wait, but measured alone it still missed 16 cycles a
-tile in one segment.  The design therefore misses full rate with unequal
-round trips.
+crossbar shortens the wait, but in the rate run it still took 16.06 cycles
+a tile in one segment, and its trial layouts of the top missed setup.  The
+design therefore keeps the round-robin grant and misses full rate with
+unequal round trips.
 
 ``make check-rate`` plays ``test=rate`` (200 tiles of sixteen 56-byte
 rows, rate over the last 160) with the rows starting at each of 32 offsets,
@@ -424,7 +425,9 @@ slots, because a partition frees a credit only when a row leaves its queue
 for a row register, so eight credits cover two tiles while a 40-cycle round
 trip needs about three ahead.  The queue was deepened to sixteen entries
 (four tiles) with sixteen credits, about 450 cells a partition, and the
-same run measured 619 cycles over 39 intervals, 15.9 cycles a tile.
+same run measured 619 cycles over 39 intervals, 15.9 cycles a tile.  The
+interval depends on the round trips drawn: with the bench's seeds 1 to 200
+the run is over 16 cycles a tile at 124 of them (``runs/rate.rst``).
 
 Latency
 ~~~~~~~
