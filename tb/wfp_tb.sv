@@ -1321,13 +1321,11 @@ module wfp_tb;
   task automatic recover_from_hang();
     commands_abandoned = 1'b1;
     stray_armed = 1'b0;
-    @(negedge clk);
-    rst_n = 1'b0;
+    core_reset_assert();
     repeat (8) @(negedge clk);
     wait (segments_playing == 0);
     commands_abandoned = 1'b0;
-    @(negedge clk);
-    rst_n = 1'b1;
+    core_reset_release();
     repeat (READY_EDGE + 1) @(posedge clk);
     repeat (3) @(posedge pclk);
     $display("NOTE test=%s cycle=%0d: core reset after the time-out, %0d tiles lost in resets so far",
