@@ -13,7 +13,7 @@ include views.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-# --release --record for a release run
+# --release for a release run; it is judged against runs/signoff.csv, which only a run without it may --record
 SIGNOFF_FLAGS ?=
 
 # sign-off of the RTL and bench, as CI runs it
