@@ -314,10 +314,28 @@ harness where a partition announces a tile only after its information was
 queued failed.  Its counterexample overflows the merge's four-bit
 information count, which the walker never does.  A second harness that
 also bounded the queued information and the announced tiles against
-``tile_sent`` failed as well, and its counterexample was not analysed.
-Neither harness is committed.  A proof would need the walker's and the
-partitions' bounds, or the whole port, and sign-off's own proof does not
-decide the mutant.
+``tile_sent`` failed as well.  A harness rebuilt to that description, with
+``rd_valid`` free, fails after 320 cycles, and its counterexample, played
+again in the simulator, shows why.  ``rd_valid`` brings words that were
+never requested, so the merge loads beats and sends tiles that were never
+started, and its attribute count wraps from 0 to 3.  Each such
+``tile_sent`` lets the harness queue one more tile's information, until
+``info_count`` passes 15 and wraps to 0 while partitions 0 and 1 hold
+three announced tiles each.  A bound against ``tile_sent`` holds only
+where every word answers a request.
+
+A third harness let a partition announce a tile only after its
+information was queued, with at most eight such tiles a partition, and
+only while one of the two halves of its expanded-row buffer was free, a
+half being counted free again at the tile's eighth read request.  Both
+bounds are argued from the RTL, not proved.  Without the second bound
+the proof fails in 18 s, the announced counts wrap and ``info_count``
+again wraps to 0 with announced tiles.  With both bounds the equivalence
+checker gave no answer after 7 minutes.  The invariant that it would
+need, that ``info_count`` is at least every partition's announced count,
+relates counts, and its search did not find it.  None of these harnesses
+is committed.  A proof would need that invariant given to the checker, or
+the whole port, and sign-off's own proof does not decide the mutant.
 
 The top's ``bench`` and ``mutants`` checks were run again on commit
 792f561, with ``--only bench,mutants -j 4`` and a folder of their own.
