@@ -53,6 +53,8 @@ s20    af429d7    wfp_part, whole sign-off     32      +49.4      0          +11
 top-r  af429d7    wfp_top, whole sign-off      32      +22.5      0          +9.8     38 (GR)       0        die 111,472
 top-t1 af429d7+   wfp_top, ECO                 32      -2.6       -5.7       +8.9     not kept      no       die 111,472
 top-t2 af429d7+   wfp_top, ECO stopped         32      -29.4      -104.6     +8.4     35 (GR)       no       die 111,472
+s21    7695733    wfp_part, release sign-off   32      +49.4      0          +11.4    0             0        die 16,461
+top-u  7695733    wfp_top, release sign-off    32      +22.5      0          +9.8     38 (GR)       0        die 111,472
 ====== ========== ============================ ======= ========== ========== ======== ============= ======== ========================
 
 Run s7 is the partition routed with its clock tree and per-corner views;
@@ -209,6 +211,14 @@ built from synthesis on af429d7 with that change (af429d7+) and stopped
 before sign-off (``rate.rst``).  Their figures are the ECO stage's, top-t2's
 after the second of its three passes.  Top-t1's global-route figure was
 not kept.
+
+Runs s21 and top-u are release 1.2, ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder, begun at commit
+340edac and finished at 7695733, which differ in a comment and a run
+record.  Both levels passed with the release bars, and their final DEFs
+equal those of s19 and top-q byte for byte.  Of the project's checks, all
+passed but ``make check-rate`` (``doc/release.rst``).  Excerpts:
+``excerpts/s21_wfp_part.txt`` and ``excerpts/top_u_wfp_top.txt``.
 
 Records: ``s1.rst`` (the expander width), ``p1.rst`` (the partition
 placed), ``t1.rst`` (the top placed, and the two fixes that followed),
