@@ -1,14 +1,196 @@
-Valencia-WFP release 1.1
+Valencia-WFP release 1.2
 ========================
+
+Release 1.2 is the design at commit 7695733, built from an empty build
+folder with ``make signoff SIGNOFF_FLAGS=--release``.  Both levels passed
+sign-off with the release bars, the partition in run s21 and the top in
+run top-u.  Of the project's own checks on their netlists, every one
+passed but ``make check-rate``, which misses full rate with unequal slice
+round trips.  The design is therefore not signed off.  That item stands in
+``signoff/pending`` with its best figure and cause, after the attempts
+recorded in ``runs/rate.rst``, and the release goes on from the layouts
+below.  Releases 1.1 and 1.0 are described after this release's notes.
+
+The run began at commit 340edac.  The two commits after it change a
+comment in the Makefile and a paragraph of the mutant record, and nothing
+that the run builds or reads.  The final DEFs equal those of runs s19 and
+top-q byte for byte, which runs s20 and top-r signed off with
+``--record``.
+
+Changes since release 1.1
+-------------------------
+
+- The crossbar keeps a response window for each tag, defined at the slice
+  ports ("Valencia-WFP interface", "Slice ports").  A beat outside its
+  tag's window, a second copy of a beat, or a beat whose tag has bit 6 set
+  is dropped with ``ERROR.protocol`` and changes no window.  A partition
+  clears a slot's valid bits when a row counts the slot, so a stray beat
+  can no longer reach a later line.
+- A BIST start keeps the ``CTRL.enable`` bit of its own write from the
+  APB access, so an APB reset during the write no longer loses it.
+- Stitching puts a lock-up latch on each step of a chain from a ``clk``
+  flop to a ``pclk`` flop and before ``scan_out``.  In shift, ``pclk`` may
+  reach its pin 4.6 ns before or after ``clk`` ("Valencia-WFP integration
+  notes", "Scan").
+- The top's strips and channels take a share of 0.33 of the tracks for
+  their wires, placement assigns a cell to the strip that holds its
+  centre, and the west strip's sinks get a trunk buffer at the channel's
+  west end.  The top's die grew from 110,681 to 111,472 um2.
+- The top's ECO stage and its views take their parasitics from the open
+  extractor that sign-off runs.
+- The bench gained ``test=rate`` (``make check-rate``), stray and bit-6
+  response cases, a BIST start cut by an APB reset, a full-queue check in
+  ``test=stalls`` and a segment of ``test=formats`` that catches control
+  mutant 96.  ``make check-proofs`` also proves mutant 95 under two stated
+  assumptions (``runs/mutants.rst``).
+- The partition changed only by the clearing of a slot's valid bits.  Its
+  setup slack at SS went from +54.0 to +49.4 ps.
+
+Results
+-------
+
+========== ================================ =========== ===================================
+level      sign-off with ``--release``      wall time   key figures
+========== ================================ =========== ===================================
+wfp_part   SIGNOFF PASS, 30 checks (s21)    541 s       setup +49.4 ps, hold +11.4 ps,
+                                                        drop 0.23%, 42.9 mW
+wfp_top    SIGNOFF PASS, 31 checks (top-u)  2,436 s     setup +22.5 ps, hold +9.8 ps at FF,
+                                                        worst slew 296.9 ps, port-register
+                                                        skew 19.1 ps, drop VDD 1.65% and
+                                                        VSS 1.40%, 198.8 mW, 0 router and
+                                                        DRC markers
+========== ================================ =========== ===================================
+
+Excerpts of both runs are in ``runs/excerpts/s21_wfp_part.txt`` and
+``runs/excerpts/top_u_wfp_top.txt``.  The project's own checks ran in the
+same ``make signoff``:
+
+================================ ============================================================
+check                            result on the netlists of top-u and s21
+================================ ============================================================
+``make check-scan``              PASS, 8 chains of 5,546 or 5,547 flops at the top, also
+                                 with ``pclk`` 4.6 ns late and early, 4 of 1,812 in the
+                                 partition
+``make check-reset``             PASS
+``make check-figures``           PASS, SLVT 0%, starting utilization 54.07%, channels
+                                 11.688 and 10.8 um
+``make check-flat-timing``       PASS, setup +21.7 ps at SS, hold +9.8 ps at FF
+``make check-clock-tree``        PASS, insertion 480.1 ps and skew 75.7 ps at SS, skew
+                                 64.1 ps at TT and 62.1 ps at FF
+``make check-timing-model``      PASS, largest difference 8.6 ps (``apb_*`` setup at SS)
+``make check-ir``                PASS, VDD 2.34% and VSS 2.03% at 1.25 x full load
+``make check-power``             PASS, idle 7.3% and quarter load 24.8% of full load
+``make check-bist``              PASS, 4 runs
+``make check-proofs``            PASS
+``make check-rate``              **FAIL**, worst of 32 row offsets 17.42, 15.99, 16.16 and
+                                 16.34 cycles a tile against 16
+================================ ============================================================
+
+``make equivalence-part`` and ``make equivalence-top``, run after it on
+the same build, proved the partition's placed netlist and the top's routed
+netlist equal to the RTL.  The README's targets table gives every target
+against its figure.
+
+Views
+-----
+
+The views are those described in "Valencia-WFP views for integration".
+``make views`` builds them into ``build/views``, and the LEF and Liberty
+files are also committed in ``views/``, equal to the built ones (sign-off's
+``rebuilt`` check).  The SHA-256 values below are those of the release
+build.  The GDS files carry the time of their writing, so a later build
+gives other values for them alone.
+
+================================== ================================================================
+file in build/views                SHA-256
+================================== ================================================================
+``wfp_part/wfp_part.bist.sdc``     8cbc1d7a68a6caa7fdb17019654876f38e951dab1245941f00f393521e95e987
+``wfp_part/wfp_part.func.sdc``     6a5bc18c9b75957044f926dafaadbb5b7256e86f18bd1ba053f47906360861eb
+``wfp_part/wfp_part.gds``          4d52a32f6c827f824c95687af768681c8820eaeff80c31485bb0ec768f52ff3a
+``wfp_part/wfp_part.lef``          cba8287b5151276f7af59ddc0d2ed6482c020468f3bcea0bc5e782a1692d97bf
+``wfp_part/wfp_part.shift.sdc``    44fe2de43a57edc62cbbede5861c00f9ffda5a69975823ed334873a02afb5959
+``wfp_part/wfp_part.v``            62674cde04761651ae6fcae7edc05545d4a1e6a143471ee342aa5a7c58c87ee4
+``wfp_part/wfp_part.views.sdc``    ab7571e186eca6b1073b4419e2f1bff0e067c16fc5f56ad30df0247feb90950b
+``wfp_part/wfp_part_fast.lib``     0638c09b69cf626fa4c1fe37d2932308d3c1155d155567964849d003d0b889dc
+``wfp_part/wfp_part_fast.spef``    67013a181958a1aa26e7bfe75b4079ca2683ebc6910526b47a53e1fe9e5aeddc
+``wfp_part/wfp_part_slow.lib``     07d56983b367a12307cb2c8a954a7b9f0a48b6f479b452b465f89623e0918469
+``wfp_part/wfp_part_slow.spef``    4001418afc0cd01182c4983e2d94720e7f8d74e5d117e440c09133d7a33d1f7d
+``wfp_part/wfp_part_typical.lib``  a1609f7c91683c91504dd2be19e753989b9b10b4ad27f3c895797ac50458ea5f
+``wfp_part/wfp_part_typical.spef`` 16129714e6ef44721632569a22b3ecf4f33f539380544c7db3f8cb061ac91e22
+``wfp_top/wfp_top.bist.sdc``       1283d4f3e4598231387c4990a53e373f6a19ed040e2160a8c6d21e9d037b48b6
+``wfp_top/wfp_top.func.sdc``       bdd3fd726456de373ab884c50f71d6d3aa1bddfdad8f688a47df08d7bd57081c
+``wfp_top/wfp_top.gds``            ea8b8dff47e2de7b39fb9ab0c77bf5b25ee31628502db21822bff06082b32332
+``wfp_top/wfp_top.lef``            d4d2deaf886c3f4df62c6bce1ca4de42482e98a9870a3a4a90a0cf9c6599439a
+``wfp_top/wfp_top.shift.sdc``      020a7b7181f393cef6e4df56cbcd57edde0115619513c33b08f7537211a3a30e
+``wfp_top/wfp_top.v``              61acc604176bce0d0cd7741d99709247bf1d91a02d1afde43986c6224403079c
+``wfp_top/wfp_top.views.sdc``      b13407eab4e96baccb3748cf2adb7d25b1325ecb699502c5c1f0bbd9472e2c3e
+``wfp_top/wfp_top_fast.lib``       1b6b7c9371d7e61dc2f60f3d9efd89dd0bd4f440a71bb9cdeda5385aa2dfe9dc
+``wfp_top/wfp_top_fast.spef``      61cf475e98b47cabc4f9e95f4f79591b22c2093f3a8072a3e250fcedc77959b8
+``wfp_top/wfp_top_slow.lib``       10500e71373c0466bbd64f7aa1b365807404c2f8846d5aa9056e88c300f5ab48
+``wfp_top/wfp_top_slow.spef``      01f5b117328315d57b34d209c1f594faab9a4de508cffc8ab4f3f87d36f77b48
+``wfp_top/wfp_top_typical.lib``    ca2ba93195d49cccc703b2af00e8993b5f2f0643e078ab3f18b598306243651b
+``wfp_top/wfp_top_typical.spef``   c4b4c46d7c047bd650c16e7ec71a1b765e0e792933b6dd4af5105aae93979c6f
+================================== ================================================================
+
+Power
+-----
+
+``make check-power`` measured the three workloads on the final netlists of
+runs top-u and s21, with sign-off's extracted parasitics, at TT and
+1.125 GHz, one bench run each with seed 1 (``runs/power.rst``).  Macros are
+counted at the specification's figures for each macro enabled in the
+window.
+
+============ ===================== ============ ============== ======= ========= =================
+measurement  bench test            window (ns)  standard cells macros  total     share of full load
+============ ===================== ============ ============== ======= ========= =================
+full load    ``test=workload``     88 to 794    64.9 mW        58.4 mW 123.3 mW  reference
+idle         ``test=idle``         203 to 2,423 9.0 mW         0       9.0 mW    7.3%, limit 15%
+quarter load ``test=quarter_load`` 88 to 1,569  30.6 mW        58.4 mW 89.0 mW   24.8%, limit 40%
+============ ===================== ============ ============== ======= ========= =================
+
+The share is standard-cell power over the full-load total, as the
+specification defines it.
+
+Known weaknesses
+----------------
+
+- Full rate is missed when the slices' round trips differ.  ``make
+  check-rate`` measured up to 17.42 cycles a tile with round trips of 40,
+  40, 20 and 20 cycles, and ``test=workload``, which draws a round trip for
+  each line, runs over 16 cycles a tile at 124 of the bench's seeds 1 to
+  200.  A line from a fast slice keeps its slot until its row's line from
+  a slow slice arrives, and the 64 line-buffer slots run short.  With
+  equal round trips up to 40 cycles the rate is met.
+- Sign-off's mutant check leaves control mutants 95 and 105 of the top as
+  survivors.  ``make check-proofs`` proves 95 under two assumptions, one of
+  them argued.  105 has no test or proof (``runs/mutants.rst``).
+- The bump array in ``signoff/wfp_top.toml`` was placed on release 1.1's
+  die, and its centre lies 3.2 um south and 1.3 um west of this die's.
+- The flat timer and sign-off's timer take the capture clock of an output
+  delay with a reference register from opposite ends of the on-chip
+  variation.  The ECO's output margin stands for the difference at setup,
+  and was measured on one layout.
+- The top's global route leaves 38 gcell edges over their adjusted
+  capacity after its repairs, before detailed routing, in the north strip
+  ("Valencia-WFP integration notes").  The detailed router left no marker,
+  and sign-off's routing and DRC checks passed.
+- At the release, ``runs/signoff.csv`` held the figures of runs s20 and
+  top-r, and the release runs were judged against them by sign-off's
+  record check, since sign-off refuses ``--record`` together with
+  ``--release``.
+
+Release 1.1
+-----------
 
 Release 1.1 is the design at commit 63fdf29, built from an empty build
 folder with ``make signoff SIGNOFF_FLAGS=--release``.  Both levels passed
 sign-off with the release bars, the partition in run s16 and the top in
 run top-k, and the project's own checks passed on their netlists.  Release
-1.0 (commit 685d069) is described after this release's notes.
+1.0 (commit 685d069) is described after it.
 
 Changes since release 1.0
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The rails of the top's strips and channels reach M3 straps, and M3
   reaches the M6 straps through one row of cuts (commit e781eef,
@@ -30,7 +212,7 @@ Changes since release 1.0
   1.0's byte for byte.
 
 Results
--------
+~~~~~~~
 
 ========== ================================ =========== ===================================
 level      sign-off with ``--release``      wall time   key figures
@@ -71,7 +253,7 @@ release build's.  The README's targets table gives every target against
 its figure.
 
 Views
------
+~~~~~
 
 The views are those described in "Valencia-WFP views for integration".
 ``make views`` builds them into ``build/views``, and the LEF and Liberty
@@ -112,7 +294,7 @@ file in build/views                SHA-256
 ================================== ================================================================
 
 Power
------
+~~~~~
 
 ``make check-power`` measured the three workloads on the final netlists of
 runs top-k and s16, with sign-off's extracted parasitics, at TT and
@@ -133,7 +315,7 @@ specification defines it.  Against the full-load standard-cell power
 alone, idle is 13.4% and quarter load 46.8%.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The top's global route leaves 6 tracks of overflow on 6 gcell edges
   after its repairs, before detailed routing.  Three are at partition 0's
