@@ -88,8 +88,9 @@ check                            result on the netlists of top-u and s21
 
 ``make equivalence-part`` and ``make equivalence-top``, run after it on
 the same build, proved the partition's placed netlist and the top's routed
-netlist equal to the RTL.  The README's targets table gives every target
-against its figure.
+netlist equal to the RTL, and ``make check-faults`` passed on the same
+build at commit 9e41d2b (``runs/checks.rst``).  The README's targets table
+gives every target against its figure.
 
 Views
 -----

@@ -460,3 +460,11 @@ faults: PASS``.  Every good input passed its check, among them BIST's four
 runs on both final netlists together, and each of the 27 faults failed its
 own, among them the new ``proof_one_edge``, whose slot count proof fails
 once a partition reset may last one edge.
+
+Run on the release build
+------------------------
+
+``make check-faults`` ran whole at commit 9e41d2b on the netlists and
+check outputs of release 1.2's runs s21 and top-u, after the release run,
+in 6.6 minutes on this machine, and ended in ``check faults: PASS``.  The
+same 13 good inputs passed and the same 27 faults failed their own checks.
