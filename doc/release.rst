@@ -162,7 +162,8 @@ Known weaknesses
   each line, runs over 16 cycles a tile at 124 of the bench's seeds 1 to
   200.  A line from a fast slice keeps its slot until its row's line from
   a slow slice arrives, and the 64 line-buffer slots run short.  With
-  equal round trips up to 40 cycles the rate is met.
+  every round trip at 40 cycles the same tiles ran at 14.55 cycles a tile
+  (``runs/rate.rst``).
 - Sign-off's mutant check leaves control mutants 95 and 105 of the top as
   survivors.  ``make check-proofs`` proves 95 under two assumptions, one of
   them argued.  105 has no test or proof (``runs/mutants.rst``).
