@@ -49,8 +49,9 @@ built = "build/views/wfp_top/wfp_top_*.lib"
 
 [power]
 workload = "test=workload"
-# a 50 um bump array centred on the die, VDD and VSS in a checkerboard; each bump feeds its rail at the M9 straps
-# under its 16 um pad, at the pad's centre and 6 um either side
+# a 50 um bump array, VDD and VSS in a checkerboard; each bump feeds its rail at the M9 straps under its 16 um pad,
+# at the pad's centre and 6 um either side. The array was centred on an earlier die, and its centre lies 3.2 um south
+# and 1.3 um west of this die's; every point still lies on a strap of its own net.
 sources.VDD = [["M9", 32.560, 39.640], ["M9", 32.560, 45.640], ["M9", 32.560, 51.640], ["M9", 38.960, 39.640], ["M9", 38.960, 45.640], ["M9", 38.960, 51.640], ["M9", 32.560, 139.640], ["M9", 32.560, 145.640], ["M9", 32.560, 151.640], ["M9", 38.960, 139.640], ["M9", 38.960, 145.640], ["M9", 38.960, 151.640], ["M9", 32.560, 239.640], ["M9", 32.560, 245.640], ["M9", 32.560, 251.640], ["M9", 38.960, 239.640], ["M9", 38.960, 245.640], ["M9", 38.960, 251.640], ["M9", 77.360, 89.640], ["M9", 77.360, 95.640], ["M9", 77.360, 101.640], ["M9", 83.760, 89.640], ["M9", 83.760, 95.640], ["M9", 83.760, 101.640], ["M9", 90.160, 89.640], ["M9", 90.160, 95.640], ["M9", 90.160, 101.640], ["M9", 77.360, 189.640], ["M9", 77.360, 195.640], ["M9", 77.360, 201.640], ["M9", 83.760, 189.640], ["M9", 83.760, 195.640], ["M9", 83.760, 201.640], ["M9", 90.160, 189.640], ["M9", 90.160, 195.640], ["M9", 90.160, 201.640], ["M9", 77.360, 289.640], ["M9", 77.360, 295.640], ["M9", 77.360, 301.640], ["M9", 83.760, 289.640], ["M9", 83.760, 295.640], ["M9", 83.760, 301.640], ["M9", 90.160, 289.640], ["M9", 90.160, 295.640], ["M9", 90.160, 301.640], ["M9", 128.560, 39.640], ["M9", 128.560, 45.640], ["M9", 128.560, 51.640], ["M9", 134.960, 39.640], ["M9", 134.960, 45.640], ["M9", 134.960, 51.640], ["M9", 128.560, 139.640], ["M9", 128.560, 145.640], ["M9", 128.560, 151.640], ["M9", 134.960, 139.640], ["M9", 134.960, 145.640], ["M9", 134.960, 151.640], ["M9", 128.560, 239.640], ["M9", 128.560, 245.640], ["M9", 128.560, 251.640], ["M9", 134.960, 239.640], ["M9", 134.960, 245.640], ["M9", 134.960, 251.640], ["M9", 179.760, 89.640], ["M9", 179.760, 95.640], ["M9", 179.760, 101.640], ["M9", 186.160, 89.640], ["M9", 186.160, 95.640], ["M9", 186.160, 101.640], ["M9", 179.760, 189.640], ["M9", 179.760, 195.640], ["M9", 179.760, 201.640], ["M9", 186.160, 189.640], ["M9", 186.160, 195.640], ["M9", 186.160, 201.640], ["M9", 179.760, 289.640], ["M9", 179.760, 295.640], ["M9", 179.760, 301.640], ["M9", 186.160, 289.640], ["M9", 186.160, 295.640], ["M9", 186.160, 301.640], ["M9", 230.960, 39.640], ["M9", 230.960, 45.640], ["M9", 230.960, 51.640], ["M9", 237.360, 39.640], ["M9", 237.360, 45.640], ["M9", 237.360, 51.640], ["M9", 230.960, 139.640], ["M9", 230.960, 145.640], ["M9", 230.960, 151.640], ["M9", 237.360, 139.640], ["M9", 237.360, 145.640], ["M9", 237.360, 151.640], ["M9", 230.960, 239.640], ["M9", 230.960, 245.640], ["M9", 230.960, 251.640], ["M9", 237.360, 239.640], ["M9", 237.360, 245.640], ["M9", 237.360, 251.640], ["M9", 282.160, 89.640], ["M9", 282.160, 95.640], ["M9", 282.160, 101.640], ["M9", 288.560, 89.640], ["M9", 288.560, 95.640], ["M9", 288.560, 101.640], ["M9", 282.160, 189.640], ["M9", 282.160, 195.640], ["M9", 282.160, 201.640], ["M9", 288.560, 189.640], ["M9", 288.560, 195.640], ["M9", 288.560, 201.640], ["M9", 282.160, 289.640], ["M9", 282.160, 295.640], ["M9", 282.160, 301.640], ["M9", 288.560, 289.640], ["M9", 288.560, 295.640], ["M9", 288.560, 301.640]]
 sources.VSS = [["M9", 29.360, 89.640], ["M9", 29.360, 95.640], ["M9", 29.360, 101.640], ["M9", 35.760, 89.640], ["M9", 35.760, 95.640], ["M9", 35.760, 101.640], ["M9", 29.360, 189.640], ["M9", 29.360, 195.640], ["M9", 29.360, 201.640], ["M9", 35.760, 189.640], ["M9", 35.760, 195.640], ["M9", 35.760, 201.640], ["M9", 29.360, 289.640], ["M9", 29.360, 295.640], ["M9", 29.360, 301.640], ["M9", 35.760, 289.640], ["M9", 35.760, 295.640], ["M9", 35.760, 301.640], ["M9", 80.560, 39.640], ["M9", 80.560, 45.640], ["M9", 80.560, 51.640], ["M9", 86.960, 39.640], ["M9", 86.960, 45.640], ["M9", 86.960, 51.640], ["M9", 80.560, 139.640], ["M9", 80.560, 145.640], ["M9", 80.560, 151.640], ["M9", 86.960, 139.640], ["M9", 86.960, 145.640], ["M9", 86.960, 151.640], ["M9", 80.560, 239.640], ["M9", 80.560, 245.640], ["M9", 80.560, 251.640], ["M9", 86.960, 239.640], ["M9", 86.960, 245.640], ["M9", 86.960, 251.640], ["M9", 131.760, 89.640], ["M9", 131.760, 95.640], ["M9", 131.760, 101.640], ["M9", 138.160, 89.640], ["M9", 138.160, 95.640], ["M9", 138.160, 101.640], ["M9", 131.760, 189.640], ["M9", 131.760, 195.640], ["M9", 131.760, 201.640], ["M9", 138.160, 189.640], ["M9", 138.160, 195.640], ["M9", 138.160, 201.640], ["M9", 131.760, 289.640], ["M9", 131.760, 295.640], ["M9", 131.760, 301.640], ["M9", 138.160, 289.640], ["M9", 138.160, 295.640], ["M9", 138.160, 301.640], ["M9", 176.560, 39.640], ["M9", 176.560, 45.640], ["M9", 176.560, 51.640], ["M9", 182.960, 39.640], ["M9", 182.960, 45.640], ["M9", 182.960, 51.640], ["M9", 189.360, 39.640], ["M9", 189.360, 45.640], ["M9", 189.360, 51.640], ["M9", 176.560, 139.640], ["M9", 176.560, 145.640], ["M9", 176.560, 151.640], ["M9", 182.960, 139.640], ["M9", 182.960, 145.640], ["M9", 182.960, 151.640], ["M9", 189.360, 139.640], ["M9", 189.360, 145.640], ["M9", 189.360, 151.640], ["M9", 176.560, 239.640], ["M9", 176.560, 245.640], ["M9", 176.560, 251.640], ["M9", 182.960, 239.640], ["M9", 182.960, 245.640], ["M9", 182.960, 251.640], ["M9", 189.360, 239.640], ["M9", 189.360, 245.640], ["M9", 189.360, 251.640], ["M9", 227.760, 89.640], ["M9", 227.760, 95.640], ["M9", 227.760, 101.640], ["M9", 234.160, 89.640], ["M9", 234.160, 95.640], ["M9", 234.160, 101.640], ["M9", 240.560, 89.640], ["M9", 240.560, 95.640], ["M9", 240.560, 101.640], ["M9", 227.760, 189.640], ["M9", 227.760, 195.640], ["M9", 227.760, 201.640], ["M9", 234.160, 189.640], ["M9", 234.160, 195.640], ["M9", 234.160, 201.640], ["M9", 240.560, 189.640], ["M9", 240.560, 195.640], ["M9", 240.560, 201.640], ["M9", 227.760, 289.640], ["M9", 227.760, 295.640], ["M9", 227.760, 301.640], ["M9", 234.160, 289.640], ["M9", 234.160, 295.640], ["M9", 234.160, 301.640], ["M9", 240.560, 289.640], ["M9", 240.560, 295.640], ["M9", 240.560, 301.640], ["M9", 278.960, 39.640], ["M9", 278.960, 45.640], ["M9", 278.960, 51.640], ["M9", 285.360, 39.640], ["M9", 285.360, 45.640], ["M9", 285.360, 51.640], ["M9", 278.960, 139.640], ["M9", 278.960, 145.640], ["M9", 278.960, 151.640], ["M9", 285.360, 139.640], ["M9", 285.360, 145.640], ["M9", 285.360, 151.640], ["M9", 278.960, 239.640], ["M9", 278.960, 245.640], ["M9", 278.960, 251.640], ["M9", 285.360, 239.640], ["M9", 285.360, 245.640], ["M9", 285.360, 251.640]]
 
